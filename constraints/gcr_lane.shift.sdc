@@ -1,0 +1,49 @@
+# gcr_lane, scan shift mode (ps, fF): the tester drives both clock pins at 100 MHz, timed together
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+# uncertainty and derates
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they take 10% each way instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+# scan shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {src_ready dst_valid dst_data* dst_last res_valid res_desc*}]
+set_load 10 [get_ports {ring_out_* scan_out*}]
+
+# scan ports: half the shift period
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# other ports keep their functional budgets against the shift clock
+set core_inputs [get_ports {src_valid src_data* src_last dst_ready res_ready}]
+set core_outputs [get_ports {src_ready dst_valid dst_data* dst_last res_valid res_desc*}]
+set_input_delay {*}$outside -max 300 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 300 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$outside -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+
+# Reset pins are asynchronous also in shift: in scan mode they drive the resets directly, so they stay bounded.
+set_max_delay 5000 -from [get_ports {rst_core_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

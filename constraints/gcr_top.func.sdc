@@ -1,0 +1,69 @@
+# gcr_top, functional mode (ps, fF)
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 740.7 [get_ports clk_core]
+
+# clk_fab
+create_clock -name clk_fab -period 1000 [get_ports clk_fab]
+
+# clk_ring
+create_clock -name clk_ring -period 5000 [get_ports clk_ring]
+
+# uncertainty and derates
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they take 10% each way instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+# scan held off: functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set west_outputs [get_ports {ring_out_* scan_out*}]
+set_load 10 $west_outputs
+set_load 5 [remove_from_collection [all_outputs] $west_outputs]
+
+# AXI4, command and completion ports: 400 ps each side of the fabric router
+set fabric_inputs [get_ports -filter "direction == input" {m_axi_* cmd_* cpl_*}]
+set fabric_outputs [get_ports -filter "direction == output" {m_axi_* cmd_* cpl_*}]
+set outside [at_mean_arrival clk_fab]
+set_input_delay {*}$outside -max 400 $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_output_delay {*}$outside -max 400 $fabric_outputs
+set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# ring ports: half the ring period, the next stop being across the die
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 2500 [get_ports ring_in_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$outside -max 2500 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+
+# scan data in functional mode: half the core period, blocked by scan_en
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 370 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Reset pins are asynchronous: each reaches only reset synchronizers, so bound the wire and leave hold out.
+set_max_delay 740 -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+
+# Core and fabric data cross through Gray-pointer FIFOs and the ring through a request and acknowledge handshake
+# whose data stays stable while sampled, so each direction is bounded by the faster clock's period, without hold.
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

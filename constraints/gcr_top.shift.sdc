@@ -1,0 +1,54 @@
+# gcr_top, scan shift mode (ps, fF): the tester drives the three clock pins at 100 MHz, timed together
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+# uncertainty and derates
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so they take 10% each way instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
+
+# scan shift
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set west_outputs [get_ports {ring_out_* scan_out*}]
+set_load 10 $west_outputs
+set_load 5 [remove_from_collection [all_outputs] $west_outputs]
+
+# AXI4, command and completion ports keep their 400 ps
+set fabric_inputs [get_ports -filter "direction == input" {m_axi_* cmd_* cpl_*}]
+set fabric_outputs [get_ports -filter "direction == output" {m_axi_* cmd_* cpl_*}]
+set outside [at_mean_arrival clk_fab]
+set_input_delay {*}$outside -max 400 $fabric_inputs
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_output_delay {*}$outside -max 400 $fabric_outputs
+set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# ring ports: half the shift period
+set outside [at_mean_arrival clk_ring]
+set_input_delay {*}$outside -max 5000 [get_ports ring_in_*]
+set_input_delay {*}$outside -min 0 [get_ports ring_in_*]
+set_output_delay {*}$outside -max 5000 [get_ports ring_out_*]
+set_output_delay {*}$outside -min 0 [get_ports ring_out_*]
+
+# scan ports: half the shift period
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Reset pins are asynchronous also in shift: in scan mode they drive the resets directly, so they stay bounded.
+set_max_delay 5000 -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]

@@ -1,0 +1,59 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, and the specification carries every fix below. A second reading
+of the plan added the cases D1 to D5. Each row names the test or run that
+covers it; the benches' runs are listed in *Verification plan*.
+
+========= ===================================================== ========= ============================================================== ==============================================
+Case      Failing case                                          Severity  Fix, or reason for none                                        Covered by
+========= ===================================================== ========= ============================================================== ==============================================
+R1        No SRAM has a write mask, so a 64-bit write of one    serious   Link entries of a bank lie four to a word in position order     lane bench ``lane_runs`` (distance 1, length
+          16-bit link entry wipes its neighbours, and a                   and each walker writes the word whole from its merge            258, copies nearer than 8 bytes) and the
+          read-modify-write needs a fifth access in the                   register. History is written from an 8-byte assembly register   workload runs
+          walker's four-cycle slot. A literal or a copy nearer            that also supplies copy sources nearer than 8 bytes.
+          than 8 bytes cannot be written to history alone.
+R2        Zero units recompress to a few dozen bytes, so a      serious   A page is closed at 128 units, when the next unit does not      top bench ``top_zero`` with ``cpl_ready``
+          page holds over 300; the 257th update finds the                 fit, and after a command's last unit.                           held low for a long stretch
+          256-entry mapping FIFO full and the packer deadlocks.
+R3        An incompressible host unit takes up to 4,610 bytes   serious   The input slot is a ring refilled as the decoder frees words,   lane bench ``lane_host_forms``; top bench
+          of fixed-Huffman stream, more than the 4 KiB input              the decoder takes stored blocks, and units over 4,624 bytes     ``top_errors`` (over-length unit)
+          slot, and a stored host block cannot be decoded by a            are rejected without a fetch.
+          fixed-Huffman-only decoder.
+R4        The lane's macro columns were taller than the lane.   serious   Four columns in two facing pairs; the encode, decode and        floorplan check (column heights against the
+                                                                          histogram tables under the east pair.                           outline) and the placed lane
+R5        Static drop judged at TT hides about 23% more drop    serious   Power and drop are judged at SS.                                sign-off ``ir`` at both levels
+          at SS.
+R6        The top's drop share fails with bumps as single       serious   0.5% in the lane and 2.5% at the top, bumps at most 50 um       sign-off ``ir`` at both levels with the bump
+          points, and the lanes' M6 pins never cross the top's            apart modelled as points on the M9 straps under each pad, and   model as the power sources
+          M8 straps.                                                      M7 straps over the lanes join M6 to M8.
+R7        A fabric reset alone abandons AXI bursts that the     serious   The manager keeps its owed-beat and outstanding counts,         top bench reset run with ``rst_fab_n`` at W
+          fabric router still holds, so later data lands in               sends owed beats with WSTRB 0, drops old responses and only     beat 40 and reads outstanding, then a command
+          the old page.                                                   then raises ``cmd_ready``; lost units fail with ``lost``.      in the first cycle after release
+R8        A stored unit's history half could be overwritten     serious   A history half is freed only after its unit's stored copy.      lane bench ``lane_incompressible``
+          by unit N+2 while unit N is copied out.
+R9        Heads and histogram keep stale contents through a     serious   The post-reset sweep clears both head banks and the histogram   lane bench core-reset run (mid-unit reset,
+          core reset and start random at power-on.                        before ``src_ready`` rises; a failed unit clears its            then a unit at once); gate simulation from
+                                                                          histogram half; candidates at or after the position are        random and all-ones starts
+                                                                          rejected.
+R10       The histogram cannot count at 8 bytes a cycle.        minor     Expansion runs at one byte every two cycles, under the other    the workload runs
+                                                                          unit's matching.
+R11       The throughput target had no margin.                  minor     A position takes only the cycles its sub-chains need, and the   the workload runs' ``FIGURE`` lines
+                                                                          half switch costs no cycle.
+R12       The loop budget left out the 5% late derate.          minor     The budget is 400 ps of library delay.                         placed timing of both loops at SS
+D1        A core reset alone leaves a write burst half sent;    serious   The manager runs the same drain after a core reset as after a   top bench core-reset run in mid-burst
+          the next page's first beats complete the old burst.             fabric reset and keeps the bridges closed until it ends.
+D2        A fabric reset clears the command and completion      serious   Both bridges keep their contents through a fabric reset alone;  top bench fabric-reset runs
+          bridges, losing accepted commands and released                  commands taken by a core that is then reset are completed with
+          updates.                                                        the aborted bit.
+D3        A page needs four write bursts, but updates were      serious   Updates of a page are released only after all four responses    top bench run with an error response on one
+          released on one response, whatever its status.                  are OKAY; otherwise its units fail with ``axi_error``.         burst of a page
+D4        A fabric reset withdraws AXI requests that the        serious   AW, W and AR output registers keep VALID and payload through    top bench fabric-reset runs, AXI rule checks
+          router has not accepted, against the AXI rule that              the reset until accepted.                                      in the memory model
+          VALID stays until READY.
+D5        A stored copy and the single output slot stall the    serious   A 64-word FIFO behind the bit packer holds the next unit's      lane bench ``lane_incompressible`` and the
+          finder, so incompressible units miss 0.25 bytes a               words while a stored copy is sent; the top drains a slot in     workload runs
+          cycle.                                                          about 130 cycles.
+========= ===================================================== ========= ============================================================== ==============================================

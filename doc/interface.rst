@@ -1,0 +1,232 @@
+==============================================
+GC recompression engine: interface
+==============================================
+
+This document gives what is seen at the ports and registers of the top
+(``gcr_top``) and of the lane (``gcr_lane``), fully enough to verify from. The
+formats of units, bodies, pages and records are in *GC recompression engine:
+design specification*, section Data formats.
+
+Handshakes
+==========
+
+Every valid/ready port follows the AXI rule: a transfer happens on a rising
+edge where both are 1; once ``valid`` is 1 it and the data stay unchanged until
+the transfer. ``ready`` may depend on ``valid``; ``valid`` never depends on
+``ready``. All ports are synchronous to the clock named in the tables.
+
+Top ports
+=========
+
+============================ ===== ========= ===== ==============================
+Port                         Dir   Clock     Edge  Use
+============================ ===== ========= ===== ==============================
+clk_core                     in              south 1.35 GHz core clock
+clk_fab                      in              south 1.0 GHz fabric clock
+clk_ring                     in              west  200 MHz ring clock
+rst_core_n                   in    async     south core reset, active low
+rst_fab_n                    in    async     south fabric reset, active low
+rst_ring_n                   in    async     west  ring reset, active low
+cmd_valid, cmd_ready         in/out clk_fab  south command descriptor handshake
+cmd_desc[127:0]              in    clk_fab   south command descriptor
+cpl_valid, cpl_ready         out/in clk_fab  south completion record handshake
+cpl_desc[63:0]               out   clk_fab   south completion record
+m_axi_aw* (id 4, addr 40,    out   clk_fab   south write address channel
+len 8, size 3, burst 2)
+m_axi_awvalid, _awready      out/in clk_fab  south
+m_axi_wdata[255:0],          out   clk_fab   south write data channel
+_wstrb[31:0], _wlast
+m_axi_wvalid, _wready        out/in clk_fab  south
+m_axi_bid[3:0], _bresp[1:0]  in    clk_fab   south write response channel
+m_axi_bvalid, _bready        in/out clk_fab  south
+m_axi_ar* (as aw)            out   clk_fab   south read address channel
+m_axi_arvalid, _arready      out/in clk_fab  south
+m_axi_rid[3:0], _rdata[255:0], in  clk_fab   south read data channel
+_rresp[1:0], _rlast
+m_axi_rvalid, _rready        in/out clk_fab  south
+ring_in_valid,               in    clk_ring  west  ring frames in
+ring_in_data[47:0]
+ring_out_valid,              out   clk_ring  west  ring frames out
+ring_out_data[47:0]
+scan_en, scan_mode           in    shift     west  scan control
+scan_in[7:0]                 in    shift     west  scan chain inputs
+scan_out[7:0]                out   shift     west  scan chain outputs
+============================ ===== ========= ===== ==============================
+
+Command descriptor
+------------------
+
+========= =====================================================================
+Bits      Field
+========= =====================================================================
+39:0      ``list_addr``, byte address of the unit list, a multiple of 16
+51:40     ``unit_count``, 0 to 4095
+63:52     reserved, ignored
+89:64     ``dst_page_base[39:14]``, the first page's address in 16 KiB units
+95:90     reserved, ignored
+111:96    ``tag``
+127:112   reserved, ignored
+========= =====================================================================
+
+A command with ``unit_count`` 0 completes at once with all counts 0. Commands
+are executed one after another in the order accepted; their completions come
+in the same order.
+
+AXI4 manager
+------------
+
+The manager uses ID 0 on every channel, 32-byte beats (AxSIZE 5) and INCR
+bursts that never cross a 4 KiB boundary. It reads unit lists and host units
+with bursts of at most 16 beats and writes each page as four bursts of 128
+beats with WSTRB all ones. It never issues a write address before it can send
+the data, and at most 8 reads and 4 writes are outstanding. Responses must come
+back in order, as AXI4 requires for one ID. An error response (SLVERR or
+DECERR) on a unit's fetch fails the unit (``axi_error``); on the unit list it
+ends the command with the list error bit; on any burst of a page it fails every
+unit of that page (``axi_error``).
+
+Lane ports
+==========
+
+============================ ===== ========= ===== ==============================
+Port                         Dir   Clock     Edge  Use
+============================ ===== ========= ===== ==============================
+clk_core, rst_core_n         in              south core clock and reset
+clk_ring, rst_ring_n         in              west  ring clock and reset
+src_valid, src_ready         in/out clk_core south host unit words
+src_data[63:0], src_last     in    clk_core  south word; last word of the unit
+dst_valid, dst_ready         out/in clk_core south recompressed body words
+dst_data[63:0], dst_last     out   clk_core  south word; last word of a body
+res_valid, res_ready         out/in clk_core south unit result
+res_desc[63:0]               out   clk_core  south unit result record
+ring_in_valid,               in    clk_ring  west  ring frames from the previous stop
+ring_in_data[47:0]
+ring_out_valid,              out   clk_ring  east  ring frames to the next stop
+ring_out_data[47:0]
+scan_en, scan_mode           in    shift     west  scan control
+scan_in[7:0]                 in    shift     west  scan chain inputs
+scan_out[7:0]                out   shift     east  scan chain outputs
+============================ ===== ========= ===== ==============================
+
+A unit on ``src`` is its words in order, the host header first, with
+``src_last`` on the last word. On ``dst`` a unit sends either nothing (a failed
+unit), one body, or an aborted coded prefix followed by the stored body; each
+ends with ``dst_last``. The body that counts is the last one before the unit's
+``res`` record. Records on ``res`` come in the order the units arrived on
+``src``. ``src_ready`` is 0 during a core reset and the 256-cycle sweep that
+follows it.
+
+Register ring
+=============
+
+The ring is one daisy chain in ``clk_ring``: the top's west pins, the top's
+stop, lanes 0 to 3 and back to the top's ``ring_out`` pins. A frame moves one
+stop a cycle. There is no back-pressure: frames are 48 bits with a valid bit.
+
+========= =====================================================================
+Bits      Frame field
+========= =====================================================================
+47        response: set by the stop that served the frame
+46        error: the access was refused (see below)
+45        write
+44:42     hops: 0 is the first stop that sees the frame, 7 is a broadcast
+41:32     register word address
+31:0      write data, or read data in the response
+========= =====================================================================
+
+A stop serves a frame whose response bit is 0 and whose hops field is 0, and
+subtracts 1 from the hops field of any other request (a broadcast's 7 is left
+as it is). To reach the top, firmware sends hops 0; lane *i*, hops ``i + 1``.
+A broadcast write (hops 7) is served by every lane and returns with the
+response bit still 0; a broadcast read returns with the error bit.
+
+A served write is posted: the frame goes on at once with the response bit set,
+and the write reaches the core register within 6 ``clk_ring`` cycles. A served
+read is held at the stop until its data returns and then goes on with the data.
+A stop busy with a read or a posted write answers another frame addressed to it
+at once with the response and error bits set; frames for other stops pass it
+as usual. A stop is free again 6 ``clk_ring`` cycles after it forwarded a write
+and as soon as it forwards a read. An access to an unused address, a write to a
+read-only register, an access to a core register while the core is in reset,
+and a refused table access all return with the error bit; a refused read
+returns data 0.
+
+Lane registers
+--------------
+
+============ ======= ==========================================================
+Address      Access  Register
+============ ======= ==========================================================
+0x000        RO      ``ID``, 0x4743524C
+0x001        RO      ``STATUS``: bit 0 sweep running, bit 1 a unit is in flight
+0x002        RO      ``UNITS``: units finished, good or failed
+0x003        RO      ``STORED``: units sent as stored bodies
+0x004        RO      ``FAILED``: units failed
+0x008-0x00B  RW      ``ESC0`` to ``ESC3``: escape entry of codes 0 to 3
+0x010-0x013  RW      ``ENC_DATA0`` to ``ENC_DATA3``: entry of codes 0 to 3
+0x014        RW      ``ENC_ROW``: encode table row, bits 7:0
+0x015        WO      ``ENC_READ``: loads row ``ENC_ROW`` into ``ENC_DATA0-3``
+============ ======= ==========================================================
+
+A write to ``ENC_DATA3`` writes ``ENC_DATA3 .. ENC_DATA0`` into row
+``ENC_ROW`` of the encode table and adds 1 to ``ENC_ROW`` (mod 256), so a table
+loads as one write of ``ENC_ROW`` and 1024 data writes. Writes to the escape
+entries, ``ENC_DATA3`` and ``ENC_READ`` are refused with the error bit while a
+unit is in flight (``STATUS`` bit 1), because a unit must be coded with one
+table. The escape entries reset to 0 with the core.
+
+Top registers
+-------------
+
+============ ======= ==========================================================
+Address      Access  Register
+============ ======= ==========================================================
+0x000        RO      ``ID``, 0x47435254
+0x001        RO      ``STATUS``: bit 0 a command is active, bit 1 drain running
+0x002        RO      ``COMMANDS``: commands completed
+0x003        RO      ``PLACED``: units placed in pages
+0x004        RO      ``FAILED``: units failed
+0x005        RO      ``PAGES``: pages written
+============ ======= ==========================================================
+
+Resets seen at the ports
+========================
+
+Each reset must be held low for at least 40 ns with all clocks running.
+
+========= =====================================================================
+Reset     What the ports show
+========= =====================================================================
+rst_core  ``cmd_ready`` is 0 from the reset until the drain after it has ended
+          and the lanes have swept. Commands taken by the sequencer are
+          completed with the aborted bit. Ring accesses to core registers
+          return with the error bit. AXI VALID outputs that were up stay up
+          until accepted.
+rst_fab   ``cmd_ready`` and ``cpl_valid`` are 0 during the reset and
+          ``cmd_ready`` stays 0 until the drain has ended. AXI VALID outputs
+          that were up stay up, with their payload, until accepted;
+          ``m_axi_rready`` and ``m_axi_bready`` are 0 during the reset. A
+          completion record on offer before the reset is offered again after.
+rst_ring  ``ring_out_valid`` is 0 during the reset; frames sent during it are
+          lost.
+========= =====================================================================
+
+Where requests meet
+===================
+
+============================================== ================================
+Case                                           Outcome
+============================================== ================================
+Two lanes finish units in the same cycle       Units are packed in command
+                                               order, which is round robin over
+                                               the lanes, so the order is fixed.
+A command arrives during a post-reset drain    It waits: ``cmd_ready`` is 0
+                                               until the drain ends.
+Table or escape write while a unit is in       Refused with the error bit; the
+flight                                         table is unchanged.
+Ring access to a lane whose core is in reset   Returns with the error bit.
+Second frame to a busy stop                    Returns at once with the error
+                                               bit; the first completes.
+Encoder and code selection on the encode       The encoder has priority; code
+table port in one cycle                        selection waits a cycle.
+============================================== ================================

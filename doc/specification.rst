@@ -1,0 +1,489 @@
+================================================
+GC recompression engine: design specification
+================================================
+
+The engine recompresses live 4 KiB units while the SSD controller collects
+garbage. A command names a list of host units in DRAM. The top fetches each
+unit over its AXI4 manager, hands it to one of four identical lanes, packs the
+recompressed units into 16 KiB flash pages behind a 16-byte header each,
+writes the pages back to DRAM and reports a mapping update for every unit that
+reached a page.
+
+This document is the specification from which the RTL, the reference model
+(``model/``) and the testbenches are written. The ports and registers as seen
+from outside are in *GC recompression engine: interface*; the review findings
+are in *Design review*. Where the two documents overlap, this one defines the
+data formats and algorithms and the interface document defines the handshakes.
+
+.. contents::
+   :local:
+   :depth: 2
+
+Levels, clocks and sizes
+========================
+
+========== =========== ==================================== ======================
+Level      Module      Instances                             SRAM macros
+========== =========== ==================================== ======================
+Lane       ``gcr_lane`` ``u_lane0`` .. ``u_lane3`` in the top  21 each
+Top        ``gcr_top``  one                                   9
+========== =========== ==================================== ======================
+
+The lane is hardened once and placed four times. Its parameter ``WALKERS`` is
+the number of chain walkers. The design is built and verified at
+``WALKERS = 4``, the only value in the accepted range 1 to 5 that divides 8 and
+is at least 4, which the throughput target needs (see `Throughput`_). The RTL
+stops elaboration for any other value.
+
+========= =========== ============================================================
+Clock     Period      Domain
+========= =========== ============================================================
+clk_core  740.7 ps    lanes, sequencer, staging, packer, page buffers, mapping FIFO
+clk_fab   1000 ps     AXI4 manager, command and completion ports
+clk_ring  5000 ps     register ring stops in the top and in every lane
+========= =========== ============================================================
+
+The three clocks are asynchronous to each other. Timing modes are ``func`` and
+``shift`` (all three clock pins at 100 MHz, ``scan_en`` and ``scan_mode`` at
+1). Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, with 25 ps of
+setup and 10 ps of hold uncertainty and 5% derates on cells and nets. The
+fakeram macros have a typical view only, so every mode derates them by 10%
+each way.
+
+Data formats
+============
+
+Byte and bit order
+------------------
+
+Every 64-bit word on a lane port and every 256-bit beat on the AXI4 port is
+little endian: byte *i* of a word is bits ``8i+7 .. 8i``. Bit streams (the
+host stream and the recompressed body) are packed least significant bit first,
+as in DEFLATE (RFC 1951, section 3.1.1): stream bit *n* is bit ``n mod 8`` of
+byte ``n div 8``.
+
+Host unit
+---------
+
+A host unit in DRAM is an 8-byte host header followed by a raw DEFLATE stream.
+
+======== ======================================================================
+Bytes    Content
+======== ======================================================================
+0 .. 3   CRC-32 of the 4096 uncompressed bytes, little endian
+4 .. 7   reserved, ignored
+8 ..     DEFLATE stream (RFC 1951)
+======== ======================================================================
+
+The CRC-32 is the one of IEEE 802.3 as zlib computes it: reflected polynomial
+0xEDB88320, initial value 0xFFFFFFFF, final inversion.
+
+The stream may hold stored blocks (BTYPE 00) and fixed-Huffman blocks (BTYPE
+01). It must expand to exactly 4096 bytes and end with the block whose BFINAL
+bit is set. Distances are at most 2048 (the host compressor's window) and never
+reach before the unit's first byte. The stream is *malformed* when any of these
+hold: a dynamic-Huffman block (BTYPE 10) or BTYPE 11; a literal/length symbol
+286 or 287 or a distance symbol 30 or 31; a distance greater than 2048 or than
+the bytes produced so far; a stored block whose NLEN is not the complement of
+LEN; more than 4096 bytes produced; the final block ending before 4096 bytes;
+the words of the unit running out before the final block ends. Bits after the
+end of the final block, up to the unit's last word, are ignored.
+
+Longest host unit
+^^^^^^^^^^^^^^^^^
+
+The longest fixed-Huffman encoding of 4096 bytes uses 9-bit codes for every
+byte (literals 144 to 255): 3 header bits, 36,864 code bits and a 7-bit end of
+block make 36,874 bits, or 4,610 bytes. The engine accepts host units of up to
+**4,624 bytes** (header included, 578 words of 8 bytes), which holds that worst
+case and any single stored block (4,101 bytes of stream). A longer unit is
+rejected by the sequencer without being fetched, and reported as failed with
+reason ``too_long``.
+
+Unit list
+---------
+
+A command's unit list is an array of 16-byte entries at ``list_addr``, entry
+*i* at ``list_addr + 16 i``.
+
+======== ======================================================================
+Bits     Field
+======== ======================================================================
+39:0     ``unit_addr``, byte address of the host unit, a multiple of 32
+52:40    ``unit_bytes``, the host unit's length in bytes, header included
+63:53    reserved, ignored
+95:64    ``unit_number``, the logical unit number reported in mapping updates
+127:96   reserved, ignored
+======== ======================================================================
+
+A unit is rejected without a fetch when ``unit_bytes`` is over 4,624
+(``too_long``), under 9 (``too_long`` as well, since no stream fits), or when
+``unit_addr`` is not a multiple of 32 (``misaligned``).
+
+Recompressed body
+-----------------
+
+A lane recompresses every unit into one of two bodies.
+
+*Coded body.* A sequence of tokens that expands to exactly 4096 bytes, using
+literal code *k* (0 to 3) chosen by `Code selection`_. A literal byte *x* is
+sent as the code entry ``E[k][x]``. A match of length *L* (3 to 258) at
+distance *d* (1 to 4095) is sent as the escape entry ``ESC[k]``, then the 8-bit
+value ``L - 3``, then the 12-bit value ``d - 1``, each value least significant
+bit first. A code entry is 32 bits: bits 14:0 hold the code, bits 19:16 its
+length *n* (1 to 15; 0 means that the symbol has no code), and the entry is
+sent as the *n* low bits of the code field, bit 0 first. Bits 15 and 31:20 are
+ignored. There is no end marker: a reader stops after 4096 bytes. The last byte
+is padded with zero bits.
+
+*Stored body.* The 4096 bytes of the unit as they are.
+
+A unit is stored when no code is eligible, or when its coded body would take
+4096 bytes or more, that is, more than 32,760 bits. The body length in bytes is
+``ceil(bits / 8)`` for a coded body and 4096 for a stored one.
+
+Page
+----
+
+A page is 16 KiB, written at ``dst_page_base + 16384 p`` for the command's
+page index *p* (0, 1, ...). It is cut into 1024 slots of 16 bytes. Units are
+placed in unit order, each as a 16-byte unit header in one slot followed by its
+body, padded with zero bytes to a whole slot. Slots after the last unit are
+zero.
+
+======== ======================================================================
+Bytes    Unit header field
+======== ======================================================================
+0 .. 3   ``unit_number``, little endian
+4 .. 5   body length in bytes (1 to 4096), little endian
+6        bits 1:0 code number *k*, bit 7 set for a stored body, others 0
+7        0
+8 .. 11  CRC-32 of the 4096 uncompressed bytes, little endian
+12 .. 15 0
+======== ======================================================================
+
+Before a unit is placed, the current page is closed when it already holds 128
+units or when the unit's header and padded body do not fit in its free slots.
+After a command's last unit the page is closed whatever it holds. A command
+whose units all failed writes no page. The 128-unit cap keeps the mapping
+updates of the page being written and of the page being filled within the
+256-entry mapping FIFO: an all-zero unit takes 3 slots (header, a body of about
+20 bytes), so an uncapped page would hold 341 units.
+
+Units fail and take no page space in these cases: ``crc`` (the expanded bytes
+do not match the host header's CRC-32), ``malformed``, ``too_long``,
+``misaligned``, ``axi_error`` (an error response on the unit's fetch, or on a
+write of the page that holds it) and ``lost`` (its transfers were cut by a
+reset, see `Resets`_).
+
+Completion port records
+-----------------------
+
+The completion port carries 64-bit records of three kinds. For every command,
+the records of its units appear in unit order, each unit exactly once (a
+mapping update or a failure), followed by the command's completion. A unit
+failed by the page write (``axi_error``) appears as a failure in place of its
+mapping update.
+
+Mapping update, bits 63:62 = 01:
+
+======== ======================================================================
+Bits     Field
+======== ======================================================================
+61:54    command tag, bits 7:0
+53:42    page index *p* in the command
+41:32    slot of the unit header in the page (0 to 1023)
+31:0     ``unit_number``
+======== ======================================================================
+
+Unit failure, bits 63:62 = 11:
+
+======== ======================================================================
+Bits     Field
+======== ======================================================================
+61:54    command tag, bits 7:0
+53:48    reason: 1 ``crc``, 2 ``malformed``, 3 ``too_long``, 4 ``misaligned``,
+         5 ``axi_error``, 6 ``lost``
+47:32    0
+31:0     ``unit_number``
+======== ======================================================================
+
+Command completion, bits 63:62 = 10:
+
+======== ======================================================================
+Bits     Field
+======== ======================================================================
+61       aborted: a reset cut the command, and the counts below are 0
+60       list error: an error response on the unit list ended the command
+59:58    0
+57:46    pages written
+45:34    units failed
+33:22    units placed
+21:16    0
+15:0     command tag
+======== ======================================================================
+
+A command aborted by a core reset gets only its completion, with the aborted
+bit. Any unit of it without a mapping update must be taken as not moved.
+
+Unit order and lanes
+--------------------
+
+Units are taken in command order, commands in the order accepted. Every unit
+that is not rejected goes to lane ``j mod 4``, where *j* counts the units sent
+to lanes since the last core reset. The packer takes the lanes' results in the
+same order, so the contents of every page follow from the commands alone.
+
+Lane algorithms
+===============
+
+A lane holds two units. It expands unit N+1 into one history half while it
+matches and encodes unit N from the other. Each half has its own four history
+banks, four link banks (one per walker), head bank and histogram half.
+
+Decoder and expander
+--------------------
+
+The decoder takes the unit's words from ``src``: first the host header, then
+the stream. It decodes one symbol a cycle: a literal/length code with its
+length extra bits, or a distance code with its extra bits, 15 bits at most. The
+fixed literal/length code is looked up in the decode table, a 256 x 32 SRAM
+indexed by the next 8 stream bits (index bit 0 is the first stream bit). The
+two 16-bit halves of an entry are selected by the ninth stream bit; a half
+holds the symbol in bits 8:0 and the code length (7, 8 or 9) in bits 12:9. The
+lane writes the table from the fixed code during its post-reset sweep. The
+5-bit distance codes need no table.
+
+The expander writes each byte into the unit's history half through an 8-byte
+assembly register, which writes whole words and also supplies copy sources
+nearer than 8 bytes. It counts each byte in the histogram half (a read and a
+write of the single-port 256 x 32 SRAM, 16 bits a half) and runs the CRC-32.
+Counting limits expansion to one byte every two cycles, about 8,200 cycles a
+unit. The unit fails with ``malformed`` or ``crc`` at its end; a malformed
+unit's remaining words up to ``src_last`` are read and dropped.
+
+History half *h* holds the unit's 4096 bytes as 512 words of 8 bytes, word *w*
+in bank ``4h + (w mod 4)`` at row ``w div 4``.
+
+Code selection
+--------------
+
+When a unit is expanded, code selection scans the 256 histogram counts of its
+half against the encode table and clears the half. Code *k* is eligible when
+its escape entry has a non-zero length and every byte value with a non-zero
+count has a non-zero length in code *k*. The cost of code *k* is the sum over
+byte values of count times code length. The eligible code of least cost is
+chosen, the lowest *k* on a tie. With no eligible code the unit is stored. The
+scan shares the encode table's port with the encoder, which has priority.
+
+Hash
+----
+
+Position *p* (0 to 4093) hashes its bytes ``a = b[p]``, ``bb = b[p+1]``,
+``c = b[p+2]``::
+
+   bucket = a ^ rotl8(bb, 3) ^ rotl8(c, 6)              (8 bits)
+   tag    = ((a >> 3) ^ (bb & 0x1F) ^ (c >> 3)) & 0x1F   (5 bits)
+
+where ``rotl8(x, n)`` rotates a byte left by *n*. The map from the 24 input
+bits to the 13 hash bits has full rank. Positions 4094 and 4095 are not hashed.
+
+Chains
+------
+
+Each bucket's chain is split into ``WALKERS`` sub-chains by ``r = p mod
+WALKERS``. With four walkers:
+
+* The head bank of the half holds one 64-bit word per bucket, entry *r* in bits
+  ``16r+15 .. 16r``.
+* Link bank *r* of the half holds entry ``link[p]`` of every position with
+  residue *r*, at row ``p div 16``, bits ``16s+15 .. 16s`` with
+  ``s = (p div 4) mod 4``.
+* An entry is ``{valid, tag[4:0], index[9:0]}`` in bits 15, 14:10 and 9:0. It
+  names position ``4 index + r``.
+
+The finder searches and inserts each position *p* that it visits:
+
+1. Walker *r* follows its sub-chain from ``head[bucket][r]`` through the link
+   bank of residue *r*: ``c0 = head``, ``c1 = link[c0]``, ``c2 = link[c1]``,
+   ``c3 = link[c2]``. It stops at the first entry that is not valid or whose
+   position is not below *p*. So it reads at most one head word and three link
+   words, and each walker yields up to 4 candidates, 16 at chain depth 16.
+2. A candidate is *tested* when its tag equals the tag of *p*. Its match length
+   is the number of equal bytes ``b[c+i] = b[p+i]`` from ``i = 0``, at most 258
+   and at most ``4096 - p``.
+3. Insertion: ``link[p]`` becomes the old ``head[bucket][p mod 4]`` as read,
+   and that head entry becomes ``{1, tag(p), p div 4}``.
+4. The best candidate is the tested one with the greatest length, the nearest
+   (greatest position) on a tie. If its length is 3 or more, the finder emits a
+   match and moves to ``p + L``. Otherwise it emits the literal ``b[p]`` and
+   moves to ``p + 1``.
+
+Positions inside a match are neither searched nor inserted. Positions 4094 and
+4095 are emitted as literals. Link words are written whole from each walker's
+merge register. A merge register that moves to a new row starts with every
+entry invalid, so an entry of a position that was not inserted reads as not
+valid.
+
+Head banks are not cleared between units in the finder's path: the bank of a
+half is cleared in the background (256 writes) while the finder works on the
+other half, and by the post-reset sweep. Link banks are never cleared, because
+only entries of inserted positions of the current unit can be reached from a
+valid head.
+
+Encoder and output
+------------------
+
+The encoder turns the finder's tokens into the coded body with the chosen code
+and packs it into 64-bit words, bit 0 first. The words pass through a 64-word
+FIFO to ``dst``. When the running length passes 32,760 bits the encoder stops
+the unit: it flushes its partial word with ``dst_last`` (the aborted prefix,
+which the top discards), the finder drops the rest of the unit, and the stored
+copy sends the unit's 512 history words with ``dst_last`` on the last. The
+FIFO lets the next unit's words queue while a stored copy is sent. A history
+half is freed only after its unit's stored copy.
+
+Every unit ends with one ``res`` record, in unit order. A failed unit (``crc``
+or ``malformed``) sends no ``dst`` words.
+
+========= =====================================================================
+Bits      ``res_desc`` field
+========= =====================================================================
+31:0      CRC-32 computed over the 4096 expanded bytes
+44:32     body length in bytes (0 for a failed unit)
+46:45     code number *k* (0 for a stored or failed unit)
+47        stored body
+49:48     status: 0 good, 1 ``crc``, 2 ``malformed``
+63:50     0
+========= =====================================================================
+
+Post-reset sweep
+----------------
+
+SRAMs keep their contents through a reset and power up with any contents.
+After a core reset a lane writes all 256 rows of both head banks and of the
+histogram with zero and of the decode table with the fixed code, in 256
+cycles, and only then raises ``src_ready``. Link and history banks need no
+clearing. The encode table and the escape entries are the firmware's: they
+must be loaded after power-on and after each core reset (the escape entries are
+registers and reset to 0, so until they are loaded every unit is stored).
+
+Throughput
+==========
+
+At chain depth 16 with four walkers, a position takes one cycle for the head
+read and three for link reads, and the walker's link write uses the head-read
+cycle of the next position. A position whose sub-chains end early takes
+``1 + max(link reads)`` cycles, two at least. The next unit's first head word
+is read during the last position, so the switch between halves costs no cycle.
+A no-match unit therefore takes at most 4 x 4096 = 16,384 cycles, and fewer in
+its first few hundred positions, while the other half's expansion (about 8,200
+cycles) and code selection (256 to 512 cycles) run alongside. One lane then
+sustains at least 0.25 bytes a cycle and four lanes 1.0, the targets
+``lane_bytes_per_cycle`` and ``input_bytes_per_cycle``.
+
+The sustained workload (``tests/cases/workload_*``) is made by the model's
+generator: it picks each byte so that the position falls in one of 16 buckets
+and its tag differs from every candidate the walkers will see, which gives
+no-match positions at chain depth 16 after about 256 positions. The figures
+are taken over whole units in steady state, from the first unit's result to
+the last of each lane.
+
+The one-cycle loops
+===================
+
+Two loops run from an SRAM read back to that SRAM's address in one cycle.
+
+============ ====================================================================
+Loop         Path
+============ ====================================================================
+Chain step   link read, entry select (one of four by the candidate's index bits),
+             valid and position check, next-address mux, link address
+Decode step  table read, entry select (half by the ninth stream bit), shift of
+             the bit window by up to 15 bits, next index
+============ ====================================================================
+
+The budget at SS is 740.7 ps less 240 ps of SRAM access (218 ps derated by
+10%), 55 ps of setup and 25 ps of uncertainty, 421 ps, or 400 ps of library
+delay after the 5% late derate. A scheduled offset at the SRAM's clock pin
+moves launch and capture together and cannot shorten such a loop, so both must
+close on their own logic and wiring. Offsets of up to 100 ps serve paths into
+and out of the loops (a head read into the link address, link data into the
+candidate registers) where reports show the need.
+
+Resets
+======
+
+Each domain has its own reset, asserted asynchronously and released through a
+synchronizer in each domain and in each lane. All other flip-flops reset
+synchronously. Each reset must be held low for at least **40 ns** (eight
+``clk_ring`` cycles) with every clock running, long enough to reach the
+synchronizers of every domain whose bridges it clears. A port never accepts a
+transfer while the logic behind it is in reset.
+
+========= =====================================================================
+Reset     Effect when asserted alone
+========= =====================================================================
+rst_core  Clears the sequencer, lanes, staging, packer, page buffers' state and
+          mapping FIFO, and the core side of the data bridges. Commands in the
+          command bridge that the sequencer has not taken survive; commands
+          that it had taken are completed by the fabric side with the aborted
+          bit. The AXI manager drains the transactions in flight (below).
+          Lanes then run their post-reset sweep.
+rst_fab   Clears the fabric side except what the fabric router still depends
+          on: the AXI output registers (VALID and payload) are held until each
+          is accepted, and the counts of owed W beats, outstanding reads and
+          outstanding writes are kept. The command and completion bridges keep
+          their contents, and a completion on offer is offered again. After
+          release the manager drains, and the units and pages whose transfers
+          were lost are reported as ``lost``.
+rst_ring  Clears the ring stops and the ring side of the ring-to-core
+          handshakes. Core registers keep their values. A frame on the ring
+          is lost.
+========= =====================================================================
+
+Only the three resets together (power-on) clear the kept counts, the AXI output
+registers and the command and completion bridges.
+
+The drain: after either the core or the fabric reset ends, the manager sends
+the W beats still owed on accepted write addresses with WSTRB 0 and WLAST on
+each burst's last beat, drops the R beats and B responses of every transaction
+issued before the reset, and keeps ``cmd_ready`` low until all of them have
+been consumed. It then reopens the bridges. Mapping updates are released only
+after all four write responses of their page have returned OKAY.
+
+Floorplan and sizes
+===================
+
+The lane outline is fixed at RTL freeze from its placed cell area at 66%
+utilization, defined as standard-cell area (taps included, fill and decap
+excluded) over the core area outside macros and their keep-outs, measured after
+placement with scan flops and before the clock tree. The first outline is about
+125 x 250 um; the top is a 3:2 rectangle of about 550 x 367 um with the four
+lanes in a row along its north edge, plain channels of at most 10 um between
+them, and its own logic and macros in a strip along the south edge.
+
+Inside a lane the macros stand in four columns, two facing pairs with their pin
+edges toward the logic between them. In the west pair each column holds a head
+bank above four link banks, one column per half, and each walker sits in the
+channel between its two link banks. In the east pair each column holds four
+history banks, one column per half. The encode table, decode table and
+histogram stand under the east pair along the south edge, next to the decoder,
+expander, encoder and the lane's pins.
+
+Lanes route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power.
+The static drop limit of 3% of the supply is split into 0.5% inside the lane
+and 2.5% at the top. For the drop analysis each 128x64, 256x32 or 256x64 macro
+takes 2 mW, each 256x128 4 mW and each 256x256 7 mW.
+
+Scan
+====
+
+Each level has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, whose
+lengths differ by at most 10%. At the top, chain *k* runs through the top's
+segment *k* and then chain *k* of lanes 0 to 3, with lockup latches where the
+clock changes. In the RTL the scan outputs are tied low; the flow replaces the
+flip-flops by scan flip-flops and stitches the chains by location. In
+``scan_mode`` the reset synchronizers pass the reset pins straight through and
+the clock gates are held open by ``scan_en``. No chain ends on a synchronizer's
+first stage.
