@@ -86,7 +86,8 @@ hold: a dynamic-Huffman block (BTYPE 10) or BTYPE 11; a literal/length symbol
 286 or 287 or a distance symbol 30 or 31; a distance greater than 2048 or than
 the bytes produced so far; a stored block whose NLEN is not the complement of
 LEN; more than 4096 bytes produced; the final block ending before 4096 bytes;
-the words of the unit running out before the final block ends. Bits after the
+the words of the unit running out before the final block ends. Length symbol
+284 with extra bits 31 (length 258) is accepted, as zlib accepts it. Bits after the
 end of the final block, up to the unit's last word, are ignored.
 
 Longest host unit
@@ -118,7 +119,9 @@ Bits     Field
 
 A unit is rejected without a fetch when ``unit_bytes`` is over 4,624
 (``too_long``), under 9 (``too_long`` as well, since no stream fits), or when
-``unit_addr`` is not a multiple of 32 (``misaligned``).
+``unit_addr`` is not a multiple of 32 (``misaligned``); ``too_long`` is
+reported when both hold. A lane is sent ``ceil(unit_bytes / 8)`` words, and
+bytes past ``unit_bytes`` in the last word are passed on as read.
 
 Recompressed body
 -----------------
@@ -133,7 +136,9 @@ value ``L - 3``, then the 12-bit value ``d - 1``, each value least significant
 bit first. A code entry is 32 bits: bits 14:0 hold the code, bits 19:16 its
 length *n* (1 to 15; 0 means that the symbol has no code), and the entry is
 sent as the *n* low bits of the code field, bit 0 first. Bits 15 and 31:20 are
-ignored. There is no end marker: a reader stops after 4096 bytes. The last byte
+ignored. Row *x* of the encode table holds ``E[k][x]`` in bits ``32k+31 ..
+32k``, and firmware stores a canonical code bit-reversed so that it goes out
+most significant bit first. There is no end marker: a reader stops after 4096 bytes. The last byte
 is padded with zero bits.
 
 *Stored body.* The 4096 bytes of the unit as they are.
@@ -167,8 +172,10 @@ units or when the unit's header and padded body do not fit in its free slots.
 After a command's last unit the page is closed whatever it holds. A command
 whose units all failed writes no page. The 128-unit cap keeps the mapping
 updates of the page being written and of the page being filled within the
-256-entry mapping FIFO: an all-zero unit takes 3 slots (header, a body of about
-20 bytes), so an uncapped page would hold 341 units.
+256-entry mapping FIFO: an all-zero unit codes to 45 bytes (at least 16 matches
+of 20 bits or more) and takes 4 slots, so an uncapped page would hold 256
+units. A page is opened by its first placed unit, so no empty page is written,
+and the page index counts the command's written pages.
 
 Units fail and take no page space in these cases: ``crc`` (the expanded bytes
 do not match the host header's CRC-32), ``malformed``, ``too_long``,
@@ -338,7 +345,8 @@ The encoder turns the finder's tokens into the coded body with the chosen code
 and packs it into 64-bit words, bit 0 first. The words pass through a 64-word
 FIFO to ``dst``. When the running length passes 32,760 bits the encoder stops
 the unit: it flushes its partial word with ``dst_last`` (the aborted prefix,
-which the top discards), the finder drops the rest of the unit, and the stored
+which the top discards; it holds the token that crossed the limit, so it is
+``ceil(bits / 64)`` words, 512 or 513, and the top keeps at most 512 of them), the finder drops the rest of the unit, and the stored
 copy sends the unit's 512 history words with ``dst_last`` on the last. The
 FIFO lets the next unit's words queue while a stored copy is sent. A history
 half is freed only after its unit's stored copy.
@@ -356,6 +364,10 @@ Bits      ``res_desc`` field
 49:48     status: 0 good, 1 ``crc``, 2 ``malformed``
 63:50     0
 ========= =====================================================================
+
+A malformed unit's record holds only its status. A ``crc`` unit's record holds
+its status and the CRC-32 computed over the expanded bytes. A stored body has
+code number 0, in the record and in the unit header.
 
 Post-reset sweep
 ----------------
@@ -382,7 +394,7 @@ cycles) and code selection (256 to 512 cycles) run alongside. One lane then
 sustains at least 0.25 bytes a cycle and four lanes 1.0, the targets
 ``lane_bytes_per_cycle`` and ``input_bytes_per_cycle``.
 
-The sustained workload (``tests/cases/workload_*``) is made by the model's
+The sustained workload (``tests/cases/lane_workload`` and ``top_workload``) is made by the model's
 generator: it picks each byte so that the position falls in one of 16 buckets
 and its tag differs from every candidate the walkers will see, which gives
 no-match positions at chain depth 16 after about 256 positions. The figures
@@ -451,6 +463,37 @@ each burst's last beat, drops the R beats and B responses of every transaction
 issued before the reset, and keeps ``cmd_ready`` low until all of them have
 been consumed. It then reopens the bridges. Mapping updates are released only
 after all four write responses of their page have returned OKAY.
+
+Port budgets
+============
+
+At the top the AXI4, command and completion ports have 400 ps of input and
+output delay in ``clk_fab`` and the ring and scan ports half their clock's
+period, all counted from the mean clock arrival at the port registers, with
+minimum delays of 0, inputs driven by ``BUFx4_ASAP7_75t_R`` and loads of 5 fF
+on the south edge and 10 fF on the west edge.
+
+The lane's own budgets follow from the top's wiring. Both sides register every
+lane port, so a path between them is a flip-flop in the top, the top's wire to
+the lane's pin, and the lane's wire to its flip-flop. The staging logic stands
+right under each lane's south edge, at most about 100 um from the pins, which
+a buffered route crosses in about 60 ps at SS; with about 60 ps of
+clock-to-output and 25 ps of uncertainty the top's side takes about 150 ps.
+The lane gets **300 ps** of input and output delay on its ``clk_core`` ports,
+which leaves the top 440 ps and keeps room for a skew of up to 120 ps between
+the levels. The ring ports take half the ring period, as at the top, and the
+scan ports half the core period in ``func`` and half the shift period in
+``shift``.
+
+Crossings
+=========
+
+Core and fabric data cross through asynchronous FIFOs of flip-flops with
+Gray-coded pointers, and ring requests reach core registers through a request
+and acknowledge handshake whose data stays stable while it is sampled. The
+constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` of
+740 ps, the faster clock's period, with ``set_false_path -hold``, and never use
+clock groups. Reset pins are bounded the same way from the port.
 
 Floorplan and sizes
 ===================
