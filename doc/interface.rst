@@ -142,14 +142,19 @@ response bit still 0; a broadcast read returns with the error bit.
 
 A served write is posted: the frame goes on at once with the response bit set,
 and the write reaches the core register within 6 ``clk_ring`` cycles. A served
-read is held at the stop until its data returns and then goes on with the data.
+read is held at the stop until its data returns and then goes on with the
+data, in the first cycle in which no frame arrives at the stop.
 A stop busy with a read or a posted write answers another frame addressed to it
 at once with the response and error bits set; frames for other stops pass it
 as usual. A stop is free again 6 ``clk_ring`` cycles after it forwarded a write
 and as soon as it forwards a read. An access to an unused address, a write to a
 read-only register, an access to a core register while the core is in reset,
 and a refused table access all return with the error bit; a refused read
-returns data 0.
+returns data 0 and a refused write keeps its data. A refused broadcast write
+keeps its response bit at 0, so later lanes still serve it. After
+``rst_ring_n`` rises a stop serves frames from the second ``clk_ring`` edge on;
+frames before that are lost. Core registers answer without error from the
+second ``clk_ring`` edge after the core's own reset synchronizer releases.
 
 Lane registers
 --------------
@@ -170,10 +175,14 @@ Address      Access  Register
 
 A write to ``ENC_DATA3`` writes ``ENC_DATA3 .. ENC_DATA0`` into row
 ``ENC_ROW`` of the encode table and adds 1 to ``ENC_ROW`` (mod 256), so a table
-loads as one write of ``ENC_ROW`` and 1024 data writes. Writes to the escape
-entries, ``ENC_DATA3`` and ``ENC_READ`` are refused with the error bit while a
-unit is in flight (``STATUS`` bit 1), because a unit must be coded with one
-table. The escape entries reset to 0 with the core.
+loads as one write of ``ENC_ROW`` and 1024 data writes. ``ENC_READ`` leaves
+``ENC_ROW`` as it is. Writes to the escape entries, ``ENC_DATA3`` and
+``ENC_READ`` are refused with the error bit while ``STATUS`` bit 1 is set,
+because a unit must be coded with one table. That bit rises when a unit waits
+on ``src`` and falls when the lane is empty and ``src_valid`` is 0; the lane
+admits a unit only once the ring stop has acknowledged every write it accepted
+before, which costs about 25 cycles when the lane starts from idle. The escape
+entries reset to 0 with the core.
 
 Top registers
 -------------
@@ -197,8 +206,8 @@ Each reset must be held low for at least 40 ns with all clocks running.
 ========= =====================================================================
 Reset     What the ports show
 ========= =====================================================================
-rst_core  ``cmd_ready`` is 0 from the reset until the drain after it has ended
-          and the lanes have swept. Commands taken by the sequencer are
+rst_core  ``cmd_ready`` is 0 from the reset until the drain after it has
+          ended. Commands taken by the sequencer are
           completed with the aborted bit. Ring accesses to core registers
           return with the error bit. AXI VALID outputs that were up stay up
           until accepted.

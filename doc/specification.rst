@@ -257,16 +257,22 @@ length extra bits, or a distance code with its extra bits, 15 bits at most. The
 fixed literal/length code is looked up in the decode table, a 256 x 32 SRAM
 indexed by the next 8 stream bits (index bit 0 is the first stream bit). The
 two 16-bit halves of an entry are selected by the ninth stream bit; a half
-holds the symbol in bits 8:0 and the code length (7, 8 or 9) in bits 12:9. The
-lane writes the table from the fixed code during its post-reset sweep. The
-5-bit distance codes need no table.
+holds the symbol in bits 8:0, the bits that the step consumes (code and extra
+bits together) in bits 12:9 and the number of extra bits in bits 15:13. Holding
+the sum in the table keeps an adder out of the one-cycle loop. The lane writes
+the table from the fixed code during its post-reset sweep. The 5-bit distance
+codes need no table. A stored block whose LEN is over 4096, and distance codes
+22 to 29 (every such distance is over 2048), are malformed as soon as they are
+read; an empty stored block is accepted.
 
 The expander writes each byte into the unit's history half through an 8-byte
 assembly register, which writes whole words and also supplies copy sources
 nearer than 8 bytes. It counts each byte in the histogram half (a read and a
 write of the single-port 256 x 32 SRAM, 16 bits a half) and runs the CRC-32.
-Counting limits expansion to one byte every two cycles, about 8,200 cycles a
-unit. The unit fails with ``malformed`` or ``crc`` at its end; a malformed
+Counting limits expansion to one byte every two cycles, 8,192 cycles a
+unit, and code selection with the clearing of the histogram half reads and
+rewrites each row, 512 cycles, for about 8,730 cycles from a unit's start to
+its code. The unit fails with ``malformed`` or ``crc`` at its end; a malformed
 unit's remaining words up to ``src_last`` are read and dropped.
 
 History half *h* holds the unit's 4096 bytes as 512 words of 8 bytes, word *w*
@@ -365,7 +371,8 @@ Bits      ``res_desc`` field
 63:50     0
 ========= =====================================================================
 
-A malformed unit's record holds only its status. A ``crc`` unit's record holds
+A malformed unit's record holds only its status; it reads no encode-table
+rows and only clears its histogram half. A ``crc`` unit's record holds
 its status and the CRC-32 computed over the expanded bytes. A stored body has
 code number 0, in the record and in the unit header.
 
@@ -455,14 +462,33 @@ rst_ring  Clears the ring stops and the ring side of the ring-to-core
 ========= =====================================================================
 
 Only the three resets together (power-on) clear the kept counts, the AXI output
-registers and the command and completion bridges.
+registers and the command and completion bridges. They count as a power-on
+when all three are low together for at least 40 ns: each domain detects it
+through its own synchronizers and eight samples in a row, so single resets that
+overlap by less than 4 ns stay separate resets. Overlaps between 4 and 40 ns
+are not allowed.
 
 The drain: after either the core or the fabric reset ends, the manager sends
 the W beats still owed on accepted write addresses with WSTRB 0 and WLAST on
-each burst's last beat, drops the R beats and B responses of every transaction
+each burst's last beat (a beat already presented when the reset came is sent
+as it was), drops the R beats and B responses of every transaction
 issued before the reset, and keeps ``cmd_ready`` low until all of them have
-been consumed. It then reopens the bridges. Mapping updates are released only
-after all four write responses of their page have returned OKAY.
+been consumed. It then reopens the bridges, and ``cmd_ready`` rises once the core reset and
+the drain have both ended; a command accepted while the lanes still sweep
+waits in the command bridge. The core holds at most four commands taken and
+not completed. After a core reset it takes none until every aborted completion
+is queued, and records that reached the completion bridge before the reset are
+delivered ahead of the aborted completions. The core learns of a fabric reset
+by one ``transfers lost`` event for each fabric reset, and fails the units and
+pages whose transfers were outstanding with reason ``lost``. Mapping updates
+are released only after all four write responses of their page have returned
+OKAY.
+
+The bridges hold 2 commands, 4 completion records, 4 read requests, 4 read
+beats, 2 write requests, 8 write beats and 4 write responses. Eight write beats
+cover the pointers' round trip of about 7 fabric cycles, so a page burst
+streams without gaps once started; its write address and first beat are
+presented together. SLVERR and DECERR are both error responses.
 
 Port budgets
 ============
