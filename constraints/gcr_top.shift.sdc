@@ -22,9 +22,8 @@ set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set west_outputs [get_ports {ring_out_* scan_out*}]
-set_load 10 $west_outputs
-set_load 5 [remove_from_collection [all_outputs] $west_outputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {ring_out_* scan_out*}]
 
 # AXI4, command and completion ports keep their 400 ps
 set fabric_inputs [get_ports -filter "direction == input" {m_axi_* cmd_* cpl_*}]

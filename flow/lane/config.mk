@@ -1,0 +1,68 @@
+# Lane partition
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = gcr_lane
+export DESIGN_NICKNAME = gcr_lane
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(LANE_NETLIST)
+export SDC_FILE            = $(FLOW_DIR)/lane/flow.sdc
+
+# Libraries: three Vt flavours with LVT first, both corners, SRAM views
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = WC BC
+export WC_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+LANE_MACROS           = fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Floorplan
+# The outline comes from the placed cell area at 66% utilization.
+export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
+LANE_WIDTH  ?= 125
+LANE_HEIGHT ?= 250
+export FOOTPRINT_TCL       = $(FLOW_DIR)/lane/pins.tcl
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/lane/macros.tcl
+# The keep-outs are cut from the rows by the tap step, so the placer's own
+# halos are switched off.
+export MACRO_PLACE_HALO           = 0 0
+export LANE_WEST_CHANNEL          = 20
+export LANE_EAST_CHANNEL          = 20
+export MACRO_KEEPOUT_X            = 2.0
+export MACRO_KEEPOUT_Y            = 2.16
+export ROW_MIN_WIDTH              = 14
+export MACRO_PIN_RESERVE          = 4
+export MACRO_PIN_RESERVE_DENSITY  = 50
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
+export PDN_TCL     = $(FLOW_DIR)/lane/pdn.tcl
+
+# Scan
+export SCAN_CHAINS       = 8
+export SCAN_ENABLE_PORT  = scan_en
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_L
+export SCAN_EXCLUDE      = \.stage[12]\$$
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
+export REPORT_CORNER = WC
+export LOOP_MACROS   = ^fakeram_256x64 .*link_h|^fakeram7_256x32 .*decod
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

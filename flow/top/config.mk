@@ -1,0 +1,69 @@
+# Top level
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = gcr_top
+export DESIGN_NICKNAME = gcr_top
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(FLOW_DIR)/top/flow.sdc
+
+# Libraries, with the lane as a hardened block from its abstract
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = WC BC
+LANE_VIEWS           ?= $(WORK_HOME)/../lane/results/asap7/gcr_lane/base
+export WC_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/gcr_lane_WC.lib
+export BC_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/gcr_lane_BC.lib
+TOP_MACROS            = fakeram7_256x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/gcr_lane.lef
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Floorplan
+# A 3:2 outline: four lanes and three channels across, the south strip under them.
+export TOP_CHANNEL = 8.64
+export TOP_MARGIN  = 5.4
+TOP_WIDTH  ?= 550
+export DIE_AREA  = 0 0 $(TOP_WIDTH) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5" | bc)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5 - $(TOP_MARGIN)" | bc)
+export FOOTPRINT_TCL        = $(FLOW_DIR)/top/pins.tcl
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+
+# Macros and keep-outs
+export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/top/macros.tcl
+export MACRO_PLACE_HALO           = 0 0
+export TOP_MACRO_CHANNEL          = 24
+export MACRO_KEEPOUT_X            = 2.0
+export MACRO_KEEPOUT_Y            = 2.16
+export ROW_MIN_WIDTH              = 14
+export MACRO_PIN_RESERVE          = 4
+export MACRO_PIN_RESERVE_DENSITY  = 50
+
+# Taps and power grid
+export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
+export PDN_TCL     = $(FLOW_DIR)/top/pdn.tcl
+
+# Scan: the top's segment of each chain, then the chain of lanes 0 to 3
+export SCAN_CHAINS       = 8
+export SCAN_ENABLE_PORT  = scan_en
+export SCAN_IN_PORT      = scan_in
+export SCAN_OUT_PORT     = scan_out
+export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_L
+export SCAN_EXCLUDE      = \.stage[12]\$$
+export SCAN_BLOCKS       = u_lane0 u_lane1 u_lane2 u_lane3
+export SCAN_BLOCK_CLOCK  = clk_core
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
+export REPORT_CORNER = WC
+export LOOP_MACROS   = ^none$$
+
+# Routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

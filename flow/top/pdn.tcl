@@ -1,0 +1,37 @@
+# Top power grid: M1/M2 rails, M5/M6 straps, M7 over the lanes, M8/M9 mesh
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid, with the M8/M9 mesh that the bumps feed
+# pdngen puts the M6 to M7 cuts and the M8 to M9 cuts too close for the rule
+# deck, so both connections get a wider cut pitch.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes: vertical M7 straps join their M6 pins to the M8 straps, since both
+# run east to west
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells {gcr_lane} -halo {0 0 0 0}
+add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lane -layers {M7 M8}
+
+# SRAMs: M5 straps over the M4 supply bars
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
+    -orient {R0 MY MX R180} -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
