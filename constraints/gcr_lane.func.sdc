@@ -17,8 +17,9 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
-# scan held off: functional mode
+# Functional mode holds the scan enable low, so no flop shifts.
 set_case_analysis 0 [get_ports scan_en]
+# Scan mode low: the reset synchronizers and clock gates work as in the field.
 set_case_analysis 0 [get_ports scan_mode]
 
 # drivers and loads
@@ -46,9 +47,9 @@ set_output_delay {*}$outside -min 0 $ring_outputs
 
 # scan data in functional mode: launched and captured by the core clock, blocked by scan_en
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 370 [get_ports scan_in*]
+set_input_delay {*}$outside -max 371 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 370 [get_ports scan_out*]
+set_output_delay {*}$outside -max 371 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Reset pins are asynchronous: each reaches only its reset synchronizer, so bound the wire and leave hold out.

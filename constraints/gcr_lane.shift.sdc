@@ -15,8 +15,9 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 
-# scan shift
+# Shift mode holds the scan enable high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# Scan mode high: resets come straight from the pins and clock gates stay open.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

@@ -32,3 +32,23 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
+
+# Ring and scan pins: half their clock's period, as at the top's west edge
+[[timing.port]]
+name = ["ring_*", "scan_*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Core ports on the south edge: the specification's 300 ps, derived from the top's wiring
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
