@@ -112,7 +112,8 @@ A unit on ``src`` is its words in order, the host header first, with
 ``src_last`` on the last word. On ``dst`` a unit sends either nothing (a failed
 unit), one body, or an aborted coded prefix followed by the stored body; each
 ends with ``dst_last``. The body that counts is the last one before the unit's
-``res`` record. Records on ``res`` come in the order the units arrived on
+``res`` record, and a lane sends a unit's ``res`` record before the next unit's
+first ``dst`` word. Records on ``res`` come in the order the units arrived on
 ``src``. ``src_ready`` is 0 during a core reset and the 256-cycle sweep that
 follows it.
 
@@ -191,7 +192,8 @@ Top registers
 Address      Access  Register
 ============ ======= ==========================================================
 0x000        RO      ``ID``, 0x47435254
-0x001        RO      ``STATUS``: bit 0 a command is active, bit 1 drain running
+0x001        RO      ``STATUS``: bit 0 a command taken and not completed, bit 1
+                     requests held for a reset or drain
 0x002        RO      ``COMMANDS``: commands completed
 0x003        RO      ``PLACED``: units placed in pages
 0x004        RO      ``FAILED``: units failed

@@ -150,8 +150,8 @@ A unit is stored when no code is eligible, or when its coded body would take
 Page
 ----
 
-A page is 16 KiB, written at ``dst_page_base + 16384 p`` for the command's
-page index *p* (0, 1, ...). It is cut into 1024 slots of 16 bytes. Units are
+A page is 16 KiB, written at byte address ``(dst_page_base + p) << 14`` for
+the command's page index *p* (0, 1, ...). It is cut into 1024 slots of 16 bytes. Units are
 placed in unit order, each as a 16-byte unit header in one slot followed by its
 body, padded with zero bytes to a whole slot. Slots after the last unit are
 zero.
@@ -167,8 +167,11 @@ Bytes    Unit header field
 12 .. 15 0
 ======== ======================================================================
 
-Before a unit is placed, the current page is closed when it already holds 128
-units or when the unit's header and padded body do not fit in its free slots.
+Before a unit is taken, the current page is closed when 128 units, placed or
+failed, have been taken since its first placed unit, and before a unit is
+placed, when the unit's header and padded body do not fit in its free slots.
+Counting failed units too keeps failures queued behind a page's held updates
+from filling the mapping FIFO.
 After a command's last unit the page is closed whatever it holds. A command
 whose units all failed writes no page. The 128-unit cap keeps the mapping
 updates of the page being written and of the page being filled within the
@@ -177,7 +180,9 @@ of 20 bits or more) and takes 4 slots, so an uncapped page would hold 256
 units. A page is opened by its first placed unit, so no empty page is written,
 and the page index counts the command's written pages.
 
-Units fail and take no page space in these cases: ``crc`` (the expanded bytes
+Units fail and take no page space in these cases (when several hold, the
+first listed among ``too_long``, ``misaligned``, ``lost``, ``axi_error``,
+``crc`` and ``malformed`` is reported): ``crc`` (the expanded bytes
 do not match the host header's CRC-32), ``malformed``, ``too_long``,
 ``misaligned``, ``axi_error`` (an error response on the unit's fetch, or on a
 write of the page that holds it) and ``lost`` (its transfers were cut by a
@@ -232,6 +237,13 @@ Bits     Field
 
 A command aborted by a core reset gets only its completion, with the aborted
 bit. Any unit of it without a mapping update must be taken as not moved.
+"Pages written" counts only pages whose four write responses were OKAY.
+
+A fabric reset loses a unit if one of its read bursts was outstanding; its
+missing rows are filled with zeros so that the lane still finishes it, and it
+is reported as ``lost``. It loses a page whose write had started and whose
+four responses had not all returned. Units whose fetch had not started are
+fetched after the drain, and a unit-list beat that was cut is read again.
 
 Unit order and lanes
 --------------------

@@ -125,6 +125,14 @@ class TopModel:
         failed = 0
         placed = 0
         for index in range(command.unit_count):
+            # a page also closes after 128 units taken, failed ones too, so that
+            # failures queued behind its updates can never fill the mapping FIFO
+            if page is not None and page["taken"] == PAGE_UNITS:
+                self.close(page)
+                pages_written += 1
+                page = None
+            if page is not None:
+                page["taken"] += 1
             entry = int.from_bytes(self.memory.read(command.list_address + 16 * index, 16), "little")
             unit_address = field(entry, 39, 0)
             unit_bytes = field(entry, 52, 40)
@@ -149,14 +157,13 @@ class TopModel:
 
             # page placement
             body_slots = (len(result.body) + SLOT_BYTES - 1) // SLOT_BYTES
-            if page is not None and (page["units"] == PAGE_UNITS
-                                     or page["slots"] + 1 + body_slots > PAGE_SLOTS):
+            if page is not None and page["slots"] + 1 + body_slots > PAGE_SLOTS:
                 self.close(page)
                 pages_written += 1
                 page = None
             if page is None:
                 address = command.page_base + PAGE_BYTES * pages_written
-                page = {"address": address, "data": bytearray(PAGE_BYTES), "units": 0, "slots": 0}
+                page = {"address": address, "data": bytearray(PAGE_BYTES), "units": 0, "slots": 0, "taken": 1}
             slot = page["slots"]
             code = 0 if result.stored else result.code
             header = unit_header(unit_number, len(result.body), code, int(result.stored), result.crc)
