@@ -13,7 +13,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test ci signoff
+.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early signoff
 
 all: lint
 
@@ -30,6 +30,23 @@ model:
 
 model-test:
 	cd model && $(PYTHON) -m unittest
+
+# CI: the sign-off command's function checks, the flow at full size as far as
+# it goes, the early constraint check on each placed layout, and the floorplan
+# check. Each signoff run gets its own folder, since a run empties it.
+CI_OUT := $(BUILD)/ci
+
+ci: model-test ci-function ci-flow ci-early check-floorplan
+
+ci-function:
+	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/lane_function
+	signoff run signoff/gcr_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_function
+
+ci-flow: lane-place lane-abstract top-place
+
+ci-early:
+	signoff run signoff/gcr_lane.toml --early $(BUILD)/lane/results/asap7/gcr_lane/base/3_place.def --out $(CI_OUT)/lane_early
+	signoff run signoff/gcr_top.toml --early $(BUILD)/top/results/asap7/gcr_top/base/3_place.def --out $(CI_OUT)/top_early
 
 include tools/tools.mk
 -include flow/flow.mk

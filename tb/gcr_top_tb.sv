@@ -1,0 +1,1526 @@
+// Self-checking testbench of the engine
+module gcr_top_tb;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import gcr_tb_pkg::*;
+
+    localparam int MEMORY_DEPTH = 1 << 16;
+    localparam int PAGE_DEPTH = 1 << 16;
+    localparam int COMMAND_DEPTH = 1 << 10;
+    localparam int RECORD_DEPTH = 1 << 14;
+    localparam int ISSUE_DEPTH = 1 << 10;
+    localparam int LANES = 4;
+
+    // Copies of a command write their pages this far above the original's
+    localparam logic [39:0] COPY_OFFSET = 40'h00_1000_0000;
+
+    // Clocks and resets
+    real core_period_ns;
+    logic clk_core;
+    logic clk_fab;
+    logic clk_ring;
+    logic rst_core_n;
+    logic rst_fab_n;
+    logic rst_ring_n;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+            core_period_ns = 0.7407;
+        end
+        clk_core = 1'b0;
+        #0.113;
+        forever begin
+            #(core_period_ns / 2.0);
+            clk_core = ~clk_core;
+        end
+    end
+
+    initial begin
+        clk_fab = 1'b0;
+        #0.291;
+        forever begin
+            #0.5;
+            clk_fab = ~clk_fab;
+        end
+    end
+
+    initial begin
+        clk_ring = 1'b0;
+        #1.613;
+        forever begin
+            #2.5;
+            clk_ring = ~clk_ring;
+        end
+    end
+
+    // Design
+    logic         cmd_valid;
+    logic         cmd_ready;
+    logic [127:0] cmd_desc;
+    logic         cpl_valid;
+    logic         cpl_ready;
+    logic [63:0]  cpl_desc;
+    logic [3:0]   m_axi_awid;
+    logic [39:0]  m_axi_awaddr;
+    logic [7:0]   m_axi_awlen;
+    logic [2:0]   m_axi_awsize;
+    logic [1:0]   m_axi_awburst;
+    logic         m_axi_awvalid;
+    logic         m_axi_awready;
+    logic [255:0] m_axi_wdata;
+    logic [31:0]  m_axi_wstrb;
+    logic         m_axi_wlast;
+    logic         m_axi_wvalid;
+    logic         m_axi_wready;
+    logic [3:0]   m_axi_bid;
+    logic [1:0]   m_axi_bresp;
+    logic         m_axi_bvalid;
+    logic         m_axi_bready;
+    logic [3:0]   m_axi_arid;
+    logic [39:0]  m_axi_araddr;
+    logic [7:0]   m_axi_arlen;
+    logic [2:0]   m_axi_arsize;
+    logic [1:0]   m_axi_arburst;
+    logic         m_axi_arvalid;
+    logic         m_axi_arready;
+    logic [3:0]   m_axi_rid;
+    logic [255:0] m_axi_rdata;
+    logic [1:0]   m_axi_rresp;
+    logic         m_axi_rlast;
+    logic         m_axi_rvalid;
+    logic         m_axi_rready;
+    logic         ring_in_valid;
+    logic [47:0]  ring_in_data;
+    logic         ring_out_valid;
+    logic [47:0]  ring_out_data;
+    logic [7:0]   scan_out;
+
+    gcr_top dut (
+        .clk_core       (clk_core),
+        .clk_fab        (clk_fab),
+        .clk_ring       (clk_ring),
+        .rst_core_n     (rst_core_n),
+        .rst_fab_n      (rst_fab_n),
+        .rst_ring_n     (rst_ring_n),
+        .cmd_valid      (cmd_valid),
+        .cmd_ready      (cmd_ready),
+        .cmd_desc       (cmd_desc),
+        .cpl_valid      (cpl_valid),
+        .cpl_ready      (cpl_ready),
+        .cpl_desc       (cpl_desc),
+        .m_axi_awid     (m_axi_awid),
+        .m_axi_awaddr   (m_axi_awaddr),
+        .m_axi_awlen    (m_axi_awlen),
+        .m_axi_awsize   (m_axi_awsize),
+        .m_axi_awburst  (m_axi_awburst),
+        .m_axi_awvalid  (m_axi_awvalid),
+        .m_axi_awready  (m_axi_awready),
+        .m_axi_wdata    (m_axi_wdata),
+        .m_axi_wstrb    (m_axi_wstrb),
+        .m_axi_wlast    (m_axi_wlast),
+        .m_axi_wvalid   (m_axi_wvalid),
+        .m_axi_wready   (m_axi_wready),
+        .m_axi_bid      (m_axi_bid),
+        .m_axi_bresp    (m_axi_bresp),
+        .m_axi_bvalid   (m_axi_bvalid),
+        .m_axi_bready   (m_axi_bready),
+        .m_axi_arid     (m_axi_arid),
+        .m_axi_araddr   (m_axi_araddr),
+        .m_axi_arlen    (m_axi_arlen),
+        .m_axi_arsize   (m_axi_arsize),
+        .m_axi_arburst  (m_axi_arburst),
+        .m_axi_arvalid  (m_axi_arvalid),
+        .m_axi_arready  (m_axi_arready),
+        .m_axi_rid      (m_axi_rid),
+        .m_axi_rdata    (m_axi_rdata),
+        .m_axi_rresp    (m_axi_rresp),
+        .m_axi_rlast    (m_axi_rlast),
+        .m_axi_rvalid   (m_axi_rvalid),
+        .m_axi_rready   (m_axi_rready),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (1'b0),
+        .scan_mode      (1'b0),
+        .scan_in        (8'h00),
+        .scan_out       (scan_out)
+    );
+
+    gcr_tb_axi_memory u_memory (
+        .clk_fab        (clk_fab),
+        .rst_core_n     (rst_core_n),
+        .rst_fab_n      (rst_fab_n),
+        .rst_ring_n     (rst_ring_n),
+        .m_axi_awid     (m_axi_awid),
+        .m_axi_awaddr   (m_axi_awaddr),
+        .m_axi_awlen    (m_axi_awlen),
+        .m_axi_awsize   (m_axi_awsize),
+        .m_axi_awburst  (m_axi_awburst),
+        .m_axi_awvalid  (m_axi_awvalid),
+        .m_axi_awready  (m_axi_awready),
+        .m_axi_wdata    (m_axi_wdata),
+        .m_axi_wstrb    (m_axi_wstrb),
+        .m_axi_wlast    (m_axi_wlast),
+        .m_axi_wvalid   (m_axi_wvalid),
+        .m_axi_wready   (m_axi_wready),
+        .m_axi_bid      (m_axi_bid),
+        .m_axi_bresp    (m_axi_bresp),
+        .m_axi_bvalid   (m_axi_bvalid),
+        .m_axi_bready   (m_axi_bready),
+        .m_axi_arid     (m_axi_arid),
+        .m_axi_araddr   (m_axi_araddr),
+        .m_axi_arlen    (m_axi_arlen),
+        .m_axi_arsize   (m_axi_arsize),
+        .m_axi_arburst  (m_axi_arburst),
+        .m_axi_arvalid  (m_axi_arvalid),
+        .m_axi_arready  (m_axi_arready),
+        .m_axi_rid      (m_axi_rid),
+        .m_axi_rdata    (m_axi_rdata),
+        .m_axi_rresp    (m_axi_rresp),
+        .m_axi_rlast    (m_axi_rlast),
+        .m_axi_rvalid   (m_axi_rvalid),
+        .m_axi_rready   (m_axi_rready)
+    );
+
+    gcr_tb_ring_master u_ring (
+        .clk_ring       (clk_ring),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data)
+    );
+
+    // Errors and the end of a run
+    int errors;
+    int checks;
+
+    task automatic fail(input string message);
+        errors++;
+        if (errors <= 60) begin
+            $display("ERROR at %0.3f ns: %s", $realtime, message);
+        end
+    endtask
+
+    task automatic finish_run();
+        errors += u_memory.errors;
+        $display("checks %0d, errors %0d, write bursts %0d, read bursts %0d", checks, errors,
+                 u_memory.bursts, u_memory.read_bursts);
+        if (errors == 0 && checks > 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Vectors
+    string case_name;
+    string test_name;
+    int seed;
+    int stall_percent;
+    logic [295:0] memory_beats [0:MEMORY_DEPTH - 1];
+    logic [295:0] page_beats [0:PAGE_DEPTH - 1];
+    logic [127:0] source_commands [0:COMMAND_DEPTH];
+    logic [63:0]  expected_records [0:RECORD_DEPTH];
+    logic [127:0] table_rows [0:256];
+    logic [31:0]  escape_entries [0:4];
+    int source_count;
+    int record_count;
+    int page_beat_count;
+    logic [255:0] expected_page [logic [34:0]];
+
+    // Expected records of each source command, in order
+    int expected_first [0:COMMAND_DEPTH - 1];
+    int expected_total [0:COMMAND_DEPTH - 1];
+    int expected_order [0:RECORD_DEPTH - 1];
+
+    function automatic string case_file(input string name);
+        return {"tests/cases/", case_name, "/", name};
+    endfunction
+
+    function automatic logic [39:0] command_base(input logic [127:0] desc);
+        return {desc[89:64], 14'h0};
+    endfunction
+
+    function automatic logic [15:0] command_tag(input logic [127:0] desc);
+        return desc[111:96];
+    endfunction
+
+    function automatic logic [63:0] expected_record(input int source, input int index);
+        return expected_records[1 + expected_order[expected_first[source] + index]];
+    endfunction
+
+    task automatic load_vectors();
+        int owner [0:RECORD_DEPTH - 1];
+        bit done [0:COMMAND_DEPTH - 1];
+        int fill [0:COMMAND_DEPTH - 1];
+        int memory_count;
+
+        $readmemh(case_file("mem.hex"), memory_beats);
+        $readmemh(case_file("pages.hex"), page_beats);
+        $readmemh(case_file("cmd.hex"), source_commands);
+        $readmemh(case_file("cpl.hex"), expected_records);
+        $readmemh(case_file("table.hex"), table_rows);
+        $readmemh(case_file("escape.hex"), escape_entries);
+        memory_count = int'(memory_beats[0]);
+        page_beat_count = int'(page_beats[0]);
+        source_count = int'(source_commands[0]);
+        record_count = int'(expected_records[0]);
+        if ($isunknown({memory_beats[0], page_beats[0], source_commands[0], expected_records[0], table_rows[0],
+                        escape_entries[0]}) || memory_count == 0 || source_count == 0 || record_count < source_count
+            || int'(table_rows[0]) != 256 || int'(escape_entries[0]) != 4) begin
+            fail({"vectors missing or short for case ", case_name});
+            finish_run();
+        end
+        for (int index = 0; index < memory_count; index++) begin
+            u_memory.preload(memory_beats[1 + index][295:256], memory_beats[1 + index][255:0]);
+        end
+        for (int index = 0; index < page_beat_count; index++) begin
+            expected_page[35'(page_beats[1 + index][295:261])] = page_beats[1 + index][255:0];
+        end
+
+        // Records go to the oldest source command of their tag that has not completed
+        for (int command = 0; command < source_count; command++) begin
+            done[command] = 1'b0;
+            expected_total[command] = 0;
+        end
+        for (int index = 0; index < record_count; index++) begin
+            logic [63:0] record;
+            record = expected_records[1 + index];
+            owner[index] = -1;
+            for (int command = 0; command < source_count; command++) begin
+                if (!done[command] && (record_kind(record) == RECORD_COMPLETION
+                        ? command_tag(source_commands[1 + command]) == record[15:0]
+                        : source_commands[1 + command][103:96] == record[61:54])) begin
+                    owner[index] = command;
+                    break;
+                end
+            end
+            if (owner[index] < 0) begin
+                fail($sformatf("cpl.hex record %0d has no command", index));
+                continue;
+            end
+            expected_total[owner[index]]++;
+            if (record_kind(record) == RECORD_COMPLETION) begin
+                done[owner[index]] = 1'b1;
+            end
+        end
+        for (int command = 0; command < source_count; command++) begin
+            expected_first[command] = command == 0 ? 0 : expected_first[command - 1] + expected_total[command - 1];
+            fill[command] = 0;
+            if (!done[command]) begin
+                fail($sformatf("cpl.hex has no completion for command %0d", command));
+            end
+        end
+        for (int index = 0; index < record_count; index++) begin
+            if (owner[index] >= 0) begin
+                expected_order[expected_first[owner[index]] + fill[owner[index]]] = index;
+                fill[owner[index]]++;
+            end
+        end
+        $display("case %s: %0d commands, %0d records, %0d page beats, %0d memory beats", case_name,
+                 source_count, record_count, page_beat_count, memory_count);
+    endtask
+
+    // Commands the bench issued and the design accepted
+    logic [127:0] issued_desc [0:ISSUE_DEPTH - 1];
+    int           issued_source [0:ISSUE_DEPTH - 1];
+    int           issued_mode [0:ISSUE_DEPTH - 1];
+    int           issued_state [0:ISSUE_DEPTH - 1];
+    bit           issued_abort [0:ISSUE_DEPTH - 1];
+    bit           issued_list_error [0:ISSUE_DEPTH - 1];
+    logic [31:0]  issued_error_unit [0:ISSUE_DEPTH - 1];
+    int accepted;
+    // Exact against the vectors, by the rules of a reset, or exact for a command cut short
+    localparam int EXACT = 0;
+    localparam int RULES = 1;
+    localparam int SHORT = 2;
+    localparam int OPEN = 0;
+    localparam int COMPLETE = 1;
+    localparam int FORGOTTEN = 2;
+
+    // Source -1 is a command of no units
+    logic [127:0] offer_desc [$];
+    int           offer_source [$];
+    int           offer_mode [$];
+    int           offered_source;
+    int           offered_mode;
+    int           offers_waiting;
+    int           command_gap;
+    longint       fab_cycle;
+
+    int unit_limit;
+
+    // Error responses the memory gives to the next command offered
+    bit list_error_next;
+    logic [31:0] error_unit_next;
+    bit resets_applied;
+
+    function automatic logic [127:0] make_command(input int source, input int copy);
+        logic [127:0] desc;
+        if (source < 0) begin
+            desc = '0;
+            desc[39:0] = 40'h00_0000_1000;
+            desc[89:64] = 26'h3FF_0000 + 26'(copy);
+        end else begin
+            desc = source_commands[1 + source];
+            desc[89:64] = desc[89:64] + 26'(COPY_OFFSET[39:14] * 26'(copy));
+            if (unit_limit != 0 && unit_limit < int'(desc[51:40])) begin
+                desc[51:40] = 12'(unit_limit);
+            end
+        end
+        if (copy != 0) begin
+            desc[111:96] = 16'hC000 | 16'(8'h80 + 8'(copy));
+        end
+        return desc;
+    endfunction
+
+    task automatic queue_command(input int source, input int copy, input int mode);
+        offer_desc.push_back(make_command(source, copy));
+        offer_source.push_back(source);
+        offer_mode.push_back(mode);
+        offers_waiting++;
+    endtask
+
+    // Offers a command at once, between clock edges
+    task automatic offer_now(input int source, input int copy, input int mode);
+        if (cmd_valid) begin
+            fail("bench: a command is already on offer");
+        end
+        cmd_valid = 1'b1;
+        cmd_desc = make_command(source, copy);
+        offers_waiting++;
+        offered_source = source;
+        offered_mode = mode;
+    endtask
+
+    always @(posedge clk_fab) begin
+        bit taken;
+        fab_cycle <= fab_cycle + 1;
+        taken = cmd_valid && cmd_ready === 1'b1;
+        if (taken) begin
+            offers_waiting--;
+            if (accepted < ISSUE_DEPTH) begin
+                issued_desc[accepted] = cmd_desc;
+                issued_source[accepted] = offered_source;
+                issued_mode[accepted] = offered_mode;
+                issued_state[accepted] = OPEN;
+                issued_abort[accepted] = 1'b0;
+                issued_list_error[accepted] = list_error_next;
+                issued_error_unit[accepted] = error_unit_next;
+                accepted++;
+            end
+        end
+        if (!cmd_valid || taken) begin
+            if (offer_desc.size() != 0 && $urandom_range(99) >= command_gap) begin
+                cmd_valid <= #(DRIVE_DELAY) 1'b1;
+                cmd_desc <= #(DRIVE_DELAY) offer_desc.pop_front();
+                offered_source <= #(DRIVE_DELAY) offer_source.pop_front();
+                offered_mode <= #(DRIVE_DELAY) offer_mode.pop_front();
+            end else begin
+                cmd_valid <= #(DRIVE_DELAY) 1'b0;
+            end
+        end
+    end
+
+    // Completion port
+    logic [63:0] received_record [$];
+    int          received_owner [$];
+    int cpl_stall;
+    bit cpl_hold;
+    bit error_injected;
+
+    function automatic bit listed(input int value, input int values [$]);
+        foreach (values[index]) begin
+            if (values[index] == value) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // Units of a command as the vectors give them
+    task automatic expected_units(input int source, output logic [31:0] numbers [$], output int outcomes [$],
+                                  output logic [39:0] addresses [$]);
+        numbers.delete();
+        outcomes.delete();
+        addresses.delete();
+        for (int index = 0; index < expected_total[source] - 1; index++) begin
+            logic [63:0] record;
+            record = expected_record(source, index);
+            numbers.push_back(record_unit(record));
+            if (record_kind(record) == RECORD_UPDATE) begin
+                outcomes.push_back(0);
+                addresses.push_back(command_base(source_commands[1 + source]) + 40'(PAGE_BYTES * record_page(record))
+                                    + 40'(16 * record_slot(record)));
+            end else begin
+                outcomes.push_back(record_reason(record));
+                addresses.push_back(40'h0);
+            end
+        end
+    endtask
+
+    function automatic logic [7:0] expected_byte(input logic [39:0] address);
+        logic [34:0] beat;
+        beat = 35'(address >> 5);
+        return expected_page.exists(beat) ? expected_page[beat][8 * int'(address[4:0]) +: 8] : 8'h00;
+    endfunction
+
+    // Header and body of a placed unit against the vectors
+    task automatic compare_unit(input logic [39:0] placed, input logic [39:0] reference, input logic [31:0] number);
+        int length;
+        length = 16 + int'({expected_byte(reference + 5), expected_byte(reference + 4)});
+        for (int index = 0; index < length; index++) begin
+            if (u_memory.read_byte(placed + 40'(index)) !== expected_byte(reference + 40'(index))) begin
+                fail($sformatf("unit %h placed at %h differs at byte %0d", number, placed, index));
+                break;
+            end
+        end
+    endtask
+
+    // The errored burst's page turns its mapping updates into axi_error failures
+    function automatic logic [63:0] adjusted_record(input int command, input int index, output bit removed_page);
+        logic [63:0] record;
+        logic [39:0] error_page;
+        record = retag_record(expected_record(issued_source[command], index), command_tag(issued_desc[command]));
+        removed_page = 1'b0;
+        if (!error_injected || u_memory.error_burst >= u_memory.bursts) begin
+            return record;
+        end
+        error_page = u_memory.burst_address[u_memory.error_burst] & ~40'(PAGE_BYTES - 1);
+        if (record_kind(record) == RECORD_UPDATE
+            && command_base(issued_desc[command]) + 40'(PAGE_BYTES * record_page(record)) == error_page) begin
+            removed_page = 1'b1;
+            return {RECORD_FAILURE, record[61:54], 6'(REASON_AXI_ERROR), 16'h0, record[31:0]};
+        end
+        return record;
+    endfunction
+
+    // Exact check against the vectors, retagged and moved to the command's own pages
+    task automatic check_exact(input int command, input logic [63:0] records [$]);
+        int source;
+        int failed_pages;
+        int moved_units;
+        logic [63:0] expected;
+        logic [39:0] original_base;
+        logic [39:0] base;
+        bit removed;
+        int removed_pages [$];
+
+        source = issued_source[command];
+        base = command_base(issued_desc[command]);
+        if (source < 0) begin
+            expected = {RECORD_COMPLETION, 40'h0, 6'h0, command_tag(issued_desc[command])};
+            if (records.size() != 1 || records[0] !== expected) begin
+                fail($sformatf("command %0d of no units: %0d records, last %h", command, records.size(),
+                               records[records.size() - 1]));
+            end
+            return;
+        end
+        if (records.size() != expected_total[source]) begin
+            fail($sformatf("command %0d: %0d records, expected %0d", command, records.size(), expected_total[source]));
+        end
+        moved_units = 0;
+        for (int index = 0; index < expected_total[source] - 1 && index < records.size(); index++) begin
+            expected = adjusted_record(command, index, removed);
+            if (removed) begin
+                logic [63:0] original;
+                original = expected_record(source, index);
+                moved_units++;
+                if (!listed(record_page(original), removed_pages)) begin
+                    removed_pages.push_back(record_page(original));
+                end
+            end
+            if (records[index] !== expected) begin
+                fail($sformatf("command %0d record %0d: %h, expected %h", command, index, records[index], expected));
+            end
+        end
+        expected = retag_record(expected_record(source, expected_total[source] - 1), command_tag(issued_desc[command]));
+        failed_pages = removed_pages.size();
+        if (failed_pages != 0) begin
+            $display("command %0d: %0d units of %0d pages failed by the error response", command, moved_units, failed_pages);
+        end
+        expected[57:46] = expected[57:46] - 12'(failed_pages);
+        expected[45:34] = expected[45:34] + 12'(moved_units);
+        expected[33:22] = expected[33:22] - 12'(moved_units);
+        if (records[records.size() - 1] !== expected) begin
+            fail($sformatf("command %0d completion %h, expected %h", command, records[records.size() - 1], expected));
+        end
+
+        // Pages, beat by beat
+        original_base = command_base(source_commands[1 + source]);
+        expected = expected_record(source, expected_total[source] - 1);
+        for (int index = 0; index < page_beat_count; index++) begin
+            logic [39:0] address;
+            address = page_beats[1 + index][295:256];
+            if (address >= original_base && address < original_base + 40'(PAGE_BYTES * int'(expected[57:46]))) begin
+                logic [39:0] moved;
+                moved = address - original_base + base;
+                checks++;
+                if (!u_memory.beat_written(moved)) begin
+                    fail($sformatf("command %0d: page beat at %h never written", command, moved));
+                    break;
+                end
+                if (u_memory.beat_data(moved) !== page_beats[1 + index][255:0]) begin
+                    fail($sformatf("command %0d: page beat at %h differs", command, moved));
+                    break;
+                end
+            end
+        end
+    endtask
+
+    // Rules for a command whose outcome depends on the timing of a reset
+    task automatic check_rules(input int command, input logic [63:0] records [$]);
+        int source;
+        logic [31:0] numbers [$];
+        int outcomes [$];
+        logic [39:0] addresses [$];
+        int next_unit;
+        int placed;
+        int failed;
+        int pages [$];
+        logic [63:0] completion;
+        logic [39:0] base;
+
+        source = issued_source[command];
+        completion = records[records.size() - 1];
+        base = command_base(issued_desc[command]);
+        if (source < 0) begin
+            if (records.size() != 1 || completion[57:22] != 36'h0 || completion[60] || completion[15:0] != command_tag(issued_desc[command])) begin
+                fail($sformatf("command %0d of no units: %0d records, completion %h", command, records.size(), completion));
+            end
+            return;
+        end
+        expected_units(source, numbers, outcomes, addresses);
+        while (numbers.size() > int'(issued_desc[command][51:40])) begin
+            void'(numbers.pop_back());
+            void'(outcomes.pop_back());
+            void'(addresses.pop_back());
+        end
+        if (issued_mode[command] == SHORT) begin
+            checks++;
+            for (int index = 0; index < numbers.size(); index++) begin
+                logic [63:0] expected;
+                expected = retag_record(expected_record(source, index), command_tag(issued_desc[command]));
+                if (index >= records.size() - 1 || records[index] !== expected) begin
+                    fail($sformatf("command %0d cut to %0d units: record %0d differs from %h", command, numbers.size(),
+                                   index, expected));
+                    break;
+                end
+            end
+            if (completion[61]) begin
+                fail($sformatf("command %0d cut short was aborted", command));
+            end
+        end
+        next_unit = 0;
+        placed = 0;
+        failed = 0;
+        for (int index = 0; index < records.size() - 1; index++) begin
+            logic [63:0] record;
+            int unit;
+            record = records[index];
+            unit = -1;
+            for (int candidate = next_unit; candidate < numbers.size(); candidate++) begin
+                if (numbers[candidate] == record_unit(record)) begin
+                    unit = candidate;
+                    break;
+                end
+            end
+            if (unit < 0) begin
+                fail($sformatf("command %0d: record %h out of unit order or unknown", command, record));
+                continue;
+            end
+            next_unit = unit + 1;
+            if (record_kind(record) == RECORD_UPDATE) begin
+                placed++;
+                if (outcomes[unit] != 0 || record_unit(record) == issued_error_unit[command]) begin
+                    fail($sformatf("command %0d: unit %h placed, expected to fail", command, record_unit(record)));
+                end else begin
+                    compare_unit(base + 40'(PAGE_BYTES * record_page(record)) + 40'(16 * record_slot(record)), addresses[unit],
+                                 record_unit(record));
+                end
+                if (!listed(record_page(record), pages)) begin
+                    pages.push_back(record_page(record));
+                end
+            end else begin
+                failed++;
+                if (record_reason(record) != outcomes[unit] && !(resets_applied && record_reason(record) == REASON_LOST)
+                    && !(record_unit(record) == issued_error_unit[command] && record_reason(record) == REASON_AXI_ERROR)) begin
+                    fail($sformatf("command %0d: unit %h failed with %0d, expected %0d", command, record_unit(record),
+                                   record_reason(record), outcomes[unit]));
+                end
+            end
+        end
+        $display("command %0d: %0d placed, %0d failed, completion %h", command, placed, failed, completion);
+        checks++;
+        if (issued_abort[command] && !completion[61]) begin
+            fail($sformatf("command %0d: completion %h without the aborted bit", command, completion));
+        end
+        if (completion[60] != issued_list_error[command]) begin
+            fail($sformatf("command %0d: completion %h, list error expected %b", command, completion, issued_list_error[command]));
+        end
+        if (completion[61]) begin
+            if (completion[57:22] != 36'h0) begin
+                fail($sformatf("command %0d: aborted completion %h with counts", command, completion));
+            end
+        end else begin
+            if (placed + failed != numbers.size() && !completion[60]) begin
+                fail($sformatf("command %0d: %0d of %0d units reported", command, placed + failed, numbers.size()));
+            end
+            if (int'(completion[33:22]) != placed || int'(completion[45:34]) != failed || int'(completion[57:46]) != pages.size()) begin
+                fail($sformatf("command %0d: completion %h for %0d placed, %0d failed, %0d pages", command, completion,
+                               placed, failed, pages.size()));
+            end
+        end
+    endtask
+
+    task automatic evaluate_command(input int command);
+        logic [63:0] records [$];
+        foreach (received_owner[index]) begin
+            if (received_owner[index] == command) begin
+                records.push_back(received_record[index]);
+            end
+        end
+        checks++;
+        if (issued_mode[command] == EXACT) begin
+            check_exact(command, records);
+        end else begin
+            check_rules(command, records);
+        end
+    endtask
+
+    // Each record goes to the oldest open command of its tag, and completions come in order
+    task automatic take_record(input logic [63:0] record);
+        int owner;
+        owner = -1;
+        for (int command = 0; command < accepted; command++) begin
+            if (issued_state[command] == OPEN) begin
+                if (record_kind(record) == RECORD_COMPLETION) begin
+                    owner = command;
+                    break;
+                end
+                if (issued_desc[command][103:96] == record[61:54]) begin
+                    owner = command;
+                    break;
+                end
+            end
+        end
+        if (owner < 0 || record_kind(record) == 2'b00
+            || (record_kind(record) == RECORD_COMPLETION && record[15:0] != command_tag(issued_desc[owner]))) begin
+            fail($sformatf("record %h belongs to no open command", record));
+            return;
+        end
+        received_record.push_back(record);
+        received_owner.push_back(owner);
+
+        // A mapping update only after its page is whole and every burst of it answered OKAY
+        if (record_kind(record) == RECORD_UPDATE) begin
+            string fault;
+            fault = u_memory.page_fault(command_base(issued_desc[owner]) + 40'(PAGE_BYTES * record_page(record)));
+            checks++;
+            if (fault != "") begin
+                fail($sformatf("mapping update %h released: %s", record, fault));
+            end
+        end
+        if (record_kind(record) == RECORD_COMPLETION) begin
+            issued_state[owner] = COMPLETE;
+            evaluate_command(owner);
+        end
+    endtask
+
+    // Port rules of the command and completion ports through resets
+    logic        last_cpl_valid;
+    logic        last_cpl_ready;
+    logic [63:0] last_cpl;
+    logic [63:0] reoffer_record;
+    bit          reoffer_pending;
+    logic [1:0]  fabric_reset_edges;
+    logic [1:0]  core_reset_edges;
+    bit          drain_pending;
+    bit          sweep_pending;
+    realtime     core_release_time;
+
+    always @(posedge clk_fab) begin
+        cpl_ready <= #(DRIVE_DELAY) !cpl_hold && $urandom_range(99) >= cpl_stall;
+        if (rst_fab_n !== 1'b1 && &fabric_reset_edges && cpl_valid !== 1'b0) begin
+            fail("cpl_valid in fabric reset");
+        end
+        if ((rst_fab_n !== 1'b1 && &fabric_reset_edges) || (rst_core_n !== 1'b1 && &core_reset_edges)) begin
+            if (cmd_ready !== 1'b0) begin
+                fail("cmd_ready in reset");
+            end
+        end
+        if (rst_fab_n === 1'b1) begin
+            if (last_cpl_valid && !last_cpl_ready && (cpl_valid !== 1'b1 || cpl_desc !== last_cpl)) begin
+                fail("completion changed before cpl_ready");
+            end
+            if (reoffer_pending && cpl_valid === 1'b1) begin
+                if (cpl_desc !== reoffer_record) begin
+                    fail($sformatf("completion %h offered after the fabric reset in place of %h", cpl_desc, reoffer_record));
+                end
+                reoffer_pending = 1'b0;
+            end
+            if (cpl_valid === 1'b1 && cpl_ready) begin
+                take_record(cpl_desc);
+            end
+            last_cpl_valid <= cpl_valid === 1'b1;
+        end else begin
+            if (last_cpl_valid && !last_cpl_ready && !reoffer_pending && (rst_core_n === 1'b1 || rst_ring_n === 1'b1)) begin
+                reoffer_record = last_cpl;
+                reoffer_pending = 1'b1;
+            end
+            last_cpl_valid <= 1'b0;
+        end
+        last_cpl_ready <= cpl_ready;
+        last_cpl <= cpl_desc;
+
+        // The command port opens only after the drain and the lanes' sweep
+        if (cmd_ready === 1'b1 && rst_fab_n === 1'b1 && rst_core_n === 1'b1) begin
+            if (drain_pending) begin
+                checks++;
+                if (u_memory.old_transactions() != 0) begin
+                    fail($sformatf("cmd_ready with %0d old transactions still to drain", u_memory.old_transactions()));
+                end
+                drain_pending = 1'b0;
+            end
+            if (sweep_pending) begin
+                checks++;
+                if ($realtime - core_release_time < 250.0 * core_period_ns) begin
+                    fail($sformatf("cmd_ready %0.1f ns after core reset, before the lanes' sweep", $realtime - core_release_time));
+                end
+                sweep_pending = 1'b0;
+            end
+        end
+        fabric_reset_edges <= {fabric_reset_edges[0], rst_fab_n !== 1'b1};
+        core_reset_edges <= {core_reset_edges[0], rst_core_n !== 1'b1};
+    end
+
+    // Ring
+    logic [1:0] ring_reset_edges;
+
+    always @(posedge clk_ring) begin
+        if (rst_ring_n !== 1'b1 && &ring_reset_edges && ring_out_valid !== 1'b0) begin
+            fail("ring_out_valid during ring reset");
+        end
+        ring_reset_edges <= {ring_reset_edges[0], rst_ring_n !== 1'b1};
+    end
+
+    task automatic ring_read(input int hops, input logic [9:0] address, output logic [31:0] data, output bit refused);
+        logic [47:0] response;
+        bit arrived;
+        u_ring.access(1'b0, hops, address, 32'h0, response, arrived);
+        checks++;
+        if (!arrived) begin
+            fail($sformatf("read of %h at hops %0d never returned", address, hops));
+        end else if (!response[FRAME_RESPONSE] || response[41:32] != address || response[FRAME_WRITE] || response[44:42] != 3'd0) begin
+            fail($sformatf("read of %h at hops %0d returned as %h", address, hops, response));
+        end else if (response[FRAME_ERROR] && response[31:0] != 32'h0) begin
+            fail($sformatf("refused read of %h returned data %h", address, response[31:0]));
+        end
+        data = response[31:0];
+        refused = response[FRAME_ERROR];
+    endtask
+
+    task automatic expect_read(input int hops, input logic [9:0] address, input logic [31:0] value, input logic [31:0] mask);
+        logic [31:0] data;
+        bit refused;
+        ring_read(hops, address, data, refused);
+        if (refused) begin
+            fail($sformatf("read of %h at hops %0d refused", address, hops));
+        end else if ((data & mask) !== (value & mask)) begin
+            fail($sformatf("register %h at hops %0d reads %h, expected %h", address, hops, data & mask, value & mask));
+        end
+    endtask
+
+    task automatic ring_write_stream(input int hops, input logic [9:0] addresses [$], input logic [31:0] values [$]);
+        logic [47:0] responses [$];
+        int lost;
+        u_ring.write_stream(hops, addresses, values, responses, lost);
+        checks++;
+        if (lost != 0) begin
+            fail($sformatf("%0d of %0d ring writes never returned", lost, addresses.size()));
+        end
+        foreach (responses[index]) begin
+            if (responses[index][FRAME_ERROR] || responses[index][41:32] != addresses[index]
+                || responses[index][31:0] != values[index]
+                || responses[index][FRAME_RESPONSE] != (hops != HOPS_BROADCAST)) begin
+                fail($sformatf("ring write %0d to %h returned as %h", index, addresses[index], responses[index]));
+                break;
+            end
+        end
+    endtask
+
+    // Every lane at once, by broadcast
+    task automatic load_escapes();
+        logic [9:0] addresses [$];
+        logic [31:0] values [$];
+        for (int code = 0; code < 4; code++) begin
+            addresses.push_back(LANE_ESC0 + 10'(code));
+            values.push_back(escape_entries[1 + code]);
+        end
+        ring_write_stream(HOPS_BROADCAST, addresses, values);
+    endtask
+
+    task automatic load_tables();
+        logic [9:0] addresses [$];
+        logic [31:0] values [$];
+        addresses.push_back(LANE_ENC_ROW);
+        values.push_back(32'h0);
+        for (int row = 0; row < 256; row++) begin
+            for (int code = 0; code < 4; code++) begin
+                addresses.push_back(LANE_ENC_DATA0 + 10'(code));
+                values.push_back(table_rows[1 + row][32 * code +: 32]);
+            end
+        end
+        ring_write_stream(HOPS_BROADCAST, addresses, values);
+        load_escapes();
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_read(lane + 1, LANE_ESC0 + 10'(lane), escape_entries[1 + lane], 32'hFFFFFFFF);
+        end
+    endtask
+
+    // Resets
+    task automatic pulse_resets(input bit core, input bit fabric, input bit ring, input realtime length);
+        if (!(core && fabric && ring)) begin
+            drain_pending = drain_pending || core || fabric;
+        end
+        resets_applied = 1'b1;
+        if (core) begin
+            rst_core_n = 1'b0;
+        end
+        if (fabric) begin
+            rst_fab_n = 1'b0;
+        end
+        if (ring) begin
+            rst_ring_n = 1'b0;
+        end
+        if (core && fabric && ring) begin
+            forget_commands();
+        end
+        #(length);
+        rst_core_n = 1'b1;
+        rst_fab_n = 1'b1;
+        rst_ring_n = 1'b1;
+        if (core) begin
+            sweep_pending = 1'b1;
+            core_release_time = $realtime;
+        end
+    endtask
+
+    // Power-on clears the bridges, so commands in flight end without a completion
+    task automatic forget_commands();
+        for (int command = 0; command < accepted; command++) begin
+            if (issued_state[command] == OPEN) begin
+                issued_state[command] = FORGOTTEN;
+            end
+        end
+        offer_desc.delete();
+        offer_source.delete();
+        offer_mode.delete();
+        offers_waiting = 0;
+        cmd_valid = 1'b0;
+        reoffer_pending = 1'b0;
+        drain_pending = 1'b0;
+    endtask
+
+    task automatic power_on();
+        rst_core_n = 1'b0;
+        rst_fab_n = 1'b0;
+        rst_ring_n = 1'b0;
+        #(RESET_NS + 7.0);
+        rst_core_n = 1'b1;
+        rst_fab_n = 1'b1;
+        rst_ring_n = 1'b1;
+        core_release_time = $realtime;
+        sweep_pending = 1'b1;
+        u_ring.idle(4);
+    endtask
+
+    // Waits for every offered command to complete, while the design shows progress
+    task automatic wait_commands(input longint limit_cycles);
+        longint activity;
+        longint last_activity;
+        longint last_change;
+        last_activity = -1;
+        last_change = fab_cycle;
+        while (offers_waiting != 0 || open_commands() != 0) begin
+            @(posedge clk_fab);
+            activity = longint'(received_record.size()) + longint'(u_memory.bursts) + longint'(u_memory.read_bursts)
+                       + longint'(accepted);
+            if (activity != last_activity) begin
+                last_activity = activity;
+                last_change = fab_cycle;
+            end
+            if (fab_cycle - last_change > limit_cycles) begin
+                fail($sformatf("watchdog: %0d commands open, %0d waiting, nothing moved for %0d cycles",
+                               open_commands(), offers_waiting, limit_cycles));
+                finish_run();
+            end
+        end
+    endtask
+
+    function automatic int open_commands();
+        int count;
+        count = 0;
+        for (int command = 0; command < accepted; command++) begin
+            count += int'(issued_state[command] == OPEN);
+        end
+        return count;
+    endfunction
+
+    // Nothing written outside the pages of accepted commands
+    task automatic check_write_regions();
+        logic [39:0] bases [$];
+        int stray;
+        for (int command = 0; command < accepted; command++) begin
+            bases.push_back(command_base(issued_desc[command]));
+        end
+        stray = u_memory.beats_outside(bases, 40'(PAGE_BYTES * 4096));
+        checks++;
+        if (stray != 0) begin
+            fail($sformatf("%0d beats written outside the commands' pages", stray));
+        end
+    endtask
+
+    // Register counts of a run without core reset
+    task automatic check_counters();
+        int commands;
+        int placed;
+        int failed;
+        int pages;
+        commands = 0;
+        placed = 0;
+        failed = 0;
+        pages = 0;
+        foreach (received_record[index]) begin
+            if (record_kind(received_record[index]) == RECORD_COMPLETION) begin
+                commands++;
+                placed += int'(received_record[index][33:22]);
+                failed += int'(received_record[index][45:34]);
+                pages += int'(received_record[index][57:46]);
+            end
+        end
+        expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
+        expect_read(0, TOP_STATUS, 32'h0, 32'h3);
+        expect_read(0, TOP_COMMANDS, 32'(commands), 32'hFFFFFFFF);
+        expect_read(0, TOP_PLACED, 32'(placed), 32'hFFFFFFFF);
+        expect_read(0, TOP_FAILED, 32'(failed), 32'hFFFFFFFF);
+        expect_read(0, TOP_PAGES, 32'(pages), 32'hFFFFFFFF);
+    endtask
+
+    // Runs
+    task automatic run_case();
+        for (int command = 0; command < source_count; command++) begin
+            queue_command(command, 0, EXACT);
+        end
+        wait_commands(50000);
+        check_write_regions();
+        check_counters();
+    endtask
+
+    // Completions held back until the design has stopped for want of them
+    task automatic test_completion_hold();
+        longint activity;
+        longint last_activity;
+        longint quiet_since;
+        cpl_hold = 1'b1;
+        for (int command = 0; command < source_count; command++) begin
+            queue_command(command, 0, EXACT);
+        end
+        last_activity = -1;
+        quiet_since = fab_cycle;
+        while (u_memory.bursts < 8 || fab_cycle - quiet_since < 15000) begin
+            @(posedge clk_fab);
+            activity = longint'(u_memory.bursts) + longint'(u_memory.read_bursts) + longint'(accepted);
+            if (activity != last_activity) begin
+                last_activity = activity;
+                quiet_since = fab_cycle;
+            end
+            if (fab_cycle - quiet_since > 100000) begin
+                fail("design stopped with completions held before writing two pages");
+                break;
+            end
+        end
+        checks++;
+        if (cpl_valid !== 1'b1) begin
+            fail("completions held, but the design has no record on offer");
+        end
+        $display("completions held for %0d fab cycles, %0d pages written", fab_cycle, u_memory.bursts / 4);
+        cpl_hold = 1'b0;
+        wait_commands(50000);
+        check_write_regions();
+        check_counters();
+    endtask
+
+    function automatic logic [39:0] read_address(input logic [39:0] address);
+        logic [39:0] value;
+        for (int index = 0; index < 5; index++) begin
+            value[8 * index +: 8] = u_memory.read_byte(address + 40'(index));
+        end
+        return value;
+    endfunction
+
+    // Error responses on a page burst, on a unit's fetch and on a unit list
+    task automatic test_axi_errors();
+        logic [39:0] list_address;
+        logic [39:0] entry;
+        int error_unit;
+
+        u_memory.error_burst = 1;
+        error_injected = 1'b1;
+        queue_command(0, 0, EXACT);
+        if (source_count > 1) begin
+            list_address = source_commands[2][39:0];
+            error_unit = int'(source_commands[2][51:40]) / 2;
+            entry = list_address + 40'(16 * error_unit);
+            u_memory.error_read_address = read_address(entry);
+            u_memory.error_read_armed = 1'b1;
+            error_unit_next = {u_memory.read_byte(entry + 11), u_memory.read_byte(entry + 10), u_memory.read_byte(entry + 9),
+                               u_memory.read_byte(entry + 8)};
+            queue_command(1, 0, RULES);
+            wait_commands(50000);
+            checks++;
+            if (u_memory.error_read_armed) begin
+                fail("the fetch error was never given");
+            end
+            error_unit_next = 32'hFFFF_FFFF;
+        end
+        wait_commands(50000);
+        checks++;
+        if (u_memory.bursts <= 1) begin
+            fail("the write error was never given");
+        end
+
+        // The list error ends a copy of the first command
+        u_memory.error_read_address = source_commands[1][39:0];
+        u_memory.error_read_armed = 1'b1;
+        list_error_next = 1'b1;
+        queue_command(0, 1, RULES);
+        wait_commands(50000);
+        list_error_next = 1'b0;
+        checks++;
+        if (u_memory.error_read_armed) begin
+            fail("the list error was never given");
+        end
+        check_write_regions();
+        check_counters();
+    endtask
+
+    // Lane results seen over the ring, for the throughput figures
+    longint lane_first [0:LANES - 1];
+    longint lane_last [0:LANES - 1];
+    int     lane_units [0:LANES - 1];
+    longint core_cycle;
+
+    always @(posedge clk_core) begin
+        core_cycle <= core_cycle + 1;
+    end
+
+    task automatic test_workload();
+        bit polling;
+        real total;
+        real slowest;
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_units[lane] = 0;
+            lane_first[lane] = 0;
+            lane_last[lane] = 0;
+        end
+        for (int command = 0; command < source_count; command++) begin
+            queue_command(command, 0, EXACT);
+        end
+        polling = 1'b1;
+        fork
+            begin
+                while (polling) begin
+                    for (int lane = 0; lane < LANES; lane++) begin
+                        logic [31:0] units;
+                        bit refused;
+                        ring_read(lane + 1, LANE_UNITS, units, refused);
+                        if (!refused && int'(units) != lane_units[lane]) begin
+                            if (lane_units[lane] == 0) begin
+                                lane_first[lane] = core_cycle;
+                            end
+                            lane_units[lane] = int'(units);
+                            lane_last[lane] = core_cycle;
+                        end
+                    end
+                end
+            end
+            begin
+                wait_commands(50000);
+                polling = 1'b0;
+            end
+        join
+        total = 0.0;
+        slowest = 1.0e9;
+        for (int lane = 0; lane < LANES; lane++) begin
+            real rate;
+            if (lane_units[lane] < 3) begin
+                fail($sformatf("lane %0d finished %0d units, too few to measure", lane, lane_units[lane]));
+                continue;
+            end
+            rate = real'(UNIT_BYTES * (lane_units[lane] - 1)) / real'(lane_last[lane] - lane_first[lane]);
+            $display("lane %0d: %0d units, %0.4f bytes a cycle", lane, lane_units[lane], rate);
+            total += rate;
+            slowest = rate < slowest ? rate : slowest;
+        end
+        checks++;
+        $display("FIGURE input_bytes_per_cycle %0.4f", total);
+        $display("FIGURE lane_bytes_per_cycle %0.4f", slowest);
+        check_write_regions();
+        check_counters();
+    endtask
+
+    // Offers a command in the first fabric cycle, or leaves the one on offer there
+    task automatic offer_first(input int source, input int copy, input int mode);
+        if (cmd_valid) begin
+            queue_command(source, copy, mode);
+        end else begin
+            offer_now(source, copy, mode);
+        end
+    endtask
+
+    // Fabric reset alone at W beat 40 with reads outstanding, a command in the first cycle after
+    task automatic test_fabric_reset(input int copy);
+        int drained;
+        u_memory.read_latency = 200;
+        queue_command(0, copy, RULES);
+        while (!(u_memory.write_beat == 40 && u_memory.reads_outstanding != 0) && offers_waiting + open_commands() != 0) begin
+            @(negedge clk_fab);
+        end
+        checks++;
+        if (offers_waiting + open_commands() == 0) begin
+            fail("no write reached beat 40 with reads outstanding");
+            finish_run();
+        end
+        $display("fabric reset after beat %0d of burst %0d with %0d reads outstanding", u_memory.write_beat,
+                 u_memory.write_burst, u_memory.reads_outstanding);
+        drained = u_memory.drained_beats;
+        pulse_resets(1'b0, 1'b1, 1'b0, RESET_NS);
+        unit_limit = LANES;
+        offer_first(0, copy + 1, SHORT);
+        unit_limit = 0;
+        u_memory.read_latency = 4;
+        wait_commands(50000);
+        check_write_regions();
+        checks++;
+        if (u_memory.drained_beats - drained < 128 - 40 - 1) begin
+            fail($sformatf("%0d beats drained with WSTRB 0 after the fabric reset", u_memory.drained_beats - drained));
+        end
+    endtask
+
+    // Core reset alone in the middle of a page burst, on a command cut to the given units (0 for all)
+    task automatic test_core_reset(input int copy, input int cut_units);
+        logic [39:0] cut_page;
+        int cut_burst;
+        int cut_command;
+        logic [47:0] response;
+        bit arrived;
+        int drained;
+
+        u_memory.read_latency = 40;
+        cut_command = accepted;
+        unit_limit = cut_units;
+        queue_command(0, copy, RULES);
+        unit_limit = 0;
+        while (u_memory.write_beat != 64 && offers_waiting + open_commands() != 0) begin
+            @(negedge clk_fab);
+        end
+        checks++;
+        if (offers_waiting + open_commands() == 0) begin
+            fail("no page write reached beat 64");
+            finish_run();
+        end
+        issued_abort[cut_command] = 1'b1;
+        cut_burst = u_memory.write_burst;
+        cut_page = u_memory.burst_address[cut_burst] & ~40'(PAGE_BYTES - 1);
+        $display("core reset after beat 64 of burst %0d, page %h", cut_burst, cut_page);
+        drained = u_memory.drained_beats;
+        // Held longer than the minimum, so that a ring access is refused within it
+        fork
+            pulse_resets(1'b1, 1'b0, 1'b0, 3.0 * RESET_NS);
+            begin
+                @(posedge clk_ring);
+                u_ring.flush();
+                u_ring.idle(3);
+                u_ring.send(ring_frame(1'b0, 1, LANE_UNITS, 32'h0));
+                u_ring.wait_return(response, arrived);
+                checks++;
+                if (!arrived || response[47:46] != 2'b11 || response[31:0] != 32'h0) begin
+                    fail($sformatf("lane counter read during core reset returned as %h", response));
+                end
+            end
+        join
+
+        // First cycle after release: a command with no units, and a read of a lane counter
+        offer_first(-1, copy + 1, EXACT);
+        @(posedge clk_ring);
+        u_ring.flush();
+        u_ring.send(ring_frame(1'b0, 1, LANE_UNITS, 32'h0));
+        u_ring.wait_return(response, arrived);
+        checks++;
+        if (!arrived || !response[FRAME_RESPONSE] || response[31:0] != 32'h0) begin
+            fail($sformatf("lane counter read in the first ring cycle after core reset returned as %h", response));
+        end
+        u_ring.idle(4);
+        load_escapes();
+        if (cut_units != 0) begin
+            unit_limit = LANES;
+            queue_command(0, copy + 2, SHORT);
+            unit_limit = 0;
+        end else begin
+            queue_command(0, copy + 2, EXACT);
+        end
+        u_memory.read_latency = 4;
+        wait_commands(50000);
+        check_write_regions();
+
+        // Nothing reached the cut page after its burst
+        checks++;
+        for (int burst = cut_burst + 1; burst < u_memory.bursts; burst++) begin
+            if ((u_memory.burst_address[burst] & ~40'(PAGE_BYTES - 1)) == cut_page) begin
+                fail($sformatf("burst %0d writes the cut page again", burst));
+            end
+        end
+        if (!u_memory.burst_old[cut_burst]) begin
+            fail("cut burst not seen as in flight");
+        end
+        if (u_memory.drained_beats == drained) begin
+            fail("no beat drained with WSTRB 0 after the core reset");
+        end
+        $display("%0d beats drained with WSTRB 0 after the core reset", u_memory.drained_beats - drained);
+    endtask
+
+    // Ring reset alone while commands run and the ring is busy
+    task automatic test_ring_reset();
+        bit polling;
+        int reads;
+        bit active_seen;
+        logic [47:0] response;
+        bit arrived;
+
+        // Refused accesses at the top's stop
+        u_ring.access(1'b0, 0, 10'h3FF, 32'h0, response, arrived);
+        checks++;
+        if (!arrived || response != (ring_frame(1'b0, 0, 10'h3FF, 32'h0) | 48'hC000_0000_0000)) begin
+            fail($sformatf("read of an unused top register returned as %h", response));
+        end
+        u_ring.access(1'b1, 0, TOP_PAGES, 32'h5, response, arrived);
+        checks++;
+        if (!arrived || response[47:46] != 2'b11 || response[45:32] != {1'b1, 3'd0, TOP_PAGES}) begin
+            fail($sformatf("write to a read-only top register returned as %h", response));
+        end
+        u_ring.access(1'b0, HOPS_BROADCAST, LANE_ID, 32'h0, response, arrived);
+        checks++;
+        if (!arrived || !response[FRAME_ERROR]) begin
+            fail($sformatf("broadcast read returned as %h", response));
+        end
+
+        for (int command = 0; command < source_count; command++) begin
+            queue_command(command, 0, EXACT);
+        end
+        polling = 1'b1;
+        reads = 0;
+        active_seen = 1'b0;
+        fork
+            begin
+                while (polling) begin
+                    u_ring.access(1'b0, reads % (LANES + 1), reads % (LANES + 1) == 0 ? TOP_STATUS : LANE_UNITS, 32'h0,
+                                  response, arrived);
+                    active_seen = active_seen || arrived && reads % (LANES + 1) == 0 && response[0];
+                    reads++;
+                end
+            end
+            begin
+                while (u_memory.read_bursts < 4) begin
+                    @(posedge clk_fab);
+                end
+                repeat ($urandom_range(3000)) @(posedge clk_core);
+                #0.37;
+                pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+                polling = 1'b0;
+            end
+        join
+        checks++;
+        if (reads < 3 || !active_seen) begin
+            fail("no ring traffic before the ring reset, or STATUS never showed a command active");
+        end
+
+        // First cycle after release: served or lost, never wrong
+        @(posedge clk_ring);
+        u_ring.flush();
+        u_ring.send(ring_frame(1'b0, 0, TOP_ID, 32'h0));
+        u_ring.wait_return(response, arrived);
+        if (arrived && response != (ring_frame(1'b0, 0, TOP_ID, TOP_ID_VALUE) | 48'h8000_0000_0000)) begin
+            fail($sformatf("first read after the ring reset returned as %h", response));
+        end
+        expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_read(lane + 1, LANE_ID, LANE_ID_VALUE, 32'hFFFFFFFF);
+            expect_read(lane + 1, LANE_ESC0 + 10'(lane), escape_entries[1 + lane], 32'hFFFFFFFF);
+        end
+        wait_commands(50000);
+        check_write_regions();
+        check_counters();
+    endtask
+
+    // Resets at their minimum length at every cycle offset of a transfer between clocks
+    task automatic test_reset_sweep(inout int copy);
+        logic [31:0] old_row;
+        old_row = 32'h0;
+        for (int step = 0; step < 44; step++) begin
+            bit core;
+            bit fabric;
+            bit ring;
+            bit ring_transfer;
+            int offset;
+            logic [31:0] row;
+            logic [31:0] data;
+            bit refused;
+
+            // Power-on against a command (0-11) and a ring write (12-19), core (20-27), fabric (28-35), ring (36-43)
+            core = step < 28;
+            fabric = step < 20 || step >= 28 && step < 36;
+            ring = step < 20 || step >= 36;
+            ring_transfer = step >= 12 && step < 20 || step >= 36;
+            offset = step < 12 ? step : (step - 12) % 8;
+            row = 32'(step + 1);
+
+            if (ring_transfer) begin
+                @(posedge clk_ring);
+                u_ring.flush();
+                u_ring.send(ring_frame(1'b1, 1, LANE_ENC_ROW, row));
+                u_ring.idle(offset);
+            end else begin
+                int accepted_before;
+                int waited;
+                accepted_before = accepted;
+                queue_command(-1, copy, RULES);
+                copy++;
+                waited = 0;
+                while (accepted == accepted_before) begin
+                    @(posedge clk_fab);
+                    waited++;
+                    if (waited > 20000) begin
+                        fail($sformatf("step %0d: command never accepted", step));
+                        finish_run();
+                    end
+                end
+                repeat (offset) @(posedge clk_fab);
+            end
+            #(real'($urandom_range(997)) / 1000.0);
+            pulse_resets(core, fabric, ring, RESET_NS);
+            u_ring.idle(12);
+            u_ring.flush();
+
+            // Open commands complete, the ring answers, a new command goes through
+            wait_commands(50000);
+            ring_read(1, LANE_ENC_ROW, data, refused);
+            if (refused || data[7:0] != old_row[7:0] && !(ring_transfer && data[7:0] == row[7:0])
+                && !(core && data[7:0] == 8'h0)) begin
+                fail($sformatf("step %0d: lane ENC_ROW reads %h after the reset, written %h over %h", step, data, row, old_row));
+            end
+            old_row = data;
+            expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
+            queue_command(-1, copy, EXACT);
+            copy++;
+            wait_commands(50000);
+        end
+
+        load_escapes();
+    endtask
+
+    // The sweep, then the fabric and core resets in mid-traffic
+    task automatic test_resets();
+        int copy;
+        copy = 1;
+        test_reset_sweep(copy);
+        test_fabric_reset(copy);
+        test_core_reset(copy + 2, 5);
+    endtask
+
+    // Run control
+    initial begin
+        errors = 0;
+        checks = 0;
+        accepted = 0;
+        fab_cycle = 0;
+        core_cycle = 0;
+        command_gap = 0;
+        cpl_stall = 0;
+        cpl_hold = 1'b0;
+        error_injected = 1'b0;
+        reoffer_pending = 1'b0;
+        drain_pending = 1'b0;
+        sweep_pending = 1'b0;
+        fabric_reset_edges = 2'b00;
+        core_reset_edges = 2'b00;
+        ring_reset_edges = 2'b00;
+        last_cpl_valid = 1'b0;
+        cmd_valid = 1'b0;
+        cmd_desc = '0;
+        offers_waiting = 0;
+        offered_source = 0;
+        offered_mode = EXACT;
+        unit_limit = 0;
+        list_error_next = 1'b0;
+        error_unit_next = 32'hFFFF_FFFF;
+        resets_applied = 1'b0;
+        if (!$value$plusargs("case=%s", case_name)) begin
+            case_name = "top_basic";
+        end
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "case";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        if (!$value$plusargs("stall=%d", stall_percent)) begin
+            stall_percent = 0;
+        end
+        void'($urandom(seed));
+        $display("top bench: case %s, test %s, seed %0d, stall %0d%%, clk_core %0.4f ns",
+                 case_name, test_name, seed, stall_percent, core_period_ns);
+        load_vectors();
+        u_memory.ready_percent = 100 - stall_percent;
+        u_memory.valid_percent = 100 - stall_percent;
+        cpl_stall = stall_percent;
+        command_gap = stall_percent;
+        power_on();
+        expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
+        load_tables();
+        case (test_name)
+            "case": run_case();
+            "completion_hold": test_completion_hold();
+            "axi_errors": test_axi_errors();
+            "workload": test_workload();
+            "fabric_reset": test_fabric_reset(0);
+            "core_reset": test_core_reset(0, 0);
+            "resets": test_resets();
+            "ring_reset": test_ring_reset();
+            "reset_sweep": begin
+                int copy;
+                copy = 1;
+                test_reset_sweep(copy);
+                test_core_reset(copy, 0);
+            end
+            default: fail({"unknown test ", test_name});
+        endcase
+        finish_run();
+    end
+
+    // Overall watchdog
+    initial begin
+        real limit_us;
+        if (!$value$plusargs("timeout_us=%f", limit_us)) begin
+            limit_us = 1000.0;
+        end
+        #(limit_us * 1000.0);
+        fail("watchdog: run did not finish");
+        finish_run();
+    end
+
+endmodule
