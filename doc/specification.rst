@@ -539,17 +539,34 @@ Floorplan and sizes
 The lane outline is fixed at RTL freeze from its placed cell area at 66%
 utilization, defined as standard-cell area (taps included, fill and decap
 excluded) over the core area outside macros and their keep-outs, measured after
-placement with scan flops and before the clock tree. The first outline is about
-125 x 250 um; the top is a 3:2 rectangle of about 550 x 367 um with the four
-lanes in a row along its north edge, plain channels of at most 10 um between
-them, and its own logic and macros in a strip along the south edge.
+placement with scan flops and before the clock tree. The lane has about 31,000
+placed cells (28,200 synthesized, 8,400 flip-flops) instead of the planned
+70,000, because the logic that the function needs at ``WALKERS = 4`` is that
+size, and no logic is added to reach a size. The planned size is therefore
+corrected to 31,000 cells a lane.
+
+With so little logic the lane's outline is set by its macros, not by its
+cells. The west pair's columns are 210 um tall, and the macros with their
+keep-outs take about 14,000 um2 whatever the outline. A strip between macros
+narrower than about 18 um holds no rows, because rows under 14 um beside a
+macro get no taps. The lane is therefore **109.2 x 226 um**: four columns of
+16.72 um, two channels of 20 um and the backs of the two pairs meeting in the
+middle, and the west pair's height with its keep-out and the 61 west pins
+under it. It reaches **55.2%** utilization (5,512 um2 of cells in 9,980 um2 of
+rows, run ``lane-place-01``). 66% would need about 8,350 um2 of rows, which is
+less than the columns leave, so the 66% target cannot be met with this column
+scheme at this logic size; it stays open. The top, a 3:2 rectangle with the
+four lanes in a row along its north edge, plain channels of at most 10 um
+between them and its own logic and macros in a strip along the south edge,
+follows from the lane's outline.
 
 Inside a lane the macros stand in four columns, two facing pairs with their pin
 edges toward the logic between them. In the west pair each column holds a head
 bank above four link banks, one column per half, and each walker sits in the
 channel between its two link banks. In the east pair each column holds four
-history banks, one column per half. The encode table, decode table and
-histogram stand under the east pair along the south edge, next to the decoder,
+history banks, one column per half. The encode table stands under one east
+column, and the decode table and histogram stacked under the other, at the
+west side of that column facing the east channel, next to the decoder,
 expander, encoder and the lane's pins.
 
 Lanes route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power.

@@ -5,7 +5,8 @@ BUILD        ?= build
 BUILD_DIR     = $(abspath $(BUILD))
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
-FLOW_THREADS ?= 4
+# Placement depends on the thread count, so it is fixed for repeatable runs.
+FLOW_THREADS  = 4
 
 LANE_RTL  ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL   ?= $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))

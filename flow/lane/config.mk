@@ -19,11 +19,15 @@ export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef
 export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # Floorplan
-# The outline comes from the placed cell area at 66% utilization.
+# The height is the west pair (a head bank over four link banks, 210 um) with
+# its keep-out and the west pins under it. The width is the four columns and
+# the two 20 um channels, whose rows keep the 14 um that taps need. The backs
+# of the two pairs meet in the middle, because a strip there narrower than
+# 18 um would hold no rows.
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
-LANE_WIDTH  ?= 125
-LANE_HEIGHT ?= 250
+LANE_WIDTH  ?= 109.2
+LANE_HEIGHT ?= 226
 export FOOTPRINT_TCL       = $(FLOW_DIR)/lane/pins.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
@@ -45,6 +49,7 @@ export MACRO_PIN_RESERVE_DENSITY  = 50
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
 export PDN_TCL     = $(FLOW_DIR)/lane/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/common/floorplan_def.tcl
 
 # Scan
 export SCAN_CHAINS       = 8

@@ -33,15 +33,16 @@ foreach half {0 1} x [list $half0_east_x $half1_east_x] side {east west} {
     place_column $stack $x $core_top $side
 }
 
-# South tables: encode under history half 1, decode and histogram under half 0
-# facing it, so that code selection sits between the histogram and the codes
+# South tables: encode under history half 1, decode and histogram stacked under
+# half 0. All three face the east channel, so that code selection sits between
+# the histogram and the codes. The narrow tables stand at the west side of their
+# column: their backs then meet the west pair, and the strip they leave free
+# widens the channel rows in front of them.
 set encode [macro_matching fakeram_256x128 {.}]
 place_column_up [list $encode] $half1_east_x $core_bottom west
 set decode [macro_matching fakeram7_256x32 {decod}]
 set histogram [macro_matching fakeram7_256x32 {hist}]
-set table_width [ord::dbu_to_microns [[$decode getMaster] getWidth]]
-set table_x [expr {$half0_east_x + $history_width - $table_width}]
-place_column_up [list $decode $histogram] $table_x $core_bottom east
+place_column_up [list $decode $histogram] $half0_east_x $core_bottom east
 
 # Room for hold buffers on every SRAM input
 foreach inst [[ord::get_db_block] getInsts] {
