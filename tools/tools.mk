@@ -15,3 +15,7 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 # Simulation and equivalence
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
+
+# Equivalence, reset and scan checks
+include $(dir $(lastword $(MAKEFILE_LIST)))equiv.mk
+include $(dir $(lastword $(MAKEFILE_LIST)))sim.mk

@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+"""Equivalence of one level's netlist to its RTL with eqcheck."""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
+
+
+def ports_to_wires(text, module, ports):
+    """Take output ports off a module and keep their nets as wires."""
+    start = re.search(r"\bmodule\s+" + re.escape(module) + r"\s*\(", text)
+    if not start:
+        sys.exit(f"no module {module} in the netlist")
+    header_end = text.index(");", start.end())
+    header = text[start.end():header_end]
+    for port in ports:
+        header = re.sub(r"\s*,\s*" + port + r"\b(?!\[)", "", header)
+        header = re.sub(r"^\s*" + port + r"\s*,", "", header)
+    text = text[:start.end()] + header + text[header_end:]
+    for port in ports:
+        text, count = re.subn(r"\boutput(\s+\[\d+:\d+\])?\s+" + port + r"\s*;", r"wire\1 " + port + ";", text)
+        if count != 1:
+            sys.exit(f"expected one declaration of the output {port}, found {count}")
+    return text
+
+
+def drop_box_pins(text, box, pins):
+    """Leave pins of a black box out of its instances and of its declaration."""
+    def strip_connections(match):
+        body = match.group(0)
+        for pin in pins:
+            body = re.sub(r"\.\s*" + pin + r"\s*\((?:[^()]|\{[^}]*\})*\)\s*,?", "", body)
+        return re.sub(r",(\s*)\)\s*;$", r"\1);", body)
+
+    text = re.sub(r"^\s*" + re.escape(box) + r"\s+\S+\s*\(.*?\)\s*;", strip_connections, text, flags=re.M | re.S)
+    return text
+
+
+def drop_box_ports(text, box, pins):
+    """The same pins off the black box's own module."""
+    match = re.search(r"module\s+" + re.escape(box) + r"\s*\((.*?)\);(.*?)endmodule", text, re.S)
+    if not match:
+        sys.exit(f"no black box {box} among the boxes")
+    header, body = match.group(1), match.group(2)
+    header = ", ".join(name.strip() for name in header.split(",") if name.strip() not in pins)
+    body = "".join(line + "\n" for line in body.split("\n")
+                   if not re.match(r"\s*(input|output)\b.*\b(" + "|".join(pins) + r")\s*;", line) and line.strip())
+    return text[:match.start()] + f"module {box}({header});\n{body}endmodule" + text[match.end():]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--cell-libs", nargs="+", required=True)
+    parser.add_argument("--macro-libs", nargs="*", default=[])
+    parser.add_argument("--box-libs", nargs="*", default=[], help="libraries of cells that the RTL instantiates")
+    parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--box-pins", nargs="*", default=[], help="pins of the black boxes left out, both sides")
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--stages", help="stages folder of synthesis, as hints")
+    parser.add_argument("--scan", action="store_true", help="the netlist holds stitched scan chains")
+    parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--synthesis", default="gatesyn", help="synthesis executable, which writes the reference")
+    parser.add_argument("--checker", default="eqcheck")
+    arguments = parser.parse_args()
+
+    # eqcheck refuses paths through a link and inputs in its own folder
+    work = Path(arguments.work).resolve()
+    if work.exists():
+        shutil.rmtree(work)
+    inputs = work / "in"
+    inputs.mkdir(parents=True)
+    started = time.time()
+
+    # Reference
+    reference = [arguments.synthesis, "ref", "--top", arguments.top, "--ignore-assertions",
+                 "-o", str(inputs / "ref.v"), "--findings", str(inputs / "ref.findings")]
+    for library in arguments.box_libs + arguments.macro_libs:
+        reference += ["--lib", library]
+    for box in arguments.blackbox:
+        reference += ["--blackbox", box]
+    if arguments.scan:
+        reference += ["--remove-port", "scan_out"]
+    reference += [str(Path(source).resolve()) for source in arguments.rtl]
+    with open(work / "ref.log", "w") as log:
+        if subprocess.run(reference, cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            print((work / "ref.log").read_text()[-2000:])
+            sys.exit(f"FAIL {arguments.top} equivalence: no reference")
+    findings = (inputs / "ref.findings").read_text().split("\n")
+    kinds = {line.split()[0] for line in findings if line.strip()}
+
+    # Netlist copy: no physical cells, and no scan outputs under scan
+    netlist = Path(arguments.netlist).read_text()
+    netlist = PHYSICAL_CELL.sub("", netlist)
+    if arguments.scan:
+        netlist = ports_to_wires(netlist, arguments.top, ["scan_out"])
+    boxes_file = inputs / "ref.v.boxes"
+    if arguments.box_pins:
+        for box in arguments.blackbox:
+            netlist = drop_box_pins(netlist, box, arguments.box_pins)
+            golden = drop_box_pins((inputs / "ref.v").read_text(), box, arguments.box_pins)
+            (inputs / "ref.v").write_text(golden)
+            boxes_file.write_text(drop_box_ports(boxes_file.read_text(), box, arguments.box_pins))
+    (inputs / "net.v").write_text(netlist)
+
+    hints = ""
+    if arguments.stages:
+        shutil.copytree(arguments.stages, inputs / "stages")
+        hints = "hints: ['in/stages']\n"
+
+    # Job
+    libraries = ", ".join(f"'{Path(library).resolve()}'" for library in arguments.cell_libs + arguments.macro_libs)
+    clocks = ", ".join(f"'{clock}'" for clock in arguments.clocks)
+    job = (
+        "input_paths:\n"
+        "  - ['in/ref.v', 'in/ref.v.boxes']\n"
+        "  - ['in/net.v', 'in/ref.v.boxes']\n"
+        f"verilog_design1_top: '{arguments.top}'\n"
+        f"verilog_design2_top: '{arguments.top}'\n"
+        f"liberty_files: [{libraries}]\n"
+        "mode: replace\n"
+        f"golden_x: {'dont_care' if kinds & {'x', 'undriven', 'full_case', 'parallel_case'} else 'free'}\n"
+        "coarse_cells: true\n"
+        f"clock: [{clocks}]\n"
+        "control_rule: off\n"
+        + ("constants: {scan_en: 0, scan_mode: 0}\n" if arguments.scan else "")
+        + hints
+        + f"threads: {arguments.threads}\n"
+        f"budget_wall_s: {arguments.wall}\n"
+        "report_json: report.json\n"
+        "log_file: eqcheck.log\n"
+    )
+    (work / "job.yaml").write_text(job)
+
+    with open(work / "run.log", "w") as log:
+        result = subprocess.run([arguments.checker, "--config", "job.yaml"], cwd=work, stdout=log, stderr=subprocess.STDOUT)
+    verdicts = [line for line in (work / "run.log").read_text().split("\n") if "Verdict:" in line]
+    elapsed = time.time() - started
+    if verdicts:
+        print(verdicts[-1].split("[eqcheck] ", 1)[-1])
+    if result.returncode != 0:
+        print((work / "run.log").read_text()[-3000:])
+        print(f"FAIL {arguments.top} equivalence of {arguments.netlist}: exit {result.returncode} after {elapsed:.0f} s")
+        return 1
+    print(f"PASS {arguments.top} equivalence of {arguments.netlist} in {elapsed:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
