@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, and the specification carries every fix below. A second reading
 of the plan added the cases D1 to D5. Each row names the test or run that
-covers it; the benches' runs are listed in *Verification plan*.
+covers it; the benches' runs are listed in *Verification*.
 
 ========= ===================================================== ========= ============================================================== ==============================================
 Case      Failing case                                          Severity  Fix, or reason for none                                        Covered by
