@@ -52,8 +52,10 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 371 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Reset pins are asynchronous: each reaches only its reset synchronizer, so bound the wire and leave hold out.
-set_max_delay 740 -from [get_ports {rst_core_n rst_ring_n}]
+# Reset pins are asynchronous: each reaches only its reset synchronizers, so bound the wire and leave hold out.
+# The lane takes 300 ps of the core reset's 740 ps and half of the ring reset's period, the top the rest.
+set_max_delay 300 -from [get_ports rst_core_n]
+set_max_delay 2500 -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # The ring-to-core register handshake keeps its data stable while the request or acknowledge crosses two flops,

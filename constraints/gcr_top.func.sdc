@@ -54,7 +54,10 @@ set_output_delay {*}$outside -max 371 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Reset pins are asynchronous: each reaches only reset synchronizers, so bound the wire and leave hold out.
-set_max_delay 740 -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+# Each is bounded by the faster period it meets: the core clock for the core and fabric resets, the ring
+# period for the ring reset, which reaches only ring-domain synchronizers.
+set_max_delay 740 -from [get_ports {rst_core_n rst_fab_n}]
+set_max_delay 5000 -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 
 # Core and fabric data cross through Gray-pointer FIFOs and the ring through a request and acknowledge handshake

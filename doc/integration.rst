@@ -31,8 +31,8 @@ Supply           VDD and VSS from bumps at most 50 um apart on each rail, on the
                  top's M9 straps; the top's static drop budget is 2.5% of the
                  supply and the lane's 0.5%
 Scan             all three clock pins at 100 MHz in shift, scan_en and scan_mode
-                 high; chain k runs from scan_in[k] through the top's segment k and
-                 chain k of lanes 0 to 3 to scan_out[k]
+                 high; chain k runs from scan_in[k] through chain k of lanes 0 to 3
+                 and the top's segment k to scan_out[k]
 ================ ===================================================================
 
 Firmware must load each lane's encode table after power-on and the escape

@@ -531,7 +531,10 @@ Gray-coded pointers, and ring requests reach core registers through a request
 and acknowledge handshake whose data stays stable while it is sampled. The
 constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` of
 740 ps, the faster clock's period, with ``set_false_path -hold``, and never use
-clock groups. Reset pins are bounded the same way from the port.
+clock groups. Reset pins are bounded from the port: the core and fabric resets
+by 740 ps, of which the lane takes 300 ps for the core reset, and the ring
+reset by the ring period, of which the lane takes half. Each lane places its
+reset synchronizers at its reset pins.
 
 Floorplan and sizes
 ===================
@@ -578,9 +581,12 @@ Scan
 ====
 
 Each level has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, whose
-lengths differ by at most 10%. At the top, chain *k* runs through the top's
-segment *k* and then chain *k* of lanes 0 to 3, with lockup latches where the
-clock changes. In the RTL the scan outputs are tied low; the flow replaces the
+lengths differ by at most 10%. At the top, chain *k* runs from ``scan_in[k]``
+through chain *k* of lanes 0 to 3 and then the top's segment *k*, with lockup
+latches where the clock changes and at each lane's input. The top's segment
+comes last so that it ends at flops near the west pins: lane 3 stands about
+470 um from them, too far for the half-period budget of ``scan_out`` in
+``func``. In the RTL the scan outputs are tied low; the flow replaces the
 flip-flops by scan flip-flops and stitches the chains by location. In
 ``scan_mode`` the reset synchronizers pass the reset pins straight through and
 the clock gates are held open by ``scan_en``. No chain ends on a synchronizer's
