@@ -23,7 +23,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m)
 # A 3:2 outline: four lanes and three channels across, the south strip under them.
 export TOP_CHANNEL = 8.64
 export TOP_MARGIN  = 5.4
-TOP_WIDTH  ?= 550
+# The width follows from the strip: 226 um lanes and about 106 um under them
+# for the 84 um macros, their keep-outs and the rows along the south pins.
+TOP_WIDTH  ?= 514
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5" | bc)
 export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5 - $(TOP_MARGIN)" | bc)
 export FOOTPRINT_TCL        = $(FLOW_DIR)/top/pins.tcl
@@ -34,7 +36,6 @@ export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
 # Macros and keep-outs
 export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/top/macros.tcl
 export MACRO_PLACE_HALO           = 0 0
-export TOP_MACRO_CHANNEL          = 24
 export MACRO_KEEPOUT_X            = 2.0
 export MACRO_KEEPOUT_Y            = 2.16
 export ROW_MIN_WIDTH              = 14
@@ -59,7 +60,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/place_repair.tcl
 export REPORT_CORNER = WC
 export LOOP_MACROS   = ^none$$
 

@@ -8,7 +8,6 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set keepout_y $::env(MACRO_KEEPOUT_Y)
-set channel $::env(TOP_MACRO_CHANNEL)
 
 # Lanes, west to east, pins as designed (ring and scan in on the west)
 set lanes {}
@@ -52,24 +51,34 @@ foreach index {0 1 2 3} x $lane_x {
     }
 }
 
-# Page buffers: two back-to-back pairs with a channel between them, centred,
-# each facing out to the logic between it and its neighbours
+# Page buffers: the middle pair back to back between the stagings of lanes 1
+# and 2, and one more against the back of each of those stagings. With the
+# narrow lanes the gap between the two middle stagings holds only one pair
+# with room for pins on both sides. Each page buffer faces the channel that it
+# shares with a staging's pins.
 set pages [macros_matching fakeram7_256x256 {page}]
 if {[llength $pages] != 4} {
     utl::error FLW 502 "expected four page buffers, found [llength $pages]"
 }
-set middle [expr {($core_left + $core_right) / 2}]
-set group_left [expr {$middle - 2 * $staging_width - $channel / 2}]
-foreach page $pages offset [list 0 $staging_width [expr {2 * $staging_width + $channel}] [expr {3 * $staging_width + $channel}]] \
-        side {west east west east} {
-    place_column [list $page] [expr {$group_left + $offset}] $strip_top $side
+set keepout_x $::env(MACRO_KEEPOUT_X)
+set west_back [lindex $lane_x 1]
+set east_back [expr {[lindex $lane_x 2] + $lane_width}]
+set middle [expr {($west_back + $east_back) / 2}]
+set page_x [list [expr {$west_back - 2 * $keepout_x - $staging_width}] \
+                 [expr {$middle - $staging_width}] $middle [expr {$east_back + 2 * $keepout_x}]]
+foreach page $pages x $page_x side {west west east east} {
+    place_column [list $page] $x $strip_top $side
 }
 
-# Mapping FIFO: between the staging macros of lanes 0 and 1, facing east
+# Mapping FIFO: on the south edge of the channel between the staging of lane 0
+# and the first page buffer, facing east, so that the rows above it stay free
+# for the logic of that channel.
 set fifo [macro_matching fakeram_256x64 {.}]
 set fifo_width [ord::dbu_to_microns [[$fifo getMaster] getWidth]]
-set fifo_x [expr {([lindex $lane_x 0] + $staging_width + [lindex $lane_x 1] - $fifo_width) / 2}]
-place_column [list $fifo] $fifo_x $strip_top east
+set channel_left [expr {[lindex $lane_x 0] + $staging_width}]
+set fifo_x [expr {($channel_left + [lindex $page_x 0] - $fifo_width) / 2}]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+place_column_up [list $fifo] $fifo_x [expr {$core_bottom + $keepout_y}] east
 
 # Room for hold buffers on the SRAM inputs
 foreach inst [$block getInsts] {

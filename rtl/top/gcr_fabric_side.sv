@@ -334,12 +334,26 @@ module gcr_fabric_side (
         .read_data     (read_data)
     );
 
-    assign rd_data_valid = read_data_valid;
+    // Read beats leave through a register, because they fan out to the four
+    // stagings across the die. It is cleared only by a core reset, so a beat
+    // that left the bridge before a fabric reset still arrives ahead of
+    // transfers_lost.
     assign read_data_ready = rd_data_ready;
-    assign rd_data = read_data[260:5];
     assign rd_data_last = read_data[4];
-    assign rd_data_error = read_data[3];
-    assign rd_data_route = read_data[2:0];
+
+    always_ff @(posedge clk_core) begin
+        if (!core_local_reset_n) begin
+            rd_data_valid <= 1'b0;
+            rd_data <= '0;
+            rd_data_error <= 1'b0;
+            rd_data_route <= '0;
+        end else begin
+            rd_data_valid <= read_data_valid && read_data_ready;
+            rd_data <= read_data[260:5];
+            rd_data_error <= read_data[3];
+            rd_data_route <= read_data[2:0];
+        end
+    end
 
     gcr_async_fifo #(
         .WIDTH        (40),

@@ -37,7 +37,13 @@ module gcr_map_fifo (
     localparam logic [5:0] REASON_LOST = 6'd6;
 
     logic [8:0]  write_pointer;
+    logic [8:0]  write_pointer_next;
     logic [8:0]  read_pointer;
+    logic [8:0]  read_pointer_next;
+    logic        full;
+    logic        pending_valid;
+    logic [7:0]  pending_address;
+    logic [63:0] pending_data;
     logic        push;
     logic        fetch;
     logic        head_loading;
@@ -54,16 +60,22 @@ module gcr_map_fifo (
     logic [11:0] failed_count;
     logic [11:0] page_count;
 
-    assign entry_ready = (write_pointer - read_pointer) != 9'd256;
+    // An accepted entry waits one cycle in the pending register before it is
+    // written, and full is kept as a register, because the packer sits across
+    // the die from the macro. A fetch never reads the pending entry's row.
+    assign entry_ready = !full;
     assign push = entry_valid && entry_ready;
-    assign fetch = !head_valid && !head_loading && (write_pointer != read_pointer) && !push;
+    assign fetch = !head_valid && !head_loading && !pending_valid
+                && (write_pointer != read_pointer);
+    assign write_pointer_next = write_pointer + {8'd0, push};
+    assign read_pointer_next = read_pointer + {8'd0, fetch};
 
     gcr_sram_256x64 u_ram (
         .clk        (clk),
-        .enable     (push || fetch),
-        .write      (push),
-        .address    (push ? write_pointer[7:0] : read_pointer[7:0]),
-        .write_data (entry_data),
+        .enable     (pending_valid || fetch),
+        .write      (pending_valid),
+        .address    (pending_valid ? pending_address : read_pointer[7:0]),
+        .write_data (pending_data),
         .read_data  (ram_read_data)
     );
 
@@ -103,6 +115,10 @@ module gcr_map_fifo (
         if (!reset_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            full <= 1'b0;
+            pending_valid <= 1'b0;
+            pending_address <= '0;
+            pending_data <= '0;
             head_loading <= 1'b0;
             head_valid <= 1'b0;
             head <= '0;
@@ -116,11 +132,13 @@ module gcr_map_fifo (
             sent_completion <= 1'b0;
             page_written <= 1'b0;
         end else begin
+            write_pointer <= write_pointer_next;
+            read_pointer <= read_pointer_next;
+            full <= (write_pointer_next - read_pointer_next) == 9'd256;
+            pending_valid <= push;
             if (push) begin
-                write_pointer <= write_pointer + 9'd1;
-            end
-            if (fetch) begin
-                read_pointer <= read_pointer + 9'd1;
+                pending_address <= write_pointer[7:0];
+                pending_data <= entry_data;
             end
             head_loading <= fetch;
             if (head_loading) begin

@@ -50,8 +50,9 @@ module gcr_page_packer (
     localparam logic [10:0] PAGE_SLOTS = 11'd1024;
     localparam logic [7:0] PAGE_UNITS = 8'd128;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         NEXT,
+        DECIDE,
         FAIL,
         OPEN,
         HEADER,
@@ -106,18 +107,44 @@ module gcr_page_packer (
     logic         two_slots;
     logic [127:0] header_slot;
 
-    assign kind = order_entry[39:38];
-    assign lane = order_entry[37:36];
-    assign rejected_reason = order_entry[35:33];
-    assign list_error = order_entry[32];
-    assign unit_number = order_entry[31:0];
-    assign tag = command_info[15:0];
-    assign page_base = command_info[41:16];
+    // Head copies
+    // The queue heads and the staging's result stay put until the unit is
+    // done, so copies taken in NEXT are right from DECIDE on. They keep the
+    // queue and lane muxes out of the slot arithmetic, since the stagings sit
+    // across the die. Only head_ready looks at the live heads.
+    logic [39:0] order_head;
+    logic [41:0] command_head;
+    logic        result_settling;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            order_head <= '0;
+            command_head <= '0;
+            head_result <= '0;
+            head_fault <= '0;
+            result_settling <= 1'b0;
+        end else begin
+            result_settling <= |result_done;
+            order_head <= order_entry;
+            command_head <= command_info;
+            head_result <= result_desc[order_entry[37:36]];
+            head_fault <= result_fault[order_entry[37:36]];
+        end
+    end
+
+    assign kind = order_head[39:38];
+    assign lane = order_head[37:36];
+    assign rejected_reason = order_head[35:33];
+    assign list_error = order_head[32];
+    assign unit_number = order_head[31:0];
+    assign tag = command_head[15:0];
+    assign page_base = command_head[41:16];
 
     // head unit checks
-    assign head_result = result_desc[lane];
-    assign head_fault = result_fault[lane];
-    assign head_ready = order_valid && command_valid && ((kind != KIND_LANE) || result_valid[lane]);
+    // The stagings register result_done, so a staging's result_valid is stale
+    // for one cycle after it and the head waits that cycle out.
+    assign head_ready = order_valid && command_valid && !result_settling
+                     && ((order_entry[39:38] != KIND_LANE) || result_valid[order_entry[37:36]]);
     assign head_failed = (kind != KIND_LANE) || (head_fault != 2'd0) || (head_result[49:48] != 2'd0);
     assign head_length = head_result[44:32];
     assign head_slots = 10'd1 + 10'((head_length + 13'd15) >> 4);
@@ -172,8 +199,8 @@ module gcr_page_packer (
                 entry_valid = 1'b1;
                 entry_data = '0;
             end
-            NEXT: begin
-                if (head_ready && (kind == KIND_END) && !page_open) begin
+            DECIDE: begin
+                if ((kind == KIND_END) && !page_open) begin
                     entry_valid = 1'b1;
                     entry_data = {2'b10, 1'b0, list_error, 44'd0, tag};
                 end
@@ -188,7 +215,7 @@ module gcr_page_packer (
     logic fail_done;
     logic unit_done;
 
-    assign command_finish = (state == NEXT) && head_ready && (kind == KIND_END) && !page_open && entry_ready;
+    assign command_finish = (state == DECIDE) && (kind == KIND_END) && !page_open && entry_ready;
     assign fail_done = (state == FAIL) && entry_ready;
     assign unit_done = (state == COMPOSE) && last_row;
     assign order_ready = command_finish || fail_done || unit_done;
@@ -239,23 +266,27 @@ module gcr_page_packer (
             case (state)
                 NEXT: begin
                     if (head_ready) begin
-                        if (kind == KIND_END) begin
-                            if (page_open) begin
-                                state <= CLOSE;
-                            end else if (entry_ready) begin
-                                page_index <= '0;
-                            end
-                        end else if (span_full || (!head_failed && no_fit)) begin
+                        state <= DECIDE;
+                    end
+                end
+                DECIDE: begin
+                    if (kind == KIND_END) begin
+                        if (page_open) begin
                             state <= CLOSE;
-                        end else if (head_failed) begin
-                            fail_reason <= head_reason;
-                            state <= FAIL;
-                        end else begin
-                            unit_lane <= lane;
-                            unit_tail <= head_length[4:0];
-                            unit_rows <= 8'((head_length + 13'd31) >> 5);
-                            state <= page_open ? HEADER : OPEN;
+                        end else if (entry_ready) begin
+                            page_index <= '0;
+                            state <= NEXT;
                         end
+                    end else if (span_full || (!head_failed && no_fit)) begin
+                        state <= CLOSE;
+                    end else if (head_failed) begin
+                        fail_reason <= head_reason;
+                        state <= FAIL;
+                    end else begin
+                        unit_lane <= lane;
+                        unit_tail <= head_length[4:0];
+                        unit_rows <= 8'((head_length + 13'd31) >> 5);
+                        state <= page_open ? HEADER : OPEN;
                     end
                 end
                 FAIL: begin

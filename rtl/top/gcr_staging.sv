@@ -19,10 +19,10 @@ module gcr_staging (
     input  logic         fetch_ready,
     output logic [39:0]  fetch_address,
     output logic [3:0]   fetch_beats_m1,
-    input  logic         beat_valid,
-    input  logic [255:0] beat_data,
-    input  logic         beat_error,
-    input  logic         transfers_lost,
+    input  logic         beat_valid_in,
+    input  logic [255:0] beat_data_in,
+    input  logic         beat_error_in,
+    input  logic         transfers_lost_in,
 
     // lane ports
     output logic         src_valid,
@@ -41,9 +41,9 @@ module gcr_staging (
     output logic         result_valid,
     output logic [49:0]  result_desc,
     output logic [1:0]   result_fault,
-    input  logic         result_done,
-    input  logic         drain_request,
-    input  logic [6:0]   drain_row,
+    input  logic         result_done_in,
+    input  logic         drain_request_in,
+    input  logic [6:0]   drain_row_in,
     output logic         drain_grant,
     output logic         drain_valid,
     output logic [255:0] drain_data
@@ -51,6 +51,18 @@ module gcr_staging (
 
     localparam logic [1:0] FAULT_AXI = 2'd1;
     localparam logic [1:0] FAULT_LOST = 2'd2;
+
+    // read beats as registered under the staging
+    logic         beat_valid;
+    logic [255:0] beat_data;
+    logic         beat_error;
+    logic         transfers_lost;
+
+    // packer handshakes as registered under the staging
+    logic         result_done;
+    logic         drain_request;
+    logic [6:0]   drain_row;
+    logic         drain_read;
 
     // job slots
     logic [3:0][34:0] job_slot_address;
@@ -73,6 +85,9 @@ module gcr_staging (
     logic [7:0]  free_rows;
     logic [7:0]  rows_to_boundary;
     logic [4:0]  burst_beats;
+    logic        fetch_ask;
+    logic        fetch_granted;
+    logic [4:0]  granted_beats;
     logic        fetch_accept;
     logic        outstanding;
     logic        zero_write;
@@ -123,10 +138,29 @@ module gcr_staging (
         end
     end
 
-    assign fetch_valid = fetch_active && !fetch_zero && (fetch_beats_left != 8'd0) && (free_rows >= {3'b0, burst_beats});
-    assign fetch_address = {fetch_row_address, 5'b0};
-    assign fetch_beats_m1 = burst_beats[3:0] - 4'd1;
+    assign fetch_ask = fetch_active && !fetch_zero && (fetch_beats_left != 8'd0) && (free_rows >= {3'b0, burst_beats});
     assign fetch_accept = fetch_valid && fetch_ready;
+
+    // The request is offered from registers, and a granted burst moves the
+    // pointers a cycle later, because the arbiter sits across the die. The
+    // offer drops for those two cycles so that no burst is offered twice.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            fetch_valid <= 1'b0;
+            fetch_address <= '0;
+            fetch_beats_m1 <= '0;
+            fetch_granted <= 1'b0;
+            granted_beats <= '0;
+        end else begin
+            fetch_valid <= fetch_ask && !fetch_granted && !fetch_accept;
+            fetch_address <= {fetch_row_address, 5'b0};
+            fetch_beats_m1 <= burst_beats[3:0] - 4'd1;
+            fetch_granted <= fetch_accept;
+            if (fetch_accept) begin
+                granted_beats <= {1'b0, fetch_beats_m1} + 5'd1;
+            end
+        end
+    end
 
     // zero rows for a lost unit
     assign outstanding = reserve_pointer != fill_pointer;
@@ -174,7 +208,22 @@ module gcr_staging (
         .read_data  (sram_read_data)
     );
 
-    assign drain_data = sram_read_data;
+    // Beats and the lost-transfer pulse are registered together, so that they
+    // keep the order in which the fabric side gave them. The register sits
+    // under the staging because the read data crosses half the die.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            beat_valid <= 1'b0;
+            beat_data <= '0;
+            beat_error <= 1'b0;
+            transfers_lost <= 1'b0;
+        end else begin
+            beat_valid <= beat_valid_in;
+            beat_data <= beat_data_in;
+            beat_error <= beat_error_in;
+            transfers_lost <= transfers_lost_in;
+        end
+    end
 
     // lane words
     assign src_valid = row_loaded;
@@ -238,10 +287,10 @@ module gcr_staging (
                 fetch_zero <= 1'b0;
                 fetch_index <= fetch_index + 3'd1;
             end else begin
-                if (fetch_accept) begin
-                    fetch_row_address <= fetch_row_address + {30'b0, burst_beats};
-                    fetch_beats_left <= fetch_beats_left - {3'b0, burst_beats};
-                    reserve_pointer <= reserve_pointer + {3'b0, burst_beats};
+                if (fetch_granted) begin
+                    fetch_row_address <= fetch_row_address + {30'b0, granted_beats};
+                    fetch_beats_left <= fetch_beats_left - {3'b0, granted_beats};
+                    reserve_pointer <= reserve_pointer + {3'b0, granted_beats};
                 end
                 if (zero_reserve) begin
                     fetch_beats_left <= fetch_beats_left - 8'd1;
@@ -305,9 +354,21 @@ module gcr_staging (
             out_row <= '0;
             result_held <= 1'b0;
             result_register <= '0;
+            result_done <= 1'b0;
+            drain_request <= 1'b0;
+            drain_row <= '0;
+            drain_read <= 1'b0;
             drain_valid <= 1'b0;
+            drain_data <= '0;
         end else begin
-            drain_valid <= drain_grant;
+            result_done <= result_done_in;
+            drain_request <= drain_request_in && !drain_grant;
+            drain_row <= drain_row_in;
+            drain_read <= drain_grant;
+            drain_valid <= drain_read;
+            if (drain_read) begin
+                drain_data <= sram_read_data;
+            end
             if (dst_valid && dst_ready) begin
                 out_words[out_count] <= dst_data;
                 out_count <= out_count + 2'd1;

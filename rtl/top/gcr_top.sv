@@ -210,6 +210,48 @@ module gcr_top (
         .reset_out_n (ring_reset_n)
     );
 
+    // Core reset copies
+    // Every block takes its own registered copy of the core reset, placed with
+    // the block, because no single synchronizer output reaches all the top's
+    // flops across the die in one cycle. The copies switch together, so every
+    // block leaves reset in the same cycle.
+    logic fabric_reset_n;
+    logic sequencer_reset_n;
+    logic command_queue_reset_n;
+    logic order_queue_reset_n;
+    logic [LANES-1:0] staging_reset_n;
+    logic packer_reset_n;
+    logic page_buffer_reset_n;
+    logic map_fifo_reset_n;
+    logic ring_stop_reset_n;
+    logic regs_reset_n;
+
+    always_ff @(posedge clk_core) begin
+        if (!core_reset_n) begin
+            fabric_reset_n <= 1'b0;
+            sequencer_reset_n <= 1'b0;
+            command_queue_reset_n <= 1'b0;
+            order_queue_reset_n <= 1'b0;
+            staging_reset_n <= '0;
+            packer_reset_n <= 1'b0;
+            page_buffer_reset_n <= 1'b0;
+            map_fifo_reset_n <= 1'b0;
+            ring_stop_reset_n <= 1'b0;
+            regs_reset_n <= 1'b0;
+        end else begin
+            fabric_reset_n <= 1'b1;
+            sequencer_reset_n <= 1'b1;
+            command_queue_reset_n <= 1'b1;
+            order_queue_reset_n <= 1'b1;
+            staging_reset_n <= '1;
+            packer_reset_n <= 1'b1;
+            page_buffer_reset_n <= 1'b1;
+            map_fifo_reset_n <= 1'b1;
+            ring_stop_reset_n <= 1'b1;
+            regs_reset_n <= 1'b1;
+        end
+    end
+
     // fabric side
     gcr_fabric_side u_fabric (
         .clk_core        (clk_core),
@@ -218,7 +260,7 @@ module gcr_top (
         .rst_fab_n       (rst_fab_n),
         .rst_ring_n      (rst_ring_n),
         .scan_mode       (scan_mode),
-        .core_reset_n    (core_reset_n),
+        .core_reset_n    (fabric_reset_n),
         .cmd_valid       (cmd_valid),
         .cmd_ready       (cmd_ready),
         .cmd_desc        (cmd_desc),
@@ -294,7 +336,7 @@ module gcr_top (
     // sequencer and queues
     gcr_sequencer u_sequencer (
         .clk             (clk_core),
-        .reset_n         (core_reset_n),
+        .reset_n         (sequencer_reset_n),
         .core_hold       (core_hold),
         .transfers_lost  (transfers_lost),
         .cmd_valid       (cmd_valid_c),
@@ -330,7 +372,7 @@ module gcr_top (
         .INDEX_BITS (2)
     ) u_command_queue (
         .clk        (clk_core),
-        .reset_n    (core_reset_n),
+        .reset_n    (command_queue_reset_n),
         .push_valid (command_push_valid),
         .push_ready (command_push_ready),
         .push_data  (command_push_info),
@@ -345,7 +387,7 @@ module gcr_top (
         .INDEX_BITS (4)
     ) u_order_queue (
         .clk        (clk_core),
-        .reset_n    (core_reset_n),
+        .reset_n    (order_queue_reset_n),
         .push_valid (order_push_valid),
         .push_ready (order_push_ready),
         .push_data  (order_push_entry),
@@ -361,7 +403,7 @@ module gcr_top (
 
     gcr_staging u_staging0 (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (staging_reset_n[0]),
         .job_valid      (job_valid[0]),
         .job_ready      (job_ready[0]),
         .job_row_address (job_row_address),
@@ -370,10 +412,10 @@ module gcr_top (
         .fetch_ready    (fetch_ready[0]),
         .fetch_address  (fetch_address[0]),
         .fetch_beats_m1 (fetch_beats_m1[0]),
-        .beat_valid     (beat_valid[0]),
-        .beat_data      (rd_data),
-        .beat_error     (rd_data_error),
-        .transfers_lost (transfers_lost),
+        .beat_valid_in  (beat_valid[0]),
+        .beat_data_in   (rd_data),
+        .beat_error_in  (rd_data_error),
+        .transfers_lost_in (transfers_lost),
         .src_valid      (src_valid[0]),
         .src_ready      (src_ready[0]),
         .src_data       (src_data[0]),
@@ -388,9 +430,9 @@ module gcr_top (
         .result_valid   (result_valid[0]),
         .result_desc    (result_desc[0]),
         .result_fault   (result_fault[0]),
-        .result_done    (result_done[0]),
-        .drain_request  (drain_request[0]),
-        .drain_row      (drain_row),
+        .result_done_in (result_done[0]),
+        .drain_request_in (drain_request[0]),
+        .drain_row_in   (drain_row),
         .drain_grant    (drain_grant[0]),
         .drain_valid    (drain_valid[0]),
         .drain_data     (drain_data[0])
@@ -398,7 +440,7 @@ module gcr_top (
 
     gcr_staging u_staging1 (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (staging_reset_n[1]),
         .job_valid      (job_valid[1]),
         .job_ready      (job_ready[1]),
         .job_row_address (job_row_address),
@@ -407,10 +449,10 @@ module gcr_top (
         .fetch_ready    (fetch_ready[1]),
         .fetch_address  (fetch_address[1]),
         .fetch_beats_m1 (fetch_beats_m1[1]),
-        .beat_valid     (beat_valid[1]),
-        .beat_data      (rd_data),
-        .beat_error     (rd_data_error),
-        .transfers_lost (transfers_lost),
+        .beat_valid_in  (beat_valid[1]),
+        .beat_data_in   (rd_data),
+        .beat_error_in  (rd_data_error),
+        .transfers_lost_in (transfers_lost),
         .src_valid      (src_valid[1]),
         .src_ready      (src_ready[1]),
         .src_data       (src_data[1]),
@@ -425,9 +467,9 @@ module gcr_top (
         .result_valid   (result_valid[1]),
         .result_desc    (result_desc[1]),
         .result_fault   (result_fault[1]),
-        .result_done    (result_done[1]),
-        .drain_request  (drain_request[1]),
-        .drain_row      (drain_row),
+        .result_done_in (result_done[1]),
+        .drain_request_in (drain_request[1]),
+        .drain_row_in   (drain_row),
         .drain_grant    (drain_grant[1]),
         .drain_valid    (drain_valid[1]),
         .drain_data     (drain_data[1])
@@ -435,7 +477,7 @@ module gcr_top (
 
     gcr_staging u_staging2 (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (staging_reset_n[2]),
         .job_valid      (job_valid[2]),
         .job_ready      (job_ready[2]),
         .job_row_address (job_row_address),
@@ -444,10 +486,10 @@ module gcr_top (
         .fetch_ready    (fetch_ready[2]),
         .fetch_address  (fetch_address[2]),
         .fetch_beats_m1 (fetch_beats_m1[2]),
-        .beat_valid     (beat_valid[2]),
-        .beat_data      (rd_data),
-        .beat_error     (rd_data_error),
-        .transfers_lost (transfers_lost),
+        .beat_valid_in  (beat_valid[2]),
+        .beat_data_in   (rd_data),
+        .beat_error_in  (rd_data_error),
+        .transfers_lost_in (transfers_lost),
         .src_valid      (src_valid[2]),
         .src_ready      (src_ready[2]),
         .src_data       (src_data[2]),
@@ -462,9 +504,9 @@ module gcr_top (
         .result_valid   (result_valid[2]),
         .result_desc    (result_desc[2]),
         .result_fault   (result_fault[2]),
-        .result_done    (result_done[2]),
-        .drain_request  (drain_request[2]),
-        .drain_row      (drain_row),
+        .result_done_in (result_done[2]),
+        .drain_request_in (drain_request[2]),
+        .drain_row_in   (drain_row),
         .drain_grant    (drain_grant[2]),
         .drain_valid    (drain_valid[2]),
         .drain_data     (drain_data[2])
@@ -472,7 +514,7 @@ module gcr_top (
 
     gcr_staging u_staging3 (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (staging_reset_n[3]),
         .job_valid      (job_valid[3]),
         .job_ready      (job_ready[3]),
         .job_row_address (job_row_address),
@@ -481,10 +523,10 @@ module gcr_top (
         .fetch_ready    (fetch_ready[3]),
         .fetch_address  (fetch_address[3]),
         .fetch_beats_m1 (fetch_beats_m1[3]),
-        .beat_valid     (beat_valid[3]),
-        .beat_data      (rd_data),
-        .beat_error     (rd_data_error),
-        .transfers_lost (transfers_lost),
+        .beat_valid_in  (beat_valid[3]),
+        .beat_data_in   (rd_data),
+        .beat_error_in  (rd_data_error),
+        .transfers_lost_in (transfers_lost),
         .src_valid      (src_valid[3]),
         .src_ready      (src_ready[3]),
         .src_data       (src_data[3]),
@@ -499,9 +541,9 @@ module gcr_top (
         .result_valid   (result_valid[3]),
         .result_desc    (result_desc[3]),
         .result_fault   (result_fault[3]),
-        .result_done    (result_done[3]),
-        .drain_request  (drain_request[3]),
-        .drain_row      (drain_row),
+        .result_done_in (result_done[3]),
+        .drain_request_in (drain_request[3]),
+        .drain_row_in   (drain_row),
         .drain_grant    (drain_grant[3]),
         .drain_valid    (drain_valid[3]),
         .drain_data     (drain_data[3])
@@ -620,7 +662,7 @@ module gcr_top (
     // packer, page buffers and mapping FIFO
     gcr_page_packer u_packer (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (packer_reset_n),
         .order_valid    (order_valid),
         .order_ready    (order_ready),
         .order_entry    (order_entry),
@@ -652,7 +694,7 @@ module gcr_top (
 
     gcr_page_buffer u_page_buffer (
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (page_buffer_reset_n),
         .core_hold      (core_hold),
         .transfers_lost (transfers_lost),
         .fill_write     (fill_write),
@@ -681,7 +723,7 @@ module gcr_top (
 
     gcr_map_fifo u_map_fifo (
         .clk             (clk_core),
-        .reset_n         (core_reset_n),
+        .reset_n         (map_fifo_reset_n),
         .entry_valid     (entry_valid),
         .entry_ready     (entry_ready),
         .entry_data      (entry_data),
@@ -708,7 +750,7 @@ module gcr_top (
         .ring_out_valid (top_ring_valid),
         .ring_out_data  (top_ring_data),
         .clk            (clk_core),
-        .reset_n        (core_reset_n),
+        .reset_n        (ring_stop_reset_n),
         .scan_mode      (scan_mode),
         .reg_request    (reg_request),
         .reg_write      (reg_write),
@@ -723,7 +765,7 @@ module gcr_top (
 
     gcr_top_regs u_regs (
         .clk             (clk_core),
-        .reset_n         (core_reset_n),
+        .reset_n         (regs_reset_n),
         .reg_request     (reg_request),
         .reg_write       (reg_write),
         .reg_address     (reg_address),
