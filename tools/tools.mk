@@ -11,6 +11,9 @@ endef
 
 # Layout: the router takes OpenROAD's command line and Tcl
 LAYOUT_EXE ?= /usr/local/bin/laypnr
+# The router's own bound on clock skew; its tree builder otherwise spends skew
+# on data paths. Read by CTS_ARGS in flow/lane/config.mk.
+CTS_TOOL_ARGS ?= -max_skew 30
 
 # Simulation and equivalence
 SIM_EXE ?= poppy
