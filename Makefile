@@ -42,7 +42,7 @@ ci-function:
 	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/lane_function
 	signoff run signoff/gcr_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_function
 
-ci-flow: lane-place lane-abstract top-place
+ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-place
 
 ci-early:
 	signoff run signoff/gcr_lane.toml --early $(BUILD)/lane/results/asap7/gcr_lane/base/3_place.def --out $(CI_OUT)/lane_early

@@ -53,10 +53,13 @@ $(TOP_SYNTH)/gcr_top.v: $(TOP_RTL) $(PROJECT_ROOT)/constraints/gcr_top.func.sdc 
 
 # Layout runs: $(call layout,LEVEL,NETLIST,TARGETS)
 # The netlist is copied in as the flow's synthesis result, and make is told
-# to take it as up to date, so that no stage reruns synthesis.
+# to take it as up to date, so that no stage reruns synthesis. A new netlist
+# removes the database read from the old one, which make would otherwise keep.
 define layout
 	mkdir -p $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base
-	cp -p $(2) $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_2_yosys.v
+	cmp -s $(2) $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_2_yosys.v \
+	    || { cp -p $(2) $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_2_yosys.v; \
+	         rm -f $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_synth.odb; }
 	cp -p $($(1)_FLOW_SDC) $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_2_yosys.sdc
 	$(MAKE) -f $(FLOW_HOME)/Makefile \
 	    -o $(BUILD_DIR)/$(1)/results/asap7/gcr_$(1)/base/1_2_yosys.v \
@@ -68,7 +71,8 @@ define layout
 	    DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(3)
 endef
 
-.PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final
+.PHONY: lane-abstract lane-clean
 .PHONY: top-synth top-floorplan top-place top-clean check-floorplan
 
 lane-synth: $(LANE_NETLIST)
@@ -79,16 +83,38 @@ lane-place: $(LANE_NETLIST)
 $(LANE_RESULTS)/3_place.odb: $(LANE_NETLIST)
 	$(call layout,lane,$(LANE_NETLIST),place)
 
-# Early lane views from the placed lane
+# Later lane stages, each from the saved database of the stage before
+LANE_CTS   = do-cts CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+LANE_ROUTE = do-5_1_grt do-5_2_route
+LANE_ECO_RUN = run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl
+LANE_FINAL = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+lane-cts:
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_CTS))
+lane-route:
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ROUTE))
+lane-eco:
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=func RUN_LOG_NAME_STEM=5_3_eco_func)
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=shift RUN_LOG_NAME_STEM=5_3_eco_shift)
+lane-final:
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_FINAL))
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/3_place.odb
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_CTS))
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ROUTE))
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=func RUN_LOG_NAME_STEM=5_3_eco_func)
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=shift RUN_LOG_NAME_STEM=5_3_eco_shift)
+	$(call layout,lane,$(LANE_NETLIST),$(LANE_FINAL))
+
+# Lane views for the top from the routed lane and its extracted wires
 # Each corner is written in a session of its own, or the fast view takes the
 # slow clock-to-output. The SDC loses its set_driving_cell lines, which name the
 # slow library and would be counted into every arc of the views.
 lane-abstract: $(LANE_VIEWS)
-$(LANE_VIEWS) &: $(LANE_RESULTS)/3_place.odb
-	cp -p $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_views.odb
-	grep -v '^set_driving_cell' $(LANE_RESULTS)/3_place.sdc > $(LANE_RESULTS)/3_views.sdc
-	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=WC)
-	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=3_views CORNERS=BC)
+$(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb
+	cp -p $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_views.odb
+	cp -p $(LANE_RESULTS)/6_final.spef $(LANE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_views.sdc
+	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=WC)
+	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=BC)
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_NETLIST) $(LANE_VIEWS)

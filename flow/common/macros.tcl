@@ -77,13 +77,14 @@ proc snap_to_rows {x y} {
     return [list $x $y]
 }
 
-# Stack macros downwards from a top edge, abutted, all facing one side
-proc place_column {insts x top side} {
+# Stack macros downwards from a top edge, all facing one side, abutted or
+# with a gap between them
+proc place_column {insts x top side {gap 0}} {
     # one M4 track below the edge, since placement rounds to the pin tracks
-    set y [expr {$top - 0.048}]
+    set y [expr {$top - 0.048 + $gap}]
     foreach inst $insts {
         set master [$inst getMaster]
-        set y [expr {$y - [ord::dbu_to_microns [$master getHeight]]}]
+        set y [expr {$y - $gap - [ord::dbu_to_microns [$master getHeight]]}]
         set y [lindex [snap_to_rows $x $y] 1]
         place_macro -macro_name [$inst getName] -location [snap_to_rows $x $y] \
             -orientation [facing_orient $master $side]

@@ -45,6 +45,10 @@ export MACRO_KEEPOUT_Y            = 2.16
 export ROW_MIN_WIDTH              = 14
 export MACRO_PIN_RESERVE          = 4
 export MACRO_PIN_RESERVE_DENSITY  = 50
+# The last signal pin of a history bank lies 0.2 um under its top edge, and
+# the router could not reach it beside the next bank's first pin without an
+# M4 spacing fault. One row between the banks leaves it room.
+export HISTORY_STACK_GAP          = 0.27
 
 # Taps and power grid
 export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
@@ -68,6 +72,38 @@ export REPORT_CORNER = WC
 export LOOP_MACROS   = ^fakeram_256x64 .*link_h|^fakeram7_256x32 .*decod
 
 # Routing layers
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/lane/global_route.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
+
+# Clock tree
+# Both trees start at the lane's pins. The SRAM clock pins are taken off
+# before the tree is built and get leaf buffers of their own beside the
+# register leaves after, so that the SRAMs are clocked with their registers.
+# CTS_TOOL_ARGS holds the router's own skew bound (tools/).
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
+export FLOW_SDC_FILE          = $(FLOW_DIR)/lane/flow.sdc
+export SRAM_LEAF_WINDOW       = 8
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets $(CTS_TOOL_ARGS)
+
+# Repair
+# Hold is repaired at both corners with a margin for the extracted wires.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5
+
+# ECO on the routed lane, from extracted wires, in both modes
+export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_lane.shift.sdc
+export ECO_HOLD_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0
+export ECO_SLEW_MARGIN  = 30
+export ECO_LONG_NET     = 80
+
+# Final layout
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY  = fakeram.*

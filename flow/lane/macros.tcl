@@ -30,7 +30,7 @@ foreach half {0 1} x [list $half0_east_x $half1_east_x] side {east west} {
     foreach bank {0 1 2 3} {
         lappend stack [macro_matching fakeram7_128x64 "history_h${half}_b${bank}"]
     }
-    place_column $stack $x $core_top $side
+    place_column $stack $x $core_top $side $::env(HISTORY_STACK_GAP)
 }
 
 # South tables: encode under history half 1, decode and histogram stacked under

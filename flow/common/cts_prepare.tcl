@@ -1,0 +1,23 @@
+# Clock tree preparation: SRAM clock pins off the tree, clock wires on M5
+# The tree builder would give the SRAMs a macro tree of their own, balanced
+# apart from the registers and far earlier than them. Their clock pins are cut
+# here and joined to the register tree once it stands (cts_finish.tcl).
+
+# The platform's clock wire value is a 51 ohm/um average; the tree is routed on M5.
+set_wire_rc -clock -layer M5
+
+global sram_clock_pins
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 501 "[$inst getName] has no clock"
+    }
+    lappend sram_clock_pins [list [$inst getName] [$net getName]]
+    $iterm disconnect
+}
+utl::info FLW 502 "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
