@@ -1,16 +1,16 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,cells,commit,notes
-lane-place-00,lane,place,-60.8,-331,,,,5531,37.6,31000,uncommitted,125 x 250 first outline; middle strip between the pairs holds no rows
-lane-place-c112,lane,place,-234.9,-12521,,38,,5346,99.4,29694,uncommitted,112 x 230 with 18 um channels; channel rows under 14 um dropped by the tap step
-lane-place-d109,lane,place,-83.8,-591,,52,,5512,52.0,31176,uncommitted,109.2 x 232 with 20 um channels; global route WNS -166.6
-lane-place-f107,lane,place,-92.6,-1565,,42,,5510,57.8,31178,uncommitted,107.2 x 226 with 19 um channels; expander to history address paths fail
-lane-place-g109fp,lane,place,-93.6,-1036,,39,,5501,51.9,31072,uncommitted,109.2 x 232 with synthesis reading the floorplan; not kept
-lane-place-01,lane,place,-36.8,-442,,51,,5512,55.2,31244,uncommitted,109.2 x 226 with 20 um channels and pair backs together; global route WNS -86.0; SLVT 9.1%
-top-place-00,top,place,-605.8,-307033,,,,,,42087,uncommitted,550 x 366.7 first placement; core reset and read beats cross the die in one cycle
-top-place-01,top,place,-624.1,-131432,,,,,,48220,uncommitted,reset copies and staging registers; clk_fab +67.5; worst inside the top -405.5; WNS set by lane 3 scan outputs
-top-place-02,top,place,-383.9,-18286,,,,,,46856,uncommitted,write pins under the page buffers and setup repair at placement; pins alone gave -680.7 / -224261
-top-place-03,top,place,-346.6,-3079,,,,9051,27.2,66300,uncommitted,514 x 342.7 for the 109.2 x 226 lane; clk_fab +26.7; worst inside the top -5.3; rest is lane reset pins and func-mode scan outputs
-lane-cts-00,lane,cts,5.0,0,15.0,,,6034,,38405,uncommitted,first tree with SRAM clock pins on register leaves and chains stitched before the tree; 6428 hold buffers (8.4% of cell area)
-lane-cts-01,lane,cts,12.9,0,15.0,,,5710,,33947,uncommitted,chains restitched by leaf in tree order and SRAM clocks on leaf buffers of their own; 2093 hold buffers (3.0%); tree skew 19.7 ps
-lane-route-01,lane,route,-17.3,-17,13.1,96,6,5825,,35171,uncommitted,router extraction; M4 spacing at history bank seams; head bank clock edge 197 ps on a shared leaf
-lane-route-02,lane,eco,-330.8,,,1,0,5733,,34271,uncommitted,sign-off; shift-mode hold round broke functional setup at u_regs.entry_data; before it shift hold missed by 75.7 ps at FF
-lane-route-03,lane,final,20.6,0,13.5,1,0,5816,55.3,34932,uncommitted,sign-off slack electrical clocks placement macros grid routing pass; flow SDC keeps hold between the clocks; 3073 hold buffers (4.45%); SLVT 14.9%
+lane-place-00,lane,place,-60.8,-331,,,,5531,37.6,31000,f8b0761,125 x 250 first outline; middle strip between the pairs holds no rows
+lane-place-c112,lane,place,-234.9,-12521,,38,,5346,99.4,29694,f8b0761,112 x 230 with 18 um channels; channel rows under 14 um dropped by the tap step
+lane-place-d109,lane,place,-83.8,-591,,52,,5512,52.0,31176,f8b0761,109.2 x 232 with 20 um channels; global route WNS -166.6
+lane-place-f107,lane,place,-92.6,-1565,,42,,5510,57.8,31178,f8b0761,107.2 x 226 with 19 um channels; expander to history address paths fail
+lane-place-g109fp,lane,place,-93.6,-1036,,39,,5501,51.9,31072,f8b0761,109.2 x 232 with synthesis reading the floorplan; not kept
+lane-place-01,lane,place,-36.8,-442,,51,,5512,55.2,31244,f8b0761,109.2 x 226 with 20 um channels and pair backs together; global route WNS -86.0; SLVT 9.1%
+top-place-00,top,place,-605.8,-307033,,,,,,42087,882c8ca,550 x 366.7 first placement; core reset and read beats cross the die in one cycle
+top-place-01,top,place,-624.1,-131432,,,,,,48220,882c8ca,reset copies and staging registers; clk_fab +67.5; worst inside the top -405.5; WNS set by lane 3 scan outputs
+top-place-02,top,place,-383.9,-18286,,,,,,46856,882c8ca,write pins under the page buffers and setup repair at placement; pins alone gave -680.7 / -224261
+top-place-03,top,place,-346.6,-3079,,,,9051,27.2,66300,882c8ca,514 x 342.7 for the 109.2 x 226 lane; clk_fab +26.7; worst inside the top -5.3; rest is lane reset pins and func-mode scan outputs
+lane-cts-00,lane,cts,5.0,0,15.0,,,6034,,38405,80d0cb2,first tree with SRAM clock pins on register leaves and chains stitched before the tree; 6428 hold buffers (8.4% of cell area)
+lane-cts-01,lane,cts,12.9,0,15.0,,,5710,,33947,80d0cb2,chains restitched by leaf in tree order and SRAM clocks on leaf buffers of their own; 2093 hold buffers (3.0%); tree skew 19.7 ps
+lane-route-01,lane,route,-17.3,-17,13.1,96,6,5825,,35171,80d0cb2,router extraction; M4 spacing at history bank seams; head bank clock edge 197 ps on a shared leaf
+lane-route-02,lane,eco,-330.8,,,1,0,5733,,34271,80d0cb2,sign-off; shift-mode hold round broke functional setup at u_regs.entry_data; before it shift hold missed by 75.7 ps at FF
+lane-route-03,lane,final,20.6,0,13.5,1,0,5816,55.3,34932,80d0cb2,sign-off slack electrical clocks placement macros grid routing pass; flow SDC keeps hold between the clocks; 3073 hold buffers (4.45%); SLVT 14.9%

@@ -9,28 +9,56 @@ with the unit's CRC-32. Four identical hardened lanes (`gcr_lane`) sit under
 the top (`gcr_top`), which holds the sequencer, a 256-bit AXI4 manager, unit
 staging, two page buffers, the mapping-update FIFO and the register ring.
 
-The design is **not signed off**. It is at the trial-netlist stage: the RTL,
-model and benches are complete at full size, and both levels are placed. See
-[Status](#status).
+The design is **not signed off**. The RTL, model and benches are complete at
+full size; the lane is routed and passes the sign-off command's timing,
+electrical, clock, placement, macro, grid and routing checks; the top is
+placed. See [Status](#status).
+
+![Routed lane](runs/lane_routed.png)
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Lane throughput, no-match workload | at least 0.25 bytes a cycle | 0.2536 | lane bench `test=workload` |
+Figures from the runs in `runs/runs.csv`; the run names and their commits are
+given there. "Lane" figures are from run `lane-route-03` (commit `80d0cb2`),
+"top" figures from `top-place-03` (commit `882c8ca`) unless stated.
 
-Figures come from the runs named in `runs/`, and each run record gives the
-commit it was made from.
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Throughput, no-match workload, four lanes | at least 1.0 byte a cycle | 1.0128 (top bench `test=workload`) | met |
+| Throughput per lane | at least 0.25 bytes a cycle | 0.2536 (lane bench), 0.252 (top bench) | met |
+| Lane setup, func, SS | slack at least 0 | +20.6 ps | met (lane) |
+| Lane hold, FF | slack at least 0 | +13.5 ps | met (lane) |
+| Top setup, SS (placed, ideal clocks) | slack at least 0 | -346.6 ps (own paths -5.3 ps) | open |
+| Lane utilization | 66% | 55.3% | open: outline set by the macros |
+| Channels between lanes | at most 10 um | 8.59 to 8.69 um | met (placed top) |
+| SLVT share | at most 32% of cells | lane 14.9%, top 8.3% | met |
+| clk_core insertion from the pin | at most 650 ps | lane 255 ps | lane met, top open |
+| clk_ring insertion | at most 650 ps | lane 102 ps | lane met, top open |
+| clk_fab insertion | at most 380 ps | not built yet | open |
+| Skew within a lane | at most 60 ps | 23 ps | met |
+| Skew across the hierarchy | at most 120 ps | not built yet | open |
+| Scheduled offset at an SRAM clock pin | at most 100 ps | none scheduled (runs/offsets.rst) | met |
+| Hold buffers | under 7% of cell area | lane 4.45% | lane met, top open |
+| Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 5834 (placed) | met |
+| Static IR drop | 0.5% lane, 2.5% top | not run yet | open |
 
 ## Status
 
-Closed and open items are listed in `signoff/pending` and below.
+Closed: specification, model and vectors; the lane and top RTL with all model
+cases bit-exact; the lane bench; the lane's layout through detailed routing
+with sign-off timing passing; equivalence of the lane's final netlist to the
+RTL; scan shift simulation through every chain; the four-state reset check.
+
+Open, each also listed in `signoff/pending`: the top's clock tree and routing,
+a whole sign-off run at each level, lane utilization (55.3% against 66%,
+because the lane has about 31,000 cells instead of the planned 70,000 and its
+outline is set by the macro columns), static IR drop, DRC and LVS.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, verification, integration notes |
 | `rtl/` | SystemVerilog of the lane (`rtl/lane`), the top (`rtl/top`) and shared wrappers (`rtl/common`) |
 | `model/` | bit-exact Python reference model; `make model` writes the vectors in `tests/cases/` |
 | `tb/` | self-checking lane and top benches, simulation models of the macros |
