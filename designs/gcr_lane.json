@@ -72,7 +72,7 @@
       "+case=lane_runs +stall=30 +seed=2",
       "+case=lane_host_forms +stall=30 +seed=3",
       "+case=lane_errors +stall=30 +seed=4",
-      "+case=lane_incompressible +stall=20 +seed=5",
+      "+case=lane_incompressible +stall=20 +seed=5 +sink_hold=1500",
       "+case=lane_workload +test=workload",
       "+case=lane_basic +test=core_reset +stall=20 +seed=7",
       "+case=lane_basic +test=ring_reset +stall=20 +seed=8",

@@ -152,9 +152,9 @@ and as soon as it forwards a read. An access to an unused address, a write to a
 read-only register, an access to a core register while the core is in reset,
 and a refused table access all return with the error bit; a refused read
 returns data 0 and a refused write keeps its data. A refused broadcast write
-keeps its response bit at 0, so later lanes still serve it. After
-``rst_ring_n`` rises a stop serves frames from the second ``clk_ring`` edge on;
-frames before that are lost. Core registers answer without error from the
+keeps its response bit at 0, so later lanes still serve it. A frame that
+reaches a stop at the first or second ``clk_ring`` edge after ``rst_ring_n``
+rises is lost; from the third edge on, frames are served. Core registers answer without error from the
 second ``clk_ring`` edge after the core's own reset synchronizer releases.
 
 Lane registers

@@ -134,3 +134,40 @@ without a partner in the netlist and ended without an answer. The same netlist,
 prepared in the same way, was proved equal to its own synthesized netlist in
 13 s. The top must be synthesized again from the current RTL before
 ``top-equiv`` can pass.
+
+Mutants and coverage
+====================
+
+The sign-off command's mutant and coverage checks run on both benches
+(``--only mutants,coverage``). The lane catches 27 of 30 drawn mutants and 19
+of 20 control mutants, with 99.3% of lines and 97.4% of branches; the top
+catches 26 of 30 and 18 of 20, with 97.8% of lines and 95.9% of branches. No
+coverage exclusion or kept module is used.
+
+The mutants that survive, and why no short test reaches them:
+
+============================== ==============================================================
+Mutant                         Reason
+============================== ==============================================================
+lane control, result head      the head only toggles on a result handshake in a state in which
+                               no result is on offer
+fixed-code generator bit       clearing that bit never moves a code across 192
+histogram write stuck at 1     every extra write is overwritten by the real write to the same
+                               row a cycle later
+output FIFO entry 60           rewritten only with 64 words queued, and the encoder stops at 56
+top: lane 1 FIFO entry 51      the top never backs a lane's FIFO up that far
+top: lane 3 token kill half    needs an abort at exactly token slot 2 of half 1
+top: stored-copy buffer reset  the buffer is always written before it is read
+top: lane 2 ring-reset view    the core side repeats a request that the ring side has already
+                               dropped, which no port shows
+top: lane 2 unit status        recomputed from the same inputs before it is used
+============================== ==============================================================
+
+The mutant check first failed on its baseline: the lane bench did not pass
+on the RTL as Yosys writes it for mutation. Yosys writes the expander's
+variable part-select on the left of an assignment as a select that starts
+below bit 0, and Verilator 5.046 evaluates such a select as if it started at
+bit 0, so six of the eight bytes of the assembly register were never written.
+Icarus simulates the same netlist correctly. The expander now writes the
+assembly register through a loop over its eight bytes with constant selects,
+which has the same function and no such select.

@@ -288,9 +288,14 @@ module gcr_lane_tb;
         sink_stall = 0;
     end
 
+    // With +sink_hold=N, dst_ready also stays low for N cycles in every 4 N, long enough to fill the output FIFO
+    int sink_hold;
+
     always @(posedge clk_core) begin
+        bit holding;
         cycle <= cycle + 1;
-        dst_ready <= #(DRIVE_DELAY) $urandom_range(99) >= sink_stall;
+        holding = sink_hold != 0 && cycle % longint'(4 * sink_hold) >= longint'(3 * sink_hold);
+        dst_ready <= #(DRIVE_DELAY) $urandom_range(99) >= sink_stall && !holding;
         res_ready <= #(DRIVE_DELAY) $urandom_range(99) >= sink_stall;
     end
 
@@ -657,6 +662,7 @@ module gcr_lane_tb;
         logic [47:0] response;
         logic [47:0] second;
         bit arrived;
+        int hold_unit;
         int hold_word;
 
         // Plain and refused accesses
@@ -720,15 +726,17 @@ module gcr_lane_tb;
         expect_read(LANE_ENC_ROW, 32'h21, 32'hFF);
         expect_read(LANE_STATUS, 32'h0, 32'h3);
 
-        // Table writes are refused while a unit is held in flight
+        // Table writes are refused while a unit is held in flight, and the units ahead of it finish without it
         clear_tallies();
         sink_stall = stall_percent;
-        hold_word = unit_first_word[unit_count > 1 ? 1 : 0] + 20;
+        hold_unit = unit_count > 2 ? 2 : unit_count - 1;
+        hold_word = unit_first_word[hold_unit] + 20;
         start_units(0, unit_count, stall_percent);
         hold_source_at(hold_word);
         while (source_next < hold_word) begin
             @(posedge clk_core);
         end
+        wait_results(hold_unit, 60000);
         u_ring.idle(4);
         expect_read(LANE_STATUS, 32'h2, 32'h2);
         ring_write(0, LANE_ESC0, escape_entries[1], 1'b1);
@@ -854,6 +862,32 @@ module gcr_lane_tb;
             fail($sformatf("first read after the ring reset returned as %h", response));
         end
         expect_read(LANE_ID, LANE_ID_VALUE, 32'hFFFFFFFF);
+
+        // A frame taken at the first or second ring edge after release is lost, one at the third is served
+        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+            @(posedge clk_ring);
+            #0.4;
+            rst_ring_n = 1'b0;
+            #(RESET_NS);
+            @(posedge clk_ring);
+            #1.0;
+            u_ring.flush();
+            rst_ring_n = 1'b1;
+            if (edge_index == 1) begin
+                u_ring.send_now(ring_frame(1'b0, 0, LANE_ID, 32'h0));
+            end else begin
+                u_ring.idle(edge_index - 1);
+                u_ring.send(ring_frame(1'b0, 0, LANE_ID, 32'h0));
+            end
+            u_ring.wait_return(response, arrived);
+            checks++;
+            if (edge_index < 3 && arrived) begin
+                fail($sformatf("frame at ring edge %0d after release returned as %h", edge_index, response));
+            end
+            if (edge_index == 3 && (!arrived || response != (ring_frame(1'b0, 0, LANE_ID, LANE_ID_VALUE) | 48'h8000_0000_0000))) begin
+                fail($sformatf("frame at ring edge 3 after release returned as %h", response));
+            end
+        end
         for (int code = 0; code < 4; code++) begin
             expect_read(LANE_ESC0 + 10'(code), escape_entries[1 + code], 32'hFFFFFFFF);
         end
@@ -947,6 +981,9 @@ module gcr_lane_tb;
         end
         if (!$value$plusargs("stall=%d", stall_percent)) begin
             stall_percent = 0;
+        end
+        if (!$value$plusargs("sink_hold=%d", sink_hold)) begin
+            sink_hold = 0;
         end
         void'($urandom(seed));
         $display("lane bench: case %s, test %s, seed %0d, stall %0d%%, clk_core %0.4f ns",

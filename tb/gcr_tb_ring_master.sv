@@ -38,6 +38,14 @@ module gcr_tb_ring_master
         ring_in_valid <= #(DRIVE_DELAY) 1'b0;
     endtask
 
+    // Drives one frame at once, to be taken at the next edge
+    task automatic send_now(input logic [47:0] frame);
+        ring_in_valid = 1'b1;
+        ring_in_data = frame;
+        @(posedge clk_ring);
+        ring_in_valid <= #(DRIVE_DELAY) 1'b0;
+    endtask
+
     task automatic idle(input int cycles);
         repeat (cycles) @(posedge clk_ring);
     endtask

@@ -359,6 +359,49 @@ module gcr_top_tb;
     logic [31:0] error_unit_next;
     bit resets_applied;
 
+    // A command's list and units can be read from a second place, with every address bit from 17 up inverted.
+    // Lists and units of a case lie in 128 KiB blocks, so the inversion moves each of them whole.
+    localparam logic [39:0] RELOCATION = 40'hFF_FFFE_0000;
+    bit relocate;
+
+    task automatic write_byte(input logic [39:0] address, input logic [7:0] value);
+        logic [255:0] beat;
+        beat = u_memory.beat_data(address);
+        beat[8 * int'(address[4:0]) +: 8] = value;
+        u_memory.preload(address, beat);
+    endtask
+
+    task automatic relocate_units(input int source);
+        logic [39:0] list_address;
+        int count;
+        list_address = source_commands[1 + source][39:0];
+        count = int'(source_commands[1 + source][51:40]);
+        for (int index = 0; index < count; index++) begin
+            logic [39:0] entry_address;
+            logic [39:0] unit_address;
+            int unit_bytes;
+            entry_address = list_address + 40'(16 * index);
+            for (int offset = 0; offset < 16; offset++) begin
+                write_byte(entry_address + 40'(offset) ^ RELOCATION, u_memory.read_byte(entry_address + 40'(offset)));
+            end
+            for (int offset = 0; offset < 5; offset++) begin
+                unit_address[8 * offset +: 8] = u_memory.read_byte(entry_address + 40'(offset));
+            end
+            unit_bytes = int'({u_memory.read_byte(entry_address + 40'd6), u_memory.read_byte(entry_address + 40'd5)} & 16'h1FFF);
+            if ((unit_address[39:17] != 23'((unit_address + 40'(unit_bytes)) >> 17)) || (entry_address[39:17] != list_address[39:17])) begin
+                fail("bench: a relocated list or unit crosses a 128 KiB block");
+            end
+            for (int offset = 0; offset < 5; offset++) begin
+                write_byte(entry_address + 40'(offset) ^ RELOCATION, 8'((unit_address ^ RELOCATION) >> (8 * offset)));
+            end
+            for (int beat = 0; beat < (int'(unit_address[4:0]) + unit_bytes + 31) / 32; beat++) begin
+                logic [39:0] address;
+                address = {unit_address[39:5], 5'd0} + 40'(32 * beat);
+                u_memory.preload(address ^ RELOCATION, u_memory.beat_data(address));
+            end
+        end
+    endtask
+
     function automatic logic [127:0] make_command(input int source, input int copy);
         logic [127:0] desc;
         if (source < 0) begin
@@ -368,6 +411,9 @@ module gcr_top_tb;
         end else begin
             desc = source_commands[1 + source];
             desc[89:64] = desc[89:64] + 26'(COPY_OFFSET[39:14] * 26'(copy));
+            if (relocate) begin
+                desc[39:0] = desc[39:0] ^ RELOCATION;
+            end
             if (unit_limit != 0 && unit_limit < int'(desc[51:40])) begin
                 desc[51:40] = 12'(unit_limit);
             end
@@ -397,12 +443,20 @@ module gcr_top_tb;
         offered_mode = mode;
     endtask
 
+    // Commands taken while the lanes may still sweep after a core reset
+    localparam int SWEEP_CYCLES = 256;
+    realtime core_release_time;
+    int      sweep_commands;
+
     always @(posedge clk_fab) begin
         bit taken;
         fab_cycle <= fab_cycle + 1;
         taken = cmd_valid && cmd_ready === 1'b1;
         if (taken) begin
             offers_waiting--;
+            if ($realtime - core_release_time < real'(SWEEP_CYCLES) * core_period_ns) begin
+                sweep_commands++;
+            end
             if (accepted < ISSUE_DEPTH) begin
                 issued_desc[accepted] = cmd_desc;
                 issued_source[accepted] = offered_source;
@@ -740,8 +794,6 @@ module gcr_top_tb;
     logic [1:0]  fabric_reset_edges;
     logic [1:0]  core_reset_edges;
     bit          drain_pending;
-    bit          sweep_pending;
-    realtime     core_release_time;
 
     always @(posedge clk_fab) begin
         cpl_ready <= #(DRIVE_DELAY) !cpl_hold && $urandom_range(99) >= cpl_stall;
@@ -777,7 +829,7 @@ module gcr_top_tb;
         last_cpl_ready <= cpl_ready;
         last_cpl <= cpl_desc;
 
-        // The command port opens only after the drain and the lanes' sweep
+        // The command port opens only after the drain
         if (cmd_ready === 1'b1 && rst_fab_n === 1'b1 && rst_core_n === 1'b1) begin
             if (drain_pending) begin
                 checks++;
@@ -785,13 +837,6 @@ module gcr_top_tb;
                     fail($sformatf("cmd_ready with %0d old transactions still to drain", u_memory.old_transactions()));
                 end
                 drain_pending = 1'b0;
-            end
-            if (sweep_pending) begin
-                checks++;
-                if ($realtime - core_release_time < 250.0 * core_period_ns) begin
-                    fail($sformatf("cmd_ready %0.1f ns after core reset, before the lanes' sweep", $realtime - core_release_time));
-                end
-                sweep_pending = 1'b0;
             end
         end
         fabric_reset_edges <= {fabric_reset_edges[0], rst_fab_n !== 1'b1};
@@ -905,7 +950,6 @@ module gcr_top_tb;
         rst_fab_n = 1'b1;
         rst_ring_n = 1'b1;
         if (core) begin
-            sweep_pending = 1'b1;
             core_release_time = $realtime;
         end
     endtask
@@ -935,7 +979,6 @@ module gcr_top_tb;
         rst_fab_n = 1'b1;
         rst_ring_n = 1'b1;
         core_release_time = $realtime;
-        sweep_pending = 1'b1;
         u_ring.idle(4);
     endtask
 
@@ -1009,6 +1052,9 @@ module gcr_top_tb;
         expect_read(0, TOP_PLACED, 32'(placed), 32'hFFFFFFFF);
         expect_read(0, TOP_FAILED, 32'(failed), 32'hFFFFFFFF);
         expect_read(0, TOP_PAGES, 32'(pages), 32'hFFFFFFFF);
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_read(lane + 1, LANE_STATUS, 32'h0, 32'h3);
+        end
     endtask
 
     // Runs
@@ -1105,6 +1151,10 @@ module gcr_top_tb;
         if (u_memory.error_read_armed) begin
             fail("the list error was never given");
         end
+
+        // A clean copy after the errors, which sends the text units to other lanes and halves
+        queue_command(0, 2, EXACT);
+        wait_commands(50000);
         check_write_regions();
         check_counters();
     endtask
@@ -1128,9 +1178,13 @@ module gcr_top_tb;
             lane_first[lane] = 0;
             lane_last[lane] = 0;
         end
+        // Units fetched from the relocated copy
+        relocate = 1'b1;
         for (int command = 0; command < source_count; command++) begin
+            relocate_units(command);
             queue_command(command, 0, EXACT);
         end
+        relocate = 1'b0;
         polling = 1'b1;
         fork
             begin
@@ -1220,6 +1274,8 @@ module gcr_top_tb;
         logic [47:0] response;
         bit arrived;
         int drained;
+        int sweep_before;
+        bit drain_done_in_reset;
 
         u_memory.read_latency = 40;
         cut_command = accepted;
@@ -1235,6 +1291,7 @@ module gcr_top_tb;
             finish_run();
         end
         issued_abort[cut_command] = 1'b1;
+        sweep_before = sweep_commands;
         cut_burst = u_memory.write_burst;
         cut_page = u_memory.burst_address[cut_burst] & ~40'(PAGE_BYTES - 1);
         $display("core reset after beat 64 of burst %0d, page %h", cut_burst, cut_page);
@@ -1254,6 +1311,7 @@ module gcr_top_tb;
                 end
             end
         join
+        drain_done_in_reset = u_memory.old_transactions() == 0;
 
         // First cycle after release: a command with no units, and a read of a lane counter
         offer_first(-1, copy + 1, EXACT);
@@ -1290,6 +1348,14 @@ module gcr_top_tb;
         end
         if (u_memory.drained_beats == drained) begin
             fail("no beat drained with WSTRB 0 after the core reset");
+        end
+
+        // With nothing left to drain, the port reopens without waiting for the lanes' sweep
+        if (drain_done_in_reset) begin
+            checks++;
+            if (sweep_commands == sweep_before) begin
+                fail("the command port stayed closed through the lanes' sweep after the core reset");
+            end
         end
         $display("%0d beats drained with WSTRB 0 after the core reset", u_memory.drained_beats - drained);
     endtask
@@ -1371,7 +1437,7 @@ module gcr_top_tb;
     task automatic test_reset_sweep(inout int copy);
         logic [31:0] old_row;
         old_row = 32'h0;
-        for (int step = 0; step < 44; step++) begin
+        for (int step = 0; step < 56; step++) begin
             bit core;
             bit fabric;
             bit ring;
@@ -1381,11 +1447,12 @@ module gcr_top_tb;
             logic [31:0] data;
             bit refused;
 
-            // Power-on against a command (0-11) and a ring write (12-19), core (20-27), fabric (28-35), ring (36-43)
-            core = step < 28;
-            fabric = step < 20 || step >= 28 && step < 36;
-            ring = step < 20 || step >= 36;
-            ring_transfer = step >= 12 && step < 20 || step >= 36;
+            // Power-on against a command (0-11) and a ring write (12-19), core (20-27), fabric (28-35), ring (36-43),
+            // then pairs against a command: core and ring (44-47), core and fabric (48-51), fabric and ring (52-55)
+            core = step < 28 || step >= 44 && step < 52;
+            fabric = step < 20 || step >= 28 && step < 36 || step >= 48;
+            ring = step < 20 || step >= 36 && step < 48 || step >= 52;
+            ring_transfer = step >= 12 && step < 20 || step >= 36 && step < 44;
             offset = step < 12 ? step : (step - 12) % 8;
             row = 32'(step + 1);
 
@@ -1455,7 +1522,9 @@ module gcr_top_tb;
         error_injected = 1'b0;
         reoffer_pending = 1'b0;
         drain_pending = 1'b0;
-        sweep_pending = 1'b0;
+        core_release_time = 0.0;
+        sweep_commands = 0;
+        relocate = 1'b0;
         fabric_reset_edges = 2'b00;
         core_reset_edges = 2'b00;
         ring_reset_edges = 2'b00;

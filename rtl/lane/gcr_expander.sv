@@ -157,7 +157,14 @@ module gcr_expander (
             end
             if (produce) begin
                 byte_value <= new_byte;
-                assembly[8 * position[2:0] +: 8] <= new_byte;
+                // A decoded byte select, because Yosys turns a variable
+                // part-select on the left into a negative shift that Verilator
+                // evaluates wrongly in the mutation netlist
+                for (int index = 0; index < 8; index++) begin
+                    if (position[2:0] == 3'(index)) begin
+                        assembly[8 * index +: 8] <= new_byte;
+                    end
+                end
                 position <= position + 13'd1;
                 if (position[2:0] == 3'd7) begin
                     previous <= {new_byte, assembly[55:0]};
