@@ -13,7 +13,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early signoff
+.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff
 
 all: lint
 
@@ -36,17 +36,25 @@ model-test:
 # check. Each signoff run gets its own folder, since a run empties it.
 CI_OUT := $(BUILD)/ci
 
-ci: model-test ci-function ci-flow ci-early check-floorplan
+ci: model-test ci-function ci-flow ci-early ci-layout check-floorplan ci-checks
 
 ci-function:
-	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/lane_function
-	signoff run signoff/gcr_top.toml --only lock,design,bench -j 4 --out $(CI_OUT)/top_function
+	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/lane_function
+	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/top_function
 
 ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-place
 
 ci-early:
 	signoff run signoff/gcr_lane.toml --early $(BUILD)/lane/results/asap7/gcr_lane/base/3_place.def --out $(CI_OUT)/lane_early
 	signoff run signoff/gcr_top.toml --early $(BUILD)/top/results/asap7/gcr_top/base/3_place.def --out $(CI_OUT)/top_early
+
+# the routed lane: legal placement, macros, supplies, routing and slack, with
+# misses failing unless signoff/pending lists them
+ci-layout:
+	signoff run signoff/gcr_lane.toml --only placement,macros,grid,routing,slack -j 8 --out $(CI_OUT)/lane_layout
+
+# the project's own checks on the last netlists of the flow
+ci-checks: lane-equiv top-equiv lane-scan-sim top-scan-sim lane-xcheck top-xcheck
 
 include tools/tools.mk
 -include flow/flow.mk
