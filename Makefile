@@ -54,7 +54,14 @@ ci-layout:
 	signoff run signoff/gcr_lane.toml --only placement,macros,grid,routing,slack -j 8 --out $(CI_OUT)/lane_layout
 
 # the project's own checks on the last netlists of the flow
-ci-checks: lane-equiv top-equiv lane-scan-sim top-scan-sim lane-xcheck top-xcheck
+GATE := $(PYTHON) scripts/pending_gate.py
+ci-checks:
+	$(GATE) lane_equivalence -- $(MAKE) lane-equiv
+	$(GATE) top_equivalence -- $(MAKE) top-equiv
+	$(GATE) lane_scan_shift -- $(MAKE) lane-scan-sim
+	$(GATE) top_scan_shift -- $(MAKE) top-scan-sim
+	$(GATE) lane_reset_x -- $(MAKE) lane-xcheck
+	$(GATE) top_reset_x -- $(MAKE) top-xcheck
 
 include tools/tools.mk
 -include flow/flow.mk
