@@ -74,6 +74,7 @@
       "+case=lane_errors +stall=30 +seed=4",
       "+case=lane_incompressible +stall=20 +seed=5 +sink_hold=1500",
       "+case=lane_workload +test=workload",
+      "+case=lane_workload_stored +test=workload",
       "+case=lane_basic +test=core_reset +stall=20 +seed=7",
       "+case=lane_basic +test=ring_reset +stall=20 +seed=8",
       "+case=lane_basic +test=reset_sweep +stall=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9"

@@ -420,6 +420,13 @@ no-match positions at chain depth 16 after about 256 positions. The figures
 are taken over whole units in steady state, from the first unit's result to
 the last of each lane.
 
+Units that do not shrink must keep the same rate: a lane sustains at least
+0.25 bytes a cycle also on no-match units that are stored through the abort.
+The 64-word output FIFO queues the next unit's words while a stored body goes
+out, and the finder drops the positions after the abort, so such a unit takes
+about 14,350 cycles (``tests/cases/lane_workload_stored``, figure
+``stored_lane_bytes_per_cycle``).
+
 The one-cycle loops
 ===================
 

@@ -79,6 +79,11 @@ class LiteralCode:
             entries[symbol] = 0
         return LiteralCode(self.name, entries)
 
+    def at_least(self, bits):
+        """The same code with every length raised to `bits`, which keeps it a prefix code."""
+        lengths = [max(bits, self.length(symbol)) if self.length(symbol) else 0 for symbol in range(SYMBOLS)]
+        return LiteralCode(self.name, canonical_entries(lengths))
+
 
 class CodeSet:
     """The four codes as the encode table and escape registers hold them."""

@@ -16,6 +16,7 @@ from top import Memory, Command, TopModel, list_entry, PAGE_BYTES, BEAT_BYTES
 LANE_WORKLOAD_SEEDS = range(1, 7)
 TOP_WORKLOAD_SEEDS = range(101, 117)
 ZERO_UNITS = 260
+STORED_MINIMUM_BITS = 9
 
 _workload_units = {}
 
@@ -228,6 +229,18 @@ def lane_workload(standard):
     ])
 
 
+def stored_codes(standard):
+    return CodeSet([code.at_least(STORED_MINIMUM_BITS) for code in standard.codes])
+
+
+def lane_workload_stored(standard):
+    # every byte costs 9 bits or more, so each unit passes the limit near its end and is stored after the abort
+    return LaneCase("lane_workload_stored", stored_codes(standard), [
+        LaneUnit("no match, depth 16, stopped", zlib_unit(workload_unit(seed)), aborted=True, stored=True)
+        for seed in LANE_WORKLOAD_SEEDS
+    ])
+
+
 # Top cases
 
 LIST_BASE = 0x00_0004_0000
@@ -335,7 +348,8 @@ def top_workload(standard):
     return case
 
 
-LANE_CASES = [lane_basic, lane_runs, lane_host_forms, lane_errors, lane_incompressible, lane_workload]
+LANE_CASES = [lane_basic, lane_runs, lane_host_forms, lane_errors, lane_incompressible, lane_workload,
+              lane_workload_stored]
 TOP_CASES = [top_basic, top_zero, top_errors, top_workload]
 
 

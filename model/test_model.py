@@ -15,7 +15,7 @@ from crc32 import crc32
 from deflate import decode_unit, header_crc, UNIT_BYTES, HEADER_BYTES
 from hexfile import read_hex
 from lane import run_unit, STATUS_GOOD, STATUS_CRC
-from literal_codes import CodeSet, MAX_LENGTH, SYMBOLS
+from literal_codes import CodeSet, MAX_LENGTH, SYMBOLS, ESCAPE
 from match_finder import find_matches, bucket_of, tag_of, match_length, LAST_HASHED
 from top import Memory, Command, TopModel, parse_page, field, PAGE_BYTES, BEAT_BYTES
 
@@ -145,7 +145,8 @@ class PrimitiveTest(unittest.TestCase):
 
 
 class LaneCaseTest(unittest.TestCase):
-    names = ["lane_basic", "lane_runs", "lane_host_forms", "lane_errors", "lane_incompressible", "lane_workload"]
+    names = ["lane_basic", "lane_runs", "lane_host_forms", "lane_errors", "lane_incompressible", "lane_workload",
+             "lane_workload_stored"]
 
     def test_cases(self):
         for name in self.names:
@@ -290,6 +291,22 @@ class WorkloadTest(unittest.TestCase):
         units = split_units(read_hex(case_path("lane_workload", "src.hex"), 17))
         self.assertEqual(len(units), 6)
         self.check_units(units)
+
+    def test_lane_workload_stored(self):
+        # the same units as the workload, each stopped by the limit and stored, never for lack of a code
+        units = split_units(read_hex(case_path("lane_workload_stored", "src.hex"), 17))
+        self.assertEqual(units, split_units(read_hex(case_path("lane_workload", "src.hex"), 17)))
+        codes = case_codes("lane_workload_stored")
+        usable = [code for code in codes.codes if code.length(ESCAPE)]
+        self.assertTrue(usable)
+        for code in usable:
+            self.assertGreaterEqual(min(code.length(byte) for byte in range(256)), 9)
+        for unit in units:
+            result = run_unit(unit, codes)
+            self.assertIsNotNone(result.code)
+            self.assertTrue(result.aborted)
+            self.assertTrue(result.stored)
+            self.assertIn(len(result.segments[0]), (512, 513))
 
     def test_top_workload(self):
         memory = Memory()

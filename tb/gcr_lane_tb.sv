@@ -9,6 +9,7 @@ module gcr_lane_tb;
     localparam int SOURCE_DEPTH = 1 << 16;
     localparam int RESULT_DEPTH = 1 << 12;
     localparam int MAX_UNITS = 1 << 10;
+    localparam real LANE_BYTES_PER_CYCLE = 0.25;
 
     // Clocks and resets
     real core_period_ns;
@@ -641,8 +642,18 @@ module gcr_lane_tb;
     endtask
 
     // Runs
+    // A case of stored units reports its own figure and must still reach the lane target
     task automatic test_workload();
         real bytes_per_cycle;
+        int stored_expected;
+        stored_expected = 0;
+        for (int unit = 0; unit < unit_count; unit++) begin
+            stored_expected += int'(expected_results[1 + unit][47]);
+        end
+        if (stored_expected != 0 && stored_expected != unit_count) begin
+            fail($sformatf("workload case holds %0d stored units of %0d", stored_expected, unit_count));
+        end
+
         clear_tallies();
         results_counted = 0;
         sink_stall = 0;
@@ -652,8 +663,15 @@ module gcr_lane_tb;
             fail("workload needs three units or more");
         end else begin
             bytes_per_cycle = real'(UNIT_BYTES * (results_counted - 1)) / real'(last_result_cycle - first_result_cycle);
-            $display("FIGURE lane_bytes_per_cycle %0.4f", bytes_per_cycle);
             checks++;
+            if (stored_expected == 0) begin
+                $display("FIGURE lane_bytes_per_cycle %0.4f", bytes_per_cycle);
+            end else begin
+                $display("FIGURE stored_lane_bytes_per_cycle %0.4f", bytes_per_cycle);
+                if (bytes_per_cycle < LANE_BYTES_PER_CYCLE) begin
+                    fail($sformatf("stored units at %0.4f bytes a cycle, below %0.2f", bytes_per_cycle, LANE_BYTES_PER_CYCLE));
+                end
+            end
         end
         check_counters(results_seen, stored_results, failed_results);
     endtask
