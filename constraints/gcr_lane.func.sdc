@@ -57,6 +57,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_max_delay 300 -from [get_ports rst_core_n]
 set_max_delay 2500 -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# With scan_mode at 0 the core reset pin reaches no register data pin. Synthesis builds the scan bypass of its
+# synchronizer with a consensus term that case analysis cannot close, so those paths are declared false here.
+set_false_path -setup -from [get_ports rst_core_n] -to [all_registers -data_pins]
 
 # The ring-to-core register handshake keeps its data stable while the request or acknowledge crosses two flops,
 # so each direction is bounded by one core period and has no hold relation.

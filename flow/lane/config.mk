@@ -66,7 +66,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.70
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane/place_resets.tcl
+export RESET_PORTS   = rst_core_n rst_ring_n
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
 export REPORT_CORNER = WC
 export LOOP_MACROS   = ^fakeram_256x64 .*link_h|^fakeram7_256x32 .*decod
@@ -87,6 +88,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
 export FLOW_SDC_FILE          = $(FLOW_DIR)/lane/flow.sdc
 export SRAM_LEAF_WINDOW       = 8
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+# The head banks' read data feed the chain step's first compare, which ends
+# at resolve_tested with about 430 ps of logic after the read. Their clocks
+# are taken one tree level nearer the root, a declared offset of about one
+# buffer. The paths into them had some 85 ps to spare.
+export SRAM_EARLY_PATTERN     = u_match_finder\.u_head[01]\.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
