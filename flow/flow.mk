@@ -73,7 +73,7 @@ endef
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final
 .PHONY: lane-abstract lane-clean
-.PHONY: top-synth top-floorplan top-place top-clean check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-clean check-floorplan
 
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE_NETLIST)
@@ -121,6 +121,18 @@ top-floorplan: $(TOP_NETLIST) $(LANE_VIEWS)
 	$(call layout,top,$(TOP_NETLIST),floorplan)
 top-place: $(TOP_NETLIST) $(LANE_VIEWS)
 	$(call layout,top,$(TOP_NETLIST),place)
+
+# Later top stages, the same steps as the lane's, each from the saved database
+# of the stage before
+top-cts:
+	$(call layout,top,$(TOP_NETLIST),$(LANE_CTS))
+top-route:
+	$(call layout,top,$(TOP_NETLIST),$(LANE_ROUTE))
+top-eco:
+	$(call layout,top,$(TOP_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=func RUN_LOG_NAME_STEM=5_3_eco_func)
+	$(call layout,top,$(TOP_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=shift RUN_LOG_NAME_STEM=5_3_eco_shift)
+top-final:
+	$(call layout,top,$(TOP_NETLIST),$(LANE_FINAL))
 
 lane-clean:
 	rm -rf $(addprefix $(BUILD_DIR)/lane/,results logs reports objects synth)

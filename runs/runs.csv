@@ -14,3 +14,11 @@ lane-cts-01,lane,cts,12.9,0,15.0,,,5710,,33947,80d0cb2,chains restitched by leaf
 lane-route-01,lane,route,-17.3,-17,13.1,96,6,5825,,35171,80d0cb2,router extraction; M4 spacing at history bank seams; head bank clock edge 197 ps on a shared leaf
 lane-route-02,lane,eco,-330.8,,,1,0,5733,,34271,80d0cb2,sign-off; shift-mode hold round broke functional setup at u_regs.entry_data; before it shift hold missed by 75.7 ps at FF
 lane-route-03,lane,final,20.6,0,13.5,1,0,5816,55.3,34932,80d0cb2,sign-off slack electrical clocks placement macros grid routing pass; flow SDC keeps hold between the clocks; 3073 hold buffers (4.45%); SLVT 14.9%
+lane-route-04,lane,final,-5.9,-5.9,14.5,0,0,,,,80d0cb2,reset synchronizers at their pins; core reset paths into register data through the scan bypass declared false; sign-off setup misses from the head1 read to resolve_tested
+lane-route-05,lane,final,19.0,0,14.5,0,0,5811,55.6,34910,80d0cb2,head banks clocked one tree level early (-35 ps); history SRAM straps at 1.35 um and lane M5 straps at 2.7 um (drop 0.38%); reset port buffers kept; every lane group but gatesim passes alone
+top-place-04,top,place,-163.9,-505,,,,8819,,58141,2852b06,routed lane views of lane-route-03; lanes first on the scan chains; M7 over the strip SRAMs joins M6 to M8; inside the top -1.7; rest is lane reset pins
+top-cts-01,top,cts,-11.8,-20,15.0,,,9326,,62842,2852b06,latches in front of lanes clocked from the lane pin; BUFx4 at lane clk_core pins; insertion 451-473 ps; 4269 hold buffers (3.6%); SLVT 8.1%
+top-route-01,top,route,,,,653,24,,,,2852b06,lane global-route settings; M6 over the middle page buffers
+top-route-02,top,route,,,,0,42693,,,,2852b06,M2 M4 M6 at full capacity; detailed route did not close
+top-route-03,top,route,,,,2,26338,,,,2852b06,M4 M6 full and M2 0.05; detailed route did not close
+top-route-04,top,route,,,,653,62,,,,2852b06,lane settings again; ECO extraction refuses the shorts

@@ -1,4 +1,4 @@
-# After the tree: SRAM clock leaves, scan order, constraints again, repair
+# After the tree: SRAM clock leaves, block clock pins, scan order, constraints again, repair
 
 set block [ord::get_db_block]
 
@@ -10,6 +10,34 @@ proc net_driver {net} {
         }
     }
     return NULL
+}
+
+# Net on the single input of a buffer, or NULL
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# New placed buffer from a clock net onto a new clock net, which it returns
+proc clock_buffer {master inst_name net_name x y feed} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $inst_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    foreach buffer_pin [$buffer getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+            $buffer_pin connect $feed
+        } elseif {[$buffer_pin isOutputSignal]} {
+            $buffer_pin connect $net
+        }
+    }
+    return $net
 }
 
 # Port at the root of a clock net through buffers and inverters, with the
@@ -118,11 +146,15 @@ foreach entry $sram_clock_pins {
             set best_distance $distance
         }
     }
-    set leaf_driver [[net_driver $best] getInst]
-    set feed NULL
-    foreach input [$leaf_driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set feed [$input getNet]
+    set feed [input_net [[net_driver $best] getInst]]
+
+    # A macro whose read data start a long path takes its buffer from one
+    # tree level nearer the root, which clocks it about one buffer earlier.
+    # Only macros named in SRAM_EARLY_PATTERN get this offset.
+    if {[info exists ::env(SRAM_EARLY_PATTERN)] && [regexp $::env(SRAM_EARLY_PATTERN) $inst_name]} {
+        set upper [net_driver $feed]
+        if {$upper ne "NULL" && [input_net [$upper getInst]] ne "NULL"} {
+            set feed [input_net [$upper getInst]]
         }
     }
 
@@ -134,22 +166,80 @@ foreach entry $sram_clock_pins {
     } else {
         set x [expr {[$box xMax] + $step}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_[string map {. _} [$inst getName]]"]
-    $buffer setLocation $x $pin_y
-    $buffer setPlacementStatus PLACED
-    set sram_net [odb::dbNet_create $block "clknet_sram_[string map {. _} [$inst getName]]"]
-    $sram_net setSigType CLOCK
-    foreach buffer_pin [$buffer getITerms] {
-        if {[$buffer_pin isInputSignal]} {
-            $buffer_pin connect $feed
-        } elseif {[$buffer_pin isOutputSignal]} {
-            $buffer_pin connect $sram_net
-        }
-    }
+    set name "sram_[string map {. _} [$inst getName]]"
+    set sram_net [clock_buffer $buffer_master "clkbuf_$name" "clknet_$name" $x $pin_y $feed]
     $iterm connect $sram_net
     utl::info FLW 512 "$inst_name clock from [$feed getName], beside [$best getName]"
 }
 global_connect
+
+# Hardened blocks on the scan chains: clock pin delay and lockup latches
+# The tree builder balances a block by the longest insertion of its view, which
+# leaves the block's registers at the early end of the top's. A few buffers
+# at each block's clock pin (BLOCK_CLOCK_DELAY) centre them, which the scan
+# input of the first block needs. The lockup latch in front of each block is
+# then clocked from the net at that block's clock pin: on the register tree it
+# opened about the block's own insertion delay later, too late for the block's
+# half-period scan input budget in the functional mode.
+proc through_repeaters {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match HB* $master]} {
+                return $iterm
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set next [$output getNet]
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            return NULL
+        }
+        set net $next
+    }
+    return NULL
+}
+if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
+    foreach pattern $::env(SCAN_BLOCKS) {
+        set instance [$block findInst $pattern]
+        set clock_pin [$instance findITerm $::env(SCAN_BLOCK_CLOCK)]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
+        set step 0
+        foreach cell $::env(BLOCK_CLOCK_DELAY) {
+            set feed [$clock_pin getNet]
+            set name "clkdelay_[$instance getName]_[incr step]"
+            set delayed [clock_buffer [[ord::get_db] findMaster $cell] $name "clknet_$name" \
+                $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.0]}] $feed]
+            $clock_pin disconnect
+            $clock_pin connect $delayed
+        }
+    }
+    global_connect
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]]} {
+            continue
+        }
+        set target [through_repeaters [[$inst findITerm Q] getNet]]
+        if {$target eq "NULL" || ![[[$target getInst] getMaster] isBlock]} {
+            continue
+        }
+        set clock_net [[[$target getInst] findITerm $::env(SCAN_BLOCK_CLOCK)] getNet]
+        set latch_clock [$inst findITerm CLK]
+        $latch_clock disconnect
+        $latch_clock connect $clock_net
+        incr moved
+    }
+    utl::info FLW 513 "$moved lockup latches clocked from the clock pin of the block they feed"
+}
 
 source $::env(FLOW_DIR)/common/scan_reorder.tcl
 

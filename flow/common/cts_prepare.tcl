@@ -12,7 +12,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    # A hardened block has no pin named clk. It stays on the tree, which
+    # balances it by the insertion delay of its own view.
     set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL"} {
+        continue
+    }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
         utl::error FLW 501 "[$inst getName] has no clock"

@@ -2,10 +2,10 @@
 # Neighbours on a chain that hang on different leaves see the skew and the
 # derates of both branches, and on the first tree each such step took hold
 # buffers. Within every run of flops between fixed points (the scan input, a
-# lockup latch, the last flop before a latch or the scan output) the flops of
-# one leaf are brought together, and leaves follow in the tree's own order, so
-# that a change of leaf mostly parts only below a shared buffer. Chains keep
-# their flops and lengths.
+# lockup latch, a hardened block, the last flop before either, or the scan
+# output) the flops of one leaf are brought together, and leaves follow in the
+# tree's own order, so that a change of leaf mostly parts only below a shared
+# buffer. Chains keep their flops and lengths.
 
 set block [ord::get_db_block]
 
@@ -17,7 +17,13 @@ proc scan_is_lockup {inst} {
     return [string match scan_lockup_* [$inst getName]]
 }
 
-proc scan_output {inst} {
+# Net after a chain element; a hardened block continues on its scan output of
+# the same chain
+proc scan_output {inst {input NULL}} {
+    if {[[$inst getMaster] isBlock]} {
+        regsub {^[^\[]+} [[$input getMTerm] getName] $::env(SCAN_OUT_PORT) pin
+        return [[$inst findITerm $pin] getNet]
+    }
     set pin [expr {[scan_is_flop $inst] ? "QN" : "Q"}]
     return [[$inst findITerm $pin] getNet]
 }
@@ -40,6 +46,8 @@ proc scan_chain_loads {net {inversions 0}} {
         if {[scan_is_flop $inst] && $pin eq "SI"} {
             lappend found [list $iterm $inversions]
         } elseif {[scan_is_lockup $inst] && $pin eq "D"} {
+            lappend found [list $iterm $inversions]
+        } elseif {[[$inst getMaster] isBlock] && [string match "$::env(SCAN_IN_PORT)\\\[*" $pin]} {
             lappend found [list $iterm $inversions]
         } elseif {[scan_is_repeater $inst]} {
             set step [string match INV* [[$inst getMaster] getName]]
@@ -212,7 +220,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
             }
             set run {}
         }
-        set net [scan_output $inst]
+        set net [scan_output $inst $iterm]
     }
     if {[llength $run] > 0} {
         lappend runs $run

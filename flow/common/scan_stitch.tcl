@@ -2,8 +2,10 @@
 # Flops are split by y into equal slabs, one chain each, and ordered through
 # three bands per slab from west to east and back. Within a chain the flops of
 # each clock come together, the clock with most flops last, so that every
-# chain of a level ends on the same clock. A lockup latch goes in at each
-# change of clock and in front of each hardened block on the chain.
+# chain of a level ends on the same clock. Where a level holds hardened
+# blocks, each chain runs through them first and then through the level's own
+# flops from east to west. A lockup latch goes in at each change of clock and
+# in front of each hardened block on the chain.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -138,11 +140,10 @@ proc release_net {net} {
     odb::dbNet_destroy $net
 }
 
-proc add_lockup {after clock_net} {
+proc add_lockup {location clock_net} {
     set block [ord::get_db_block]
     set name "scan_lockup_[incr ::lockup_count]"
     set latch [odb::dbInst_create $block $::lockup_master $name]
-    set location [$after getLocation]
     $latch setLocation [lindex $location 0] [lindex $location 1]
     $latch setPlacementStatus PLACED
     [$latch findITerm CLK] connect $clock_net
@@ -171,35 +172,6 @@ foreach flop $flops {
 }
 set clock_order [lmap pair [lsort -integer -index 1 [lsort -index 0 [lmap {clock count} $clock_counts {list $clock $count}]]] {lindex $pair 0}]
 
-# Equal slabs by y, then three bands each
-set flops [lsort -integer -index 2 $flops]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set slab [lrange $flops $first $last]
-    set size [llength $slab]
-    set ordered {}
-    for {set band 0} {$band < 3} {incr band} {
-        set part [lrange $slab [expr {$band * $size / 3}] [expr {($band + 1) * $size / 3 - 1}]]
-        if {$band % 2 == 0} {
-            lappend ordered {*}[lsort -integer -index 1 $part]
-        } else {
-            lappend ordered {*}[lsort -integer -decreasing -index 1 $part]
-        }
-    }
-    # Clocks in a fixed order keep the lockup latches to one per change
-    set by_clock {}
-    foreach clock $clock_order {
-        foreach flop $ordered {
-            if {[lindex $flop 3] eq $clock} {
-                lappend by_clock $flop
-            }
-        }
-    }
-    lappend chains $by_clock
-}
-
 # Blocks on the chains of this level, as given by the flow
 set blocks {}
 if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
@@ -217,6 +189,41 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
     }
 }
 
+# Equal slabs by y, then three bands each
+set flops [lsort -integer -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set slab [lrange $flops $first $last]
+    set size [llength $slab]
+    set ordered {}
+    if {[llength $blocks] > 0} {
+        # The segment follows the blocks and must end near the west pins, so
+        # each clock's flops are walked from east to west.
+        set ordered [lsort -integer -decreasing -index 1 $slab]
+    } else {
+        for {set band 0} {$band < 3} {incr band} {
+            set part [lrange $slab [expr {$band * $size / 3}] [expr {($band + 1) * $size / 3 - 1}]]
+            if {$band % 2 == 0} {
+                lappend ordered {*}[lsort -integer -index 1 $part]
+            } else {
+                lappend ordered {*}[lsort -integer -decreasing -index 1 $part]
+            }
+        }
+    }
+    # Clocks in a fixed order keep the lockup latches to one per change
+    set by_clock {}
+    foreach clock $clock_order {
+        foreach flop $ordered {
+            if {[lindex $flop 3] eq $clock} {
+                lappend by_clock $flop
+            }
+        }
+    }
+    lappend chains $by_clock
+}
+
 # Stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 set chain 0
@@ -227,28 +234,17 @@ foreach members $chains {
     set previous_clock ""
     set previous_clock_net NULL
     set latches 0
-    foreach flop $members {
-        lassign $flop inst x y clock
-        if {$previous_inst ne "NULL" && $clock ne $previous_clock} {
-            set latch [add_lockup $previous_inst $previous_clock_net]
-            [$latch findITerm D] connect $previous_net
-            set previous_net [output_net $latch Q]
-            incr latches
-        }
-        [$inst findITerm SI] connect $previous_net
-        set previous_net [output_net $inst QN]
-        set previous_inst $inst
-        set previous_clock $clock
-        set previous_clock_net [[$inst findITerm CLK] getNet]
-    }
+
+    # Blocks first, each behind a lockup latch at its scan input
     foreach instance $blocks {
-        set latch [add_lockup $previous_inst $previous_clock_net]
+        set block_clock_net [[$instance findITerm $::env(SCAN_BLOCK_CLOCK)] getNet]
+        set scan_input [$instance findITerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+        set scan_output [$instance findITerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+        set latch [add_lockup [lrange [$scan_input getAvgXY] 1 2] \
+            [expr {$previous_clock_net eq "NULL" ? $block_clock_net : $previous_clock_net}]]
         [$latch findITerm D] connect $previous_net
         set previous_net [output_net $latch Q]
         incr latches
-
-        set scan_input [$instance findITerm "$::env(SCAN_IN_PORT)\[$chain\]"]
-        set scan_output [$instance findITerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
         foreach iterm [list $scan_input $scan_output] {
             set old_net [$iterm getNet]
             if {$old_net ne "NULL"} {
@@ -260,7 +256,25 @@ foreach members $chains {
         set previous_net [odb::dbNet_create $block "scan_chain${chain}_[$instance getName]"]
         $scan_output connect $previous_net
         set previous_inst $instance
-        set previous_clock_net [[$instance findITerm $::env(SCAN_BLOCK_CLOCK)] getNet]
+        set previous_clock $::env(SCAN_BLOCK_CLOCK)
+        set previous_clock_net $block_clock_net
+    }
+
+    # Then the flops of this level, a lockup latch at each change of clock
+    foreach flop $members {
+        lassign $flop inst x y clock
+        if {$previous_inst ne "NULL" && $clock ne $previous_clock} {
+            set near [expr {[[$previous_inst getMaster] isBlock] ? $inst : $previous_inst}]
+            set latch [add_lockup [$near getLocation] $previous_clock_net]
+            [$latch findITerm D] connect $previous_net
+            set previous_net [output_net $latch Q]
+            incr latches
+        }
+        [$inst findITerm SI] connect $previous_net
+        set previous_net [output_net $inst QN]
+        set previous_inst $inst
+        set previous_clock $clock
+        set previous_clock_net [[$inst findITerm CLK] getNet]
     }
 
     # The last element drives the scan output port

@@ -46,7 +46,7 @@ export MACRO_PIN_RESERVE_DENSITY  = 50
 export TAPCELL_TCL = $(FLOW_DIR)/common/taps.tcl
 export PDN_TCL     = $(FLOW_DIR)/top/pdn.tcl
 
-# Scan: the top's segment of each chain, then the chain of lanes 0 to 3
+# Scan: the chain of lanes 0 to 3, then the top's segment of each chain
 export SCAN_CHAINS       = 8
 export SCAN_ENABLE_PORT  = scan_en
 export SCAN_IN_PORT      = scan_in
@@ -68,3 +68,39 @@ export LOOP_MACROS   = ^none$$
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/top/global_route.tcl
+
+# Clock tree
+# Trees start at the top's pins. The lanes stay on the clk_core and clk_ring
+# trees as sinks, balanced by the insertion delay of their views, and the SRAM
+# clock pins are moved onto leaf buffers beside the register leaves, as in the
+# lane.
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
+export FLOW_SDC_FILE          = $(FLOW_DIR)/top/flow.sdc
+export SRAM_LEAF_WINDOW       = 8
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+# About 40 ps at SS in front of each lane's clk_core pin
+export BLOCK_CLOCK_DELAY      = BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -repair_clock_nets $(CTS_TOOL_ARGS)
+
+# Repair
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 5
+
+# ECO on the routed top, from extracted wires, in both modes
+export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_top.shift.sdc
+export ECO_HOLD_MARGIN  = 10
+export ECO_SETUP_MARGIN = 0
+export ECO_SLEW_MARGIN  = 30
+export ECO_LONG_NET     = 80
+
+# Final layout
+# The lanes' GDS is merged in. The SRAM views have no layout, so their cells
+# stay empty. M8 and M9 get resistances before the final drop analysis.
+export ADDITIONAL_GDS        = $(LANE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY       = fakeram.*
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/top/final_report.tcl

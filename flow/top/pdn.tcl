@@ -1,4 +1,4 @@
-# Top power grid: M1/M2 rails, M5/M6 straps, M7 over the lanes, M8/M9 mesh
+# Top power grid: M1/M2 rails, M5/M6 straps, M7 over the lanes and SRAMs, M8/M9 mesh
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -19,7 +19,6 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M6 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: vertical M7 straps join their M6 pins to the M8 straps, since both
@@ -30,8 +29,13 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 
 # SRAMs: M5 straps over the M4 supply bars
+# The strip's M6 straps run east to west like the M8 straps, so M7 straps over
+# the SRAMs join the two there, and M7 between the SRAMs stays free for signals.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} \
     -orient {R0 MY MX R180} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
