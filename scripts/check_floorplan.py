@@ -2,6 +2,7 @@
 """Hold a placed lane or top to the floorplan and scan targets of the specification."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -32,20 +33,61 @@ LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.misses = []
+        self.known = []
         self.notes = []
+        self.checked_keys = set()
+        self.missed_keys = set()
 
-    def check(self, ok, text):
-        (self.notes if ok else self.misses).append(text)
+    def check(self, key, ok, text):
+        key = f"{self.level}_{key}"
+        self.checked_keys.add(key)
+        if ok:
+            self.notes.append(text)
+            return
+        self.missed_keys.add(key)
+        reason = next((self.pending[pattern] for pattern in self.pending
+                       if fnmatch.fnmatchcase(key, pattern)), None)
+        if reason is None:
+            self.misses.append(f"{text} [{key}]")
+        else:
+            self.known.append(f"{text} [{key}: {reason}]")
 
     def finish(self):
+        # A pending row that names checks of this script, none of which
+        # misses, must go. Rows of the other checks are left alone.
+        for pattern in self.pending:
+            if any(fnmatch.fnmatchcase(key, pattern) for key in self.checked_keys) and \
+                    not any(fnmatch.fnmatchcase(key, pattern) for key in self.missed_keys):
+                self.misses.append(f"pending row {pattern} matches no miss")
         for line in self.notes:
             print("ok    " + line)
+        for line in self.known:
+            print("KNOWN " + line)
         for line in self.misses:
             print("MISS  " + line)
+        if self.known:
+            count = len(self.known)
+            print(f"{count} known {'miss' if count == 1 else 'misses'}, listed in the pending file")
         print(f"{len(self.notes)} passed, {len(self.misses)} failed")
         return 1 if self.misses else 0
+
+
+def read_pending(path):
+    """Rows of the pending list whose key has no colon: the project's own checks."""
+    rows = {}
+    if not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def read_config(path):
@@ -274,17 +316,17 @@ def trace_chains(design, lefs, count):
 def check_common(level, design, config, lefs, report):
     # Routing layers
     low, high = ROUTING_LAYERS[level]
-    report.check(config.get("MIN_ROUTING_LAYER") == low and config.get("MAX_ROUTING_LAYER") == high,
+    report.check("routing_layers", config.get("MIN_ROUTING_LAYER") == low and config.get("MAX_ROUTING_LAYER") == high,
                  f"routing layers {config.get('MIN_ROUTING_LAYER')}-{config.get('MAX_ROUTING_LAYER')}"
                  f" (want {low}-{high})")
     top_index = LAYER_ORDER.index(high)
     above = sorted(layer for layer in design["layers"]
                    if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top_index)
-    report.check(not above, f"signal wires above {high}: {', '.join(above) or 'none'}")
+    report.check("wires_above_top", not above, f"signal wires above {high}: {', '.join(above) or 'none'}")
     pin_layers = {pin["layer"] for pin in design["pins"].values() if pin["layer"]}
     high_pins = sorted(layer for layer in pin_layers
                        if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top_index)
-    report.check(not high_pins, f"pins above {high}: {', '.join(high_pins) or 'none'}")
+    report.check("pins_above_top", not high_pins, f"pins above {high}: {', '.join(high_pins) or 'none'}")
 
     # Pin sides
     x1, y1, x2, y2 = design["die"]
@@ -303,7 +345,7 @@ def check_common(level, design, config, lefs, report):
                 break
         else:
             wrong.append(f"{name} has no side in the specification")
-    report.check(not wrong, f"pin sides of {len(design['pins'])} pins" +
+    report.check("pin_sides", not wrong, f"pin sides of {len(design['pins'])} pins" +
                  ("" if not wrong else ": " + "; ".join(wrong[:8])))
 
     # Macros: inside the core, off each other, pin edge facing free room
@@ -314,11 +356,11 @@ def check_common(level, design, config, lefs, report):
     die = design["die"]
     outside = [n for n, b in boxes.items()
                if b[0] < die[0] or b[1] < die[1] or b[2] > die[2] or b[3] > die[3]]
-    report.check(not outside, f"{len(macros)} macros inside the die" +
+    report.check("macros_inside", not outside, f"{len(macros)} macros inside the die" +
                  ("" if not outside else ": outside " + ", ".join(outside[:4])))
     names = sorted(boxes)
     clashes = [f"{a}/{b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
-    report.check(not clashes, "macros apart" + ("" if not clashes else ": " + ", ".join(clashes[:4])))
+    report.check("macros_apart", not clashes, "macros apart" + ("" if not clashes else ": " + ", ".join(clashes[:4])))
     blocked = []
     for name, component in macros.items():
         lef = lefs[component["master"]]
@@ -327,7 +369,7 @@ def check_common(level, design, config, lefs, report):
             room = free_room(boxes[name], edge, [b for n, b in boxes.items() if n != name], core)
             if room < MIN_PIN_CHANNEL:
                 blocked.append(f"{name} pins {edge} face {room:.1f} um")
-    report.check(not blocked, f"macro pin edges face at least {MIN_PIN_CHANNEL} um" +
+    report.check("macro_pin_edges", not blocked, f"macro pin edges face at least {MIN_PIN_CHANNEL} um" +
                  ("" if not blocked else ": " + "; ".join(blocked[:6])))
 
     # Keep-outs: no row and no cell within them
@@ -340,22 +382,22 @@ def check_common(level, design, config, lefs, report):
         row = (x, y, x + nx * sx, y + 0.27)
         if any(overlaps(row, zone) for zone in zones):
             bad_rows += 1
-    report.check(keep_x > 0 and keep_y > 0 and bad_rows == 0,
+    report.check("keepouts", keep_x > 0 and keep_y > 0 and bad_rows == 0,
                  f"keep-outs {keep_x} x {keep_y} um hold no row ({bad_rows} rows inside)")
 
     # Scan chains
     chains = trace_chains(design, lefs, int(config.get("SCAN_CHAINS", "0")))
     lengths = [flops for flops, _ in chains]
     complete = all(reached for _, reached in chains)
-    report.check(len(chains) == SCAN_CHAINS and complete,
+    report.check("scan_chains", len(chains) == SCAN_CHAINS and complete,
                  f"{len(chains)} scan chains traced from scan_in to scan_out "
                  f"({sum(1 for _, r in chains if r)} complete, want {SCAN_CHAINS})")
     if lengths and max(lengths) > 0:
         spread = (max(lengths) - min(lengths)) / max(lengths)
-        report.check(spread <= CHAIN_SPREAD,
+        report.check("chain_lengths", spread <= CHAIN_SPREAD,
                      f"chain lengths {min(lengths)} to {max(lengths)} flops, spread {100 * spread:.1f}%")
     else:
-        report.check(False, "scan chains hold no flops")
+        report.check("chain_lengths", False, "scan chains hold no flops")
     return macros, boxes, core
 
 
@@ -381,8 +423,8 @@ def check_lane(design, config, lefs, macros, boxes, core, report):
         cell_area += lef["size"][0] * lef["size"][1]
     row_area = sum(nx * sx * 0.27 for _, _, nx, _, sx, _ in design["rows"])
     utilization = 100.0 * cell_area / row_area if row_area else 0.0
-    report.check(unplaced == 0, f"every cell placed ({unplaced} not)")
-    report.check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    report.check("placed", unplaced == 0, f"every cell placed ({unplaced} not)")
+    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.1f}% ({cell_area:.0f} of {row_area:.0f} um2),"
                  f" want {UTILIZATION_TARGET} +- {UTILIZATION_TOLERANCE}")
 
@@ -398,7 +440,7 @@ def check_lane(design, config, lefs, macros, boxes, core, report):
         stack = sum(boxes[n][3] - boxes[n][1] for n in members)
         ends = (low > core[1] + 0.5) + (high < core[3] - 0.5)
         total = stack + ends * keep_y
-        report.check(total <= height + 0.05,
+        report.check("column_height", total <= height + 0.05,
                      f"column at x {x}: {len(members)} macros, {total:.1f} of {height:.1f} um")
 
     # Roles: the west pair is head over links per half, the east pair history
@@ -415,18 +457,18 @@ def check_lane(design, config, lefs, macros, boxes, core, report):
     for name, component in macros.items():
         found = role(name, component["master"])
         if found is None:
-            report.check(False, f"macro {name} has no role in the floorplan")
+            report.check("macro_roles", False, f"macro {name} has no role in the floorplan")
             continue
         if found[0] != "south":
             grouped[found].add(round(boxes[name][0], 1))
     keys = [("west", 0), ("west", 1), ("east", 0), ("east", 1)]
     for key in keys:
-        report.check(len(grouped.get(key, ())) == 1,
+        report.check("pair_columns", len(grouped.get(key, ())) == 1,
                      f"{key[0]} pair half {key[1]} stands in one column")
     if all(len(grouped.get(k, ())) == 1 for k in keys):
         west = [next(iter(grouped[("west", h)])) for h in (0, 1)]
         east = [next(iter(grouped[("east", h)])) for h in (0, 1)]
-        report.check(west[0] < west[1] < east[0] < east[1], "columns in order west to east by pair and half")
+        report.check("column_order", west[0] < west[1] < east[0] < east[1], "columns in order west to east by pair and half")
         facing = True
         for name, component in macros.items():
             found = role(name, component["master"])
@@ -434,9 +476,9 @@ def check_lane(design, config, lefs, macros, boxes, core, report):
                 want = "east" if found[1] == 0 else "west"
                 if pin_edge(lefs[component["master"]], component["orient"]) != want:
                     facing = False
-        report.check(facing, "each pair faces its channel")
+        report.check("pair_facing", facing, "each pair faces its channel")
     south = [n for n, c in macros.items() if c["master"] in ("fakeram_256x128", "fakeram7_256x32")]
-    report.check(len(south) == 3 and min(boxes[n][1] for n in south) <= core[1] + 0.5 and
+    report.check("south_tables", len(south) == 3 and min(boxes[n][1] for n in south) <= core[1] + 0.5 and
                  all(boxes[n][0] > (core[0] + core[2]) / 2 for n in south),
                  "encode, decode and histogram on the south edge under the east pair")
 
@@ -444,14 +486,14 @@ def check_lane(design, config, lefs, macros, boxes, core, report):
 def check_top(design, config, lefs, macros, boxes, core, report):
     x1, y1, x2, y2 = design["die"]
     aspect = (x2 - x1) / (y2 - y1)
-    report.check(abs(aspect - TOP_ASPECT) <= 0.015, f"outline {x2 - x1:.1f} x {y2 - y1:.1f} um, aspect {aspect:.3f}")
+    report.check("outline", abs(aspect - TOP_ASPECT) <= 0.015, f"outline {x2 - x1:.1f} x {y2 - y1:.1f} um, aspect {aspect:.3f}")
     lanes = sorted((boxes[n][0], n) for n in macros if re.match(r"u_lane\d", n))
-    report.check(len(lanes) == 4, f"{len(lanes)} lanes placed")
+    report.check("lanes_placed", len(lanes) == 4, f"{len(lanes)} lanes placed")
     if len(lanes) == 4:
         tops = [boxes[n][3] for _, n in lanes]
-        report.check(max(tops) - min(tops) < 0.5 and core[3] - max(tops) < 2.0, "lanes in a row along the north edge")
+        report.check("lanes_row", max(tops) - min(tops) < 0.5 and core[3] - max(tops) < 2.0, "lanes in a row along the north edge")
         gaps = [boxes[lanes[i + 1][1]][0] - boxes[lanes[i][1]][2] for i in range(3)]
-        report.check(max(gaps) <= MAX_LANE_CHANNEL,
+        report.check("lane_channels", max(gaps) <= MAX_LANE_CHANNEL,
                      "channels between lanes " + ", ".join(f"{g:.2f}" for g in gaps) + " um")
         staging = [n for n, c in macros.items() if c["master"] == "fakeram7_256x256"]
         under = 0
@@ -460,7 +502,7 @@ def check_top(design, config, lefs, macros, boxes, core, report):
             if any(boxes[s][3] <= box[1] + 0.05 and boxes[s][0] >= box[0] - 0.05 and boxes[s][2] <= box[2] + 0.05
                    for s in staging):
                 under += 1
-        report.check(under == 4, f"a staging macro under each lane ({under} of 4)")
+        report.check("staging_under_lanes", under == 4, f"a staging macro under each lane ({under} of 4)")
 
 
 def main():
@@ -469,6 +511,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as a lane abstract")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                          os.pardir, "signoff", "pending"),
+                        help="open items; rows whose key has no colon name this script's misses")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -480,12 +525,13 @@ def main():
         print("MISS  inputs not found: " + ", ".join(missing))
         return 1
 
-    report = Report()
+    report = Report(args.level, read_pending(args.pending))
     lefs = read_lefs(paths)
     config = read_config(args.config)
     design = read_def(args.def_file)
     unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in lefs})
-    report.check(not unknown, "every master has a LEF view" + ("" if not unknown else ": " + ", ".join(unknown[:5])))
+    report.check("lef_views", not unknown,
+                 "every master has a LEF view" + ("" if not unknown else ": " + ", ".join(unknown[:5])))
     macros, boxes, core = check_common(args.level, design, config, lefs, report)
     if args.level == "lane":
         check_lane(design, config, lefs, macros, boxes, core, report)
