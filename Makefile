@@ -13,7 +13,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff
+.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff
 
 all: lint
 
@@ -42,7 +42,11 @@ ci-function:
 	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/lane_function
 	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/top_function
 
-ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract top-place
+# Every level through detailed routing, ECO and GDS; each stage stops on an
+# unconstrained endpoint, an illegal macro, an unconnected supply, an unrouted
+# net or a router violation
+ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract
+ci-flow: top-place top-cts top-route top-eco top-final
 
 ci-early:
 	signoff run signoff/gcr_lane.toml --early $(BUILD)/lane/results/asap7/gcr_lane/base/3_place.def --out $(CI_OUT)/lane_early
@@ -63,5 +67,29 @@ ci-checks:
 	$(GATE) lane_reset_x -- $(MAKE) lane-xcheck
 	$(GATE) top_reset_x -- $(MAKE) top-xcheck
 
+# Sign-off from a clean build: every level to GDS, the sign-off command at
+# each level (lane first), then the project's own checks. Every step runs;
+# the target fails at the end if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff:
+	$(MAKE) lane-clean top-clean
+	$(MAKE) ci-flow
+	status=0; \
+	signoff run signoff/gcr_lane.toml --out $(SIGNOFF_OUT)/gcr_lane || status=1; \
+	signoff run signoff/gcr_top.toml --out $(SIGNOFF_OUT)/gcr_top || status=1; \
+	$(MAKE) -k check-floorplan ci-checks own-targets || status=1; \
+	exit $$status
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff:
+	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF)/gcr_top
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	    $(LANE_RESULTS)/gcr_lane.lef $(LANE_RESULTS)/gcr_lane_WC.lib $(LANE_RESULTS)/gcr_lane_BC.lib \
+	    constraints/gcr_lane.func.sdc constraints/gcr_lane.shift.sdc $(HANDOFF)/gcr_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	    constraints/gcr_top.func.sdc constraints/gcr_top.shift.sdc $(HANDOFF)/gcr_top/
+
 include tools/tools.mk
+include scripts/targets.mk
 -include flow/flow.mk

@@ -171,3 +171,219 @@ bit 0, so six of the eight bytes of the assembly register were never written.
 Icarus simulates the same netlist correctly. The expander now writes the
 assembly register through a loop over its eight bytes with constant selects,
 which has the same function and no such select.
+
+Targets outside the sign-off command
+====================================
+
+The sign-off command does not measure the clock targets of the specification,
+the SLVT and hold-buffer shares, the scan chains of the final layout, the
+split of the drop limit between the levels, or timing across the hierarchy.
+Four scripts check these on the final layout of each level, and
+``scripts/targets.mk`` runs them as ``make lane-targets``, ``make
+top-targets`` and ``make flat-timing``, with the result folders given as
+``LANE_RESULTS``, ``TOP_RESULTS`` and ``SIGNOFF_DIR``. Each script prints an
+``ok`` or ``MISS`` line for every item with its key, and exits 1 on a miss that
+``signoff/pending`` does not list under that key. A missing file, a failed or
+timed-out timer run and an unread report are misses too.
+
+===================== ==================== ========================================== ============================
+Key                   Script               Measured                                   Limit
+===================== ==================== ========================================== ============================
+``lane_insertion``    ``clock_targets.py`` latest clock arrival at any sink, for each 650 ps (clk_core, clk_ring),
+                                           clock                                      380 ps (clk_fab)
+``top_insertion``     ``clock_targets.py`` the same from the top's pins, lanes        the same
+                                           included
+``lane_skew``         ``clock_targets.py`` spread of the lane's register arrivals     60 ps
+``top_skew``          ``clock_targets.py`` spread of the top's own register arrivals  120 ps
+``hierarchy_skew``    ``clock_targets.py`` each lane copy seen from the top's pins,   60 ps, and 120 ps
+                                           and all registers of the top and its lanes
+``lane_sram_offsets`` ``clock_targets.py`` each SRAM clock pin against the mean       100 ps declared, otherwise
+                                           register arrival                           15 ps
+``top_sram_offsets``  ``clock_targets.py`` the same for the top's own SRAMs           the same
+``lane_slvt``         ``cell_targets.py``  SLVT cells among the standard cells        32%
+``top_slvt``          ``cell_targets.py``  the same at the top                        32%
+``lane_hold_buffers`` ``cell_targets.py``  hold buffers' share of standard-cell area  under 7%
+``top_hold_buffers``  ``cell_targets.py``  the same at the top                        under 7%
+``lane_final_chains`` ``cell_targets.py``  chains traced from ``scan_in`` to          8, lengths within 10%
+                                           ``scan_out``
+``top_final_chains``  ``cell_targets.py``  the same at the top                        8, lengths within 10%
+``lane_ir_drop``      ``ir_split.py``      static drop of each rail in the lane's     0.5%
+                                           sign-off report
+``top_ir_drop``       ``ir_split.py``      the same at the top                        2.5%
+``ir_split``          ``ir_split.py``      lane and top drop added for each rail      3%
+``flat_timing``       ``flat_timing.py``   setup and hold slack of the flat top, both 0 ps
+                                           modes, SS and FF
+===================== ==================== ========================================== ============================
+
+Clock trees
+-----------
+
+``clock_targets.py`` has the timer (OpenSTA's ``sta``) read the level's final
+netlist, its SPEF and the functional mode's SDC at SS, with propagated clocks
+and the SDC's derates, and write the arrival of every clock pin to
+``build/targets/LEVEL_clock_arrivals.tsv``. Every figure is the late arrival
+counted from the clock port, which is how *Clock offsets at the lane's SRAM
+pins* counts its offsets. Insertion delay is the latest arrival at any sink of
+the clock, whether a register, a lockup latch or an SRAM clock pin. Skew is the
+spread of the arrivals over the edge-triggered registers of one clock. SRAM
+pins and lockup latches are left out of it, because both are clocked apart on
+purpose. As in the flat timing below, the timer stops when a driver with loads
+has no extracted wires.
+
+The offset of an SRAM is its arrival less the mean arrival of the registers of
+its clock at the same level. An offset counts as declared when the table of
+the offset record names a loop for that macro and gives it an offset beyond
+15 ps. A declared offset must stay within 100 ps, and within 15 ps of its
+recorded figure so that the table keeps matching the layout. Every other SRAM
+must be within 15 ps of the mean, and a declared macro that the layout does not
+have is a miss as well.
+
+At the top the timer reads the top's netlist together with the lane's netlist
+and the lane's SPEF once for each of the four copies (``read_spef -path``), so
+the insertion from the top's pins counts the lanes' registers and SRAMs
+through the lane pins and the lane's own tree. ``top_skew`` covers the top's
+own registers. ``hierarchy_skew`` holds each lane copy to the lane's 60 ps and
+all registers of the top and the four lanes together to 120 ps, and fails when
+a clock of the lane does not reach every copy. The top's own SRAMs follow the
+same offset rule, while the lanes' SRAMs are judged at the lane level.
+
+Cells and scan chains
+---------------------
+
+``cell_targets.py`` reads the final DEF with the kit's LEF files (and the
+lane's abstract at the top). Macros and lanes are not counted. The SLVT share
+is the number of cells whose master ends in ``_SL`` among all standard cells
+except taps (``TAPCELL``), fill (``FILLER``) and decap (``DECAP``), which come
+in every Vt and do no logic. Hold repair names every buffer that it inserts
+``hold`` and a number, in the clock tree step, in global routing and in both
+ECO rounds (the lane's logs count 3080, of which 3073 are left in the final
+layout). Their LEF area
+is compared with the standard-cell area counted as for utilization, taps
+included and fill and decap excluded. The chains are traced by the floorplan
+check's own tracer, through buffers, inverters and lockup latches. At the top
+it steps over each lane, so the length of a chain is that of the top's own
+segment. The number of ``scan_in`` pins must be eight as well.
+
+Static drop
+-----------
+
+The sign-off command's ``ir`` check writes the drop of each rail, as a share of
+the supply, into ``report.json`` in the level's folder under ``build/signoff``.
+``ir_split.py`` takes the figures from both levels' reports and adds them for
+each rail. A report counts only when the SHA-256 of the level's current
+``6_final.def`` is among its inputs, so a drop of an older layout is never
+taken. The sum of two worst figures is an upper bound, because the lane's worst
+cell need not sit at the top's worst point. Note that with each level within its
+share the sum stays within 3%, so ``ir_split`` can only miss together with one
+of the levels, or when a share is changed.
+
+Flat timing
+-----------
+
+``flat_timing.py`` runs four timer sessions, one for each mode at SS and at FF,
+with one corner loaded in each. With two corners in one session a generated
+clock's latency mixes them. Each session reads the top's final netlist and SPEF,
+the lane's final netlist, the lane's SPEF for each of the four copies and the
+top's SDC of the mode, and stops when a driver with loads has no extracted
+wires. It gives the worst and total negative slack for setup and hold, and the
+worst paths through any pin of a lane instance. Negative slack of either check
+at either corner is a miss, and so is a session that finds no path across a
+lane pin. Summaries, logs and the full reports of the worst paths are written
+to ``build/targets/flat``. On the routed top one session took five to seven
+minutes and 3.7 GB, and ``make flat-timing`` runs two side by side, in 15
+minutes for all four.
+
+Inputs that must fail
+---------------------
+
+Each script was run once on a bad input kept in ``tests/cases/targets``, or
+with a limit changed on the command line, from the project's root:
+
+.. code-block:: sh
+
+    python3 scripts/cell_targets.py --level lane --def tests/cases/targets/cells_bad.def
+    python3 scripts/clock_targets.py --level lane --arrivals tests/cases/targets/arrivals_bad.tsv
+    python3 scripts/clock_targets.py --level top --arrivals tests/cases/targets/arrivals_top_bad.tsv
+    python3 scripts/clock_targets.py --level lane --insertion clk_core=250
+    python3 scripts/ir_split.py --signoff-dir tests/cases/targets/signoff \
+        --lane-def tests/cases/targets/ir_layout.def --top-def tests/cases/targets/ir_layout.def
+    python3 scripts/ir_split.py --signoff-dir tests/cases/targets/signoff \
+        --top-def tests/cases/targets/ir_layout.def
+    python3 scripts/flat_timing.py --summaries tests/cases/targets/flat
+    python3 scripts/flat_timing.py --top-results tests/cases/targets/top_unextracted
+
+Every run printed the misses below and exited 1.
+
+==================== =============================================== ==========================================
+Script               Input                                           Misses
+==================== =============================================== ==========================================
+``cell_targets.py``  ``cells_bad.def``: eight chains of one or two   ``lane_slvt`` 34.8%, ``lane_hold_buffers``
+                     flops, each behind an SLVT buffer named         9.59%, ``lane_final_chains`` spread 50%
+                     ``hold1`` to ``hold8``
+``clock_targets.py`` ``arrivals_bad.tsv``: a lane with a late        ``lane_insertion`` 700 ps on clk_ring,
+                     lockup latch, two registers 70 ps apart and     ``lane_skew`` 70 ps, ``lane_sram_offsets``
+                     three SRAMs                                     +40 ps at an undeclared history bank and
+                                                                     +5 ps at ``u_head1`` against its -35.4
+``clock_targets.py`` ``arrivals_top_bad.tsv``: a top with two lanes, ``hierarchy_skew`` 140 ps over the top and
+                     one of them without a clk_ring register         both lanes, two lanes where four are
+                                                                     wanted, and clk_ring in one lane only
+``clock_targets.py`` the routed lane, clk_core limit 250 ps          ``lane_insertion`` 282.2 ps, beside the
+                                                                     lane's own offset misses (below)
+``ir_split.py``      ``signoff``: reports of 0.42% and 2.7% on VDD   ``top_ir_drop`` 2.7%, ``ir_split`` 3.12%
+``ir_split.py``      the same reports against the lane's real        ``lane_ir_drop``, the report was not made
+                     ``6_final.def``                                 from that layout
+``flat_timing.py``   ``flat``: -3.4 ps of hold in ``func`` at FF, no ``flat_timing`` twice
+                     summary of ``shift`` at FF
+``flat_timing.py``   ``top_unextracted``: four lanes under a top     ``flat_timing`` in all four sessions, the
+                     whose SPEF holds one net                        timer stopping on ``clk_core`` and
+                                                                     ``ring_in_valid`` without parasitics
+==================== =============================================== ==========================================
+
+Results
+-------
+
+The lane was checked at its final stage (run ``lane-route-05``'s layout) and
+the top at the final stage of its first routed build, with the lanes read flat
+into it.
+
+==================== ========================================== ==========================================
+Key                  Lane                                       Top
+==================== ========================================== ==========================================
+insertion            clk_core 282.2 ps, clk_ring 128.8 ps       clk_core 532.5 ps, clk_fab 174.3 ps,
+                                                                clk_ring 446.5 ps
+skew                 clk_core 38.2 ps, clk_ring 5.4 ps          own registers: clk_core 77.4 ps, clk_fab
+                                                                14.4 ps, clk_ring 6.5 ps
+``hierarchy_skew``                                              each lane as alone, all registers:
+                                                                clk_core **161.2 ps**, clk_ring 50.0 ps
+SRAM offsets         head banks -34.8 and -34.6 ps (declared),  **8 of 9 beyond 15 ps**, from -22.5 to
+                     **four undeclared beyond 15 ps**           +38.8 ps
+SLVT                 12.2%                                      10.5%
+hold buffers         4.38% (3073 buffers)                       **10.72%** (16,621 buffers)
+final chains         8 of 1045 flops                            8 of 1663 or 1664 flops of its own
+drop                 VDD 0.38%, VSS 0.336%                      **no sign-off report yet**
+``ir_split``                                                    **cannot run** without the top's drop
+``flat_timing``                                                 **func setup -262.4 ps at SS and -9.7 ps
+                                                                at FF, shift hold -22.1 ps at FF**, all
+                                                                else met
+==================== ========================================== ==========================================
+
+Figures in bold are misses. The lane's undeclared offsets are at three history
+banks (``u_history_h0_b2`` +22.2 ps, ``u_history_h1_b1`` +22.6 ps,
+``u_history_h1_b2`` +23.0 ps) and at ``u_link_h1_w1`` (+15.1 ps). The offset
+record lists them as chance offsets, so they need either a declaration with
+their loop or a leaf buffer nearer the mean.
+
+At the top the lanes' own trees are as alone, but the lanes' clk_core pins are
+reached at different times. The mean register arrival is 387 ps in
+``u_lane1`` and 510 ps in ``u_lane3``, against 460 ps at the top's own
+registers, which gives the 161.2 ps across the hierarchy.
+
+The flat setup misses in ``func`` are all scan paths from the top's lockup
+latches into the first scan flop of a lane. The top's SDC declares them false
+with ``-to`` on the lanes' ``scan_in`` pins, which are endpoints only while the
+lane is a macro, so in the flat netlist the exception matches nothing. The hold
+miss in ``shift`` at FF is the acknowledge synchronizer of the ring stop in
+``u_lane1`` (``ack_toggle`` to ``u_ack_sync.stage1``). In shift the clocks are
+timed together, and at the top clk_ring reaches that flop 60 ps after clk_core
+reaches ``ack_toggle``, while in the lane alone clk_ring comes about 130 ps
+earlier than clk_core.

@@ -1,0 +1,36 @@
+# The specification's targets that the sign-off command does not measure, and flat timing
+
+LANE_RESULTS ?= build/lane/results/asap7/gcr_lane/base
+TOP_RESULTS  ?= build/top/results/asap7/gcr_top/base
+SIGNOFF_DIR  ?= build/signoff
+TARGETS_OUT  ?= build/targets
+PYTHON       ?= python3
+TARGET_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
+
+.PHONY: lane-targets top-targets flat-timing own-targets
+
+# Every script runs even when one before it missed; the target fails at the end.
+lane-targets:
+	status=0; \
+	$(PYTHON) $(TARGET_SCRIPTS)cell_targets.py --level lane --def $(LANE_RESULTS)/6_final.def || status=1; \
+	$(PYTHON) $(TARGET_SCRIPTS)clock_targets.py --level lane --lane-results $(LANE_RESULTS) \
+	    --out $(TARGETS_OUT) || status=1; \
+	exit $$status
+
+# The top's clocks are read flat with the lanes, and its drop is added to the lane's
+top-targets:
+	status=0; \
+	$(PYTHON) $(TARGET_SCRIPTS)cell_targets.py --level top --def $(TOP_RESULTS)/6_final.def \
+	    --lef $(LANE_RESULTS)/gcr_lane.lef || status=1; \
+	$(PYTHON) $(TARGET_SCRIPTS)clock_targets.py --level top --lane-results $(LANE_RESULTS) \
+	    --top-results $(TOP_RESULTS) --out $(TARGETS_OUT) || status=1; \
+	$(PYTHON) $(TARGET_SCRIPTS)ir_split.py --signoff-dir $(SIGNOFF_DIR) --lane-def $(LANE_RESULTS)/6_final.def \
+	    --top-def $(TOP_RESULTS)/6_final.def || status=1; \
+	exit $$status
+
+# Four timer sessions of about 4 GB, two at a time
+flat-timing:
+	$(PYTHON) $(TARGET_SCRIPTS)flat_timing.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
+	    --out $(TARGETS_OUT)/flat --jobs 2
+
+own-targets: lane-targets top-targets flat-timing
