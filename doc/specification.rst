@@ -565,10 +565,20 @@ middle, and the west pair's height with its keep-out and the 61 west pins
 under it. It reaches **55.2%** utilization (5,512 um2 of cells in 9,980 um2 of
 rows, run ``lane-place-01``). 66% would need about 8,350 um2 of rows, which is
 less than the columns leave, so the 66% target cannot be met with this column
-scheme at this logic size; it stays open. The top, a 3:2 rectangle with the
-four lanes in a row along its north edge, plain channels of at most 10 um
-between them and its own logic and macros in a strip along the south edge,
-follows from the lane's outline.
+scheme at this logic size; it stays open.
+
+The top is a 3:2 rectangle with the four lanes in a row along its north edge,
+plain channels of 8.64 um between them, and its own logic and macros in a
+strip along the south edge. The row of lanes is 462.7 um wide. The width is
+set by the strip's height, because the strip's east-west wiring must pass
+under its 84 um macros: every unit read from a staging macro and every beat
+read from a page buffer crosses towards the packer and the write-data pins in
+the middle. At 514 x 342.7 um the strip left 19 um of rows under the macros,
+and global routing overflowed 653 edges over the middle page buffers (run
+``top-route-01``). The top is therefore **560 x 373.3 um**, whose strip is
+134 um tall with 50 um of rows under the macros. The two middle page buffers
+stand back to back with both keep-outs (4 um) between them, because the
+obstructions of abutting macros break metal spacing on M1 to M4.
 
 Inside a lane the macros stand in four columns, two facing pairs with their pin
 edges toward the logic between them. In the west pair each column holds a head

@@ -33,7 +33,8 @@ SYNTH_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 LANE_RESULTS    = $(BUILD_DIR)/lane/results/asap7/gcr_lane/base
 TOP_RESULTS     = $(BUILD_DIR)/top/results/asap7/gcr_top/base
-LANE_VIEWS      = $(LANE_RESULTS)/gcr_lane.lef $(LANE_RESULTS)/gcr_lane_WC.lib $(LANE_RESULTS)/gcr_lane_BC.lib
+LANE_VIEWS      = $(LANE_RESULTS)/gcr_lane.lef $(LANE_RESULTS)/gcr_lane_WC.lib $(LANE_RESULTS)/gcr_lane_BC.lib \
+                  $(LANE_RESULTS)/gcr_lane_TC.lib
 lane_FLOW_SDC  ?= $(PROJECT_ROOT)/flow/lane/flow.sdc
 top_FLOW_SDC   ?= $(PROJECT_ROOT)/flow/top/flow.sdc
 
@@ -115,6 +116,7 @@ $(LANE_VIEWS) &: $(LANE_RESULTS)/6_final.odb
 	grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $(LANE_RESULTS)/6_views.sdc
 	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=WC)
 	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=BC)
+	$(call layout,lane,$(LANE_NETLIST),do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=TC)
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_NETLIST) $(LANE_VIEWS)

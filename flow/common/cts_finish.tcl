@@ -40,6 +40,15 @@ proc clock_buffer {master inst_name net_name x y feed} {
     return $net
 }
 
+# Removes a buffer made by clock_buffer, with its output net
+proc remove_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
 # Port at the root of a clock net through buffers and inverters, with the
 # number of inversions; "gated" when a clock gate or other logic is on the way
 proc clock_net_root {net} {
@@ -173,72 +182,140 @@ foreach entry $sram_clock_pins {
 }
 global_connect
 
-# Hardened blocks on the scan chains: clock pin delay and lockup latches
-# The tree builder balances a block by the longest insertion of its view, which
-# leaves the block's registers at the early end of the top's. A few buffers
-# at each block's clock pin (BLOCK_CLOCK_DELAY) centre them, which the scan
-# input of the first block needs. The lockup latch in front of each block is
-# then clocked from the net at that block's clock pin: on the register tree it
-# opened about the block's own insertion delay later, too late for the block's
-# half-period scan input budget in the functional mode.
-proc through_repeaters {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![string match BUF* $master] && ![string match HB* $master]} {
-                return $iterm
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    set next [$output getNet]
-                }
-            }
+# Delay at a clock's root
+# In shift the tester times the three clocks together, and at the top the
+# clk_fab tree ends about 250 ps before the clk_core tree. Every path between
+# them then wanted that much hold padding, which also lengthened the fabric
+# to core crossings. A chain of buffers at the clock's port (CLOCK_ROOT_DELAY:
+# port, cell, count) moves the whole tree later within its insertion budget.
+if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
+    foreach {port cell count} $::env(CLOCK_ROOT_DELAY) {
+        set bterm [$block findBTerm $port]
+        set root [$bterm getNet]
+        set loads [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {max([$box yMin], [[$block getCoreArea] yMin]) + [ord::microns_to_dbu 1.0]}]
+        set feed $root
+        for {set step 1} {$step <= $count} {incr step} {
+            set feed [clock_buffer [[ord::get_db] findMaster $cell] "clkroot_${port}_$step" \
+                "clknet_root_${port}_$step" $x $y $feed]
         }
-        if {$next eq "NULL"} {
-            return NULL
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $feed
         }
-        set net $next
+        utl::info FLW 516 "$port: $count $cell at the root, [llength $loads] loads behind them"
     }
-    return NULL
+    global_connect
 }
+
+# Hardened blocks: clock pin arrival
+# The tree builder balances a block's clock pin by the insertion of its view,
+# but on the top its estimate of the long branches up to the lanes came out
+# about 110 ps short of global routing's, and the lanes' registers were
+# clocked 120 ps after the top's. Each block pin therefore hangs on a buffer
+# beside it, fed from the tree net above it that brings the pin nearest to
+# the top registers' mean arrival less the block's insertion
+# (BLOCK_CLOCK_INSERTION) and less BLOCK_CLOCK_EARLY for the estimate. The
+# lockup latches in front of the blocks stay on the register tree, because the
+# scan paths through the blocks are false in the functional mode, and in shift
+# the latch gives half a period either way.
 if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
+    # Mean arrival at the top's own registers of the blocks' clock
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $::env(SCAN_BLOCK_CLOCK) -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set target [expr {$total / $count - $::env(BLOCK_CLOCK_INSERTION) - $::env(BLOCK_CLOCK_EARLY)}]
+    utl::info FLW 514 [format "block clock pins aimed at %.1f ps, %d registers" $target $count]
+
     foreach pattern $::env(SCAN_BLOCKS) {
         set instance [$block findInst $pattern]
         set clock_pin [$instance findITerm $::env(SCAN_BLOCK_CLOCK)]
+        set pin_name "[$instance getName]/$::env(SCAN_BLOCK_CLOCK)"
         lassign [$clock_pin getAvgXY] found pin_x pin_y
-        set step 0
-        foreach cell $::env(BLOCK_CLOCK_DELAY) {
-            set feed [$clock_pin getNet]
-            set name "clkdelay_[$instance getName]_[incr step]"
-            set delayed [clock_buffer [[ord::get_db] findMaster $cell] $name "clknet_$name" \
-                $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.0]}] $feed]
-            $clock_pin disconnect
-            $clock_pin connect $delayed
+        set original [$clock_pin getNet]
+
+        # Tree nets from the pin up to the root
+        set ancestors {}
+        set net $original
+        while {[llength $ancestors] < 16} {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set net [input_net [$driver getInst]]
+            if {$net eq "NULL"} {
+                break
+            }
+            lappend ancestors $net
         }
+
+        # A chain of buffers from each of them to the pin, one at least every
+        # BLOCK_CLOCK_REACH um and the last beside the pin, tried in turn
+        set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+        set reach [ord::microns_to_dbu $::env(BLOCK_CLOCK_REACH)]
+        set pin_y [expr {$pin_y - [ord::microns_to_dbu 2.0]}]
+        set best_chain {}
+        set best_error 1e9
+        set trial 0
+        foreach net [linsert $ancestors 0 $original] {
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                set box [[lindex [$net getBTerms] 0] getBBox]
+                set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            } else {
+                lassign [$driver getAvgXY] found start_x start_y
+            }
+            set span [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
+            set count [expr {max(1, int(ceil(double($span) / $reach)))}]
+            set chain {}
+            set feed $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set x [expr {$start_x + ($pin_x - $start_x) * $step / $count}]
+                set y [expr {$start_y + ($pin_y - $start_y) * $step / $count}]
+                set name "clkblock_[$instance getName]_[incr trial]_$step"
+                set feed [clock_buffer $master $name "clknet_$name" $x $y $feed]
+                lappend chain $name
+            }
+            $clock_pin disconnect
+            $clock_pin connect $feed
+            estimate_parasitics -placement
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            set error [expr {abs($arrival - $target)}]
+            if {$error < $best_error} {
+                foreach name $best_chain {
+                    remove_buffer $name
+                }
+                set best_error $error
+                set best_chain $chain
+                set best_net $net
+                set best_arrival $arrival
+            } else {
+                $clock_pin disconnect
+                foreach name $chain {
+                    remove_buffer $name
+                }
+            }
+        }
+        set feed [[[$block findInst [lindex $best_chain end]] findITerm Y] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $feed
+        utl::info FLW 515 [format "%s from %s through %d buffers, %.1f ps at the pin" \
+            $pin_name [$best_net getName] [llength $best_chain] $best_arrival]
     }
     global_connect
 
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![string match scan_lockup_* [$inst getName]]} {
-            continue
-        }
-        set target [through_repeaters [[$inst findITerm Q] getNet]]
-        if {$target eq "NULL" || ![[[$target getInst] getMaster] isBlock]} {
-            continue
-        }
-        set clock_net [[[$target getInst] findITerm $::env(SCAN_BLOCK_CLOCK)] getNet]
-        set latch_clock [$inst findITerm CLK]
-        $latch_clock disconnect
-        $latch_clock connect $clock_net
-        incr moved
-    }
-    utl::info FLW 513 "$moved lockup latches clocked from the clock pin of the block they feed"
 }
 
 source $::env(FLOW_DIR)/common/scan_reorder.tcl

@@ -91,7 +91,10 @@ proc long_net_drivers {length} {
     }
     return $found
 }
-if {$round eq "func"} {
+# A level may leave setup to the stages before routing and repair only hold
+# here, where every repaired net must be routed again.
+set setup_repair [expr {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)}]
+if {$round eq "func" && $setup_repair} {
     foreach driver [long_net_drivers $::env(ECO_LONG_NET)] {
         regexp {^(INV|BUF)x[12]_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind suffix
         $driver swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]

@@ -14,6 +14,8 @@ export CORNER         = WC
 export CORNERS        = WC BC
 export WC_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the lane's typical view for the top
+export TC_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 LANE_MACROS           = fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)

@@ -23,9 +23,11 @@ export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m)
 # A 3:2 outline: four lanes and three channels across, the south strip under them.
 export TOP_CHANNEL = 8.64
 export TOP_MARGIN  = 5.4
-# The width follows from the strip: 226 um lanes and about 106 um under them
-# for the 84 um macros, their keep-outs and the rows along the south pins.
-TOP_WIDTH  ?= 514
+# The width follows from the strip under the 226 um lanes. At 514 um the strip
+# left 19 um under the 84 um macros for all the east-west wiring of the page
+# data, and global routing overflowed over the middle page buffers. At 560 um
+# the strip is 134 um tall with 50 um of rows under the macros.
+TOP_WIDTH  ?= 560
 export DIE_AREA  = 0 0 $(TOP_WIDTH) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5" | bc)
 export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo "$(TOP_WIDTH) - $(TOP_MARGIN)" | bc) $(shell echo "scale=3; $(TOP_WIDTH) / 1.5 - $(TOP_MARGIN)" | bc)
 export FOOTPRINT_TCL        = $(FLOW_DIR)/top/pins.tcl
@@ -80,23 +82,38 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
 export FLOW_SDC_FILE          = $(FLOW_DIR)/top/flow.sdc
 export SRAM_LEAF_WINDOW       = 8
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
-# About 40 ps at SS in front of each lane's clk_core pin
-export BLOCK_CLOCK_DELAY      = BUFx4_ASAP7_75t_L
+# Lane clock pins: the view's insertion at SS (max_clock_tree_path of
+# clk_core, about 260 ps), and an allowance for the estimate of the long
+# branches to the lanes, which placement reads shorter than global routing
+export BLOCK_CLOCK_INSERTION  = 260
+export BLOCK_CLOCK_EARLY      = 40
+export BLOCK_CLOCK_REACH      = 100
+# clk_fab at the top: about 130 ps more at its root, which keeps it under its
+# 380 ps insertion limit
+export CLOCK_ROOT_DELAY       = clk_fab BUFx4_ASAP7_75t_L 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
     -repair_clock_nets $(CTS_TOOL_ARGS)
 
 # Repair
+# Slew and load keep a fifth in hand before routing: the routed top had 19
+# pins over the slew limit behind buffers that repair had put on long wires.
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 5
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # ECO on the routed top, from extracted wires, in both modes
 export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_top.shift.sdc
-export ECO_HOLD_MARGIN  = 10
+# The top's ECO repairs hold alone. With setup repair as well it resized
+# 1,000 to 1,600 cells and buffered 300 to 500 nets, and detailed routing
+# did not close again under the middle page buffers (runs top-route-05/06).
+export ECO_SETUP_REPAIR = 0
+export ECO_HOLD_MARGIN  = 5
 export ECO_SETUP_MARGIN = 0
-export ECO_SLEW_MARGIN  = 30
-export ECO_LONG_NET     = 80
+export ECO_SLEW_MARGIN  = 10
+export ECO_LONG_NET     = 150
 
 # Final layout
 # The lanes' GDS is merged in. The SRAM views have no layout, so their cells
