@@ -219,7 +219,10 @@ rst_fab   ``cmd_ready`` and ``cpl_valid`` are 0 during the reset and
           ``m_axi_rready`` and ``m_axi_bready`` are 0 during the reset. A
           completion record on offer before the reset is offered again after.
 rst_ring  ``ring_out_valid`` is 0 during the reset; frames sent during it are
-          lost.
+          lost. The reset clears both sides of each ring stop's bridge to the
+          core, so a register write that the stop has taken but whose request
+          has not yet crossed into ``clk_core`` is dropped, and the register
+          keeps its old value.
 ========= =====================================================================
 
 Where requests meet

@@ -141,27 +141,73 @@ Mutants and coverage
 The sign-off command's mutant and coverage checks run on both benches
 (``--only mutants,coverage``). The lane catches 27 of 30 drawn mutants and 19
 of 20 control mutants, with 99.3% of lines and 97.4% of branches; the top
-catches 26 of 30 and 18 of 20, with 97.8% of lines and 95.9% of branches. No
+catches 27 of 30 and 19 of 20, with 97.8% of lines and 95.9% of branches. No
 coverage exclusion or kept module is used.
 
-The mutants that survive, and why no short test reaches them:
+Every mutant that survived a run is listed below. A mutant is equivalent when
+no input sequence at the level's ports can make an output differ, and the
+argument is given. The others are killed by the check named.
 
-============================== ==============================================================
-Mutant                         Reason
-============================== ==============================================================
-lane control, result head      the head only toggles on a result handshake in a state in which
-                               no result is on offer
-fixed-code generator bit       clearing that bit never moves a code across 192
-histogram write stuck at 1     every extra write is overwritten by the real write to the same
-                               row a cycle later
-output FIFO entry 60           rewritten only with 64 words queued, and the encoder stops at 56
-top: lane 1 FIFO entry 51      the top never backs a lane's FIFO up that far
-top: lane 3 token kill half    needs an abort at exactly token slot 2 of half 1
-top: stored-copy buffer reset  the buffer is always written before it is read
-top: lane 2 ring-reset view    the core side repeats a request that the ring side has already
-                               dropped, which no port shows
-top: lane 2 unit status        recomputed from the same inputs before it is used
-============================== ==============================================================
+=========================== ========== ==========================================================
+Mutant                      Verdict    Argument or check
+=========================== ========== ==========================================================
+Lane: result head           equivalent ``gcr_lane_ctrl.sv:318`` turns the ``OUT_END`` match in the
+                                       logic of ``head`` into ``OUT_IDLE``, so ``head`` may toggle
+                                       on a result handshake in ``OUT_END``. ``res_valid`` rises
+                                       only on the way from ``OUT_DRAIN`` to ``OUT_RESULT`` and
+                                       falls with the handshake that leaves ``OUT_RESULT``, so no
+                                       result is on offer in ``OUT_END``.
+Lane: fixed-code bit        equivalent ``gcr_fe_fixed_code.sv:21`` clears bit 2 of the value
+                                       compared with 192 (``sweep_row[5]``). Whether a value is
+                                       below 192 depends on its two top bits alone.
+Lane: histogram write       equivalent The histogram's ``we_in`` is stuck at 1. Every read of the
+                                       histogram, by the expander or by code selection, is
+                                       followed in the next cycle by the real write to the same
+                                       row. The read returns the row as it was, so each extra
+                                       write is overwritten before the row is read again. A core
+                                       reset ends with the sweep, which clears every row.
+Lane: FIFO entry 60         equivalent ``push`` is stuck at 1 in the entry's enable, so the entry
+                                       is also written while the write pointer rests on it. That
+                                       loses a word only with 64 words queued, but the encoder
+                                       takes no token once 56 are held, and at most four more
+                                       are then on their way.
+Top: lane 1 FIFO entry 51   equivalent The entry is not cleared by reset. An entry is read only
+                                       after a push has written it since the reset, so its reset
+                                       value never reaches the head register.
+Top: lane 3 kill half       equivalent The token queue reads ``entry_half[2]`` as 0 for
+                                       ``kill_half``. An abort comes in the cycle after the
+                                       packer has closed, and a closed packer holds
+                                       ``token_ready`` low. No token is accepted in an abort
+                                       cycle, so ``kill_half`` then comes from ``open_half``.
+Top: lane 1 copy buffer     equivalent Bit 104 of the stored copy's buffer resets to 1. A buffer
+                                       slot is read only after a history word has been written
+                                       into it since the reset, so the reset value never
+                                       reaches ``dst``.
+Top: lane 2 ring view reset killed     The ring stop's core view of the ring reset
+                                       (``u_ring_view.stage2_n``) loses its reset, so the core
+                                       side of the bridge enters reset one ``clk_core`` cycle
+                                       late and lets a cut crossing write through. Killed in the
+                                       top's ``case=top_errors,test=ring_reset`` run.
+Top: lane 2 ring view stuck killed     ``u_ring_view.stage2_n`` is stuck at 1, so the core side
+                                       never sees the ring reset and a cut crossing write lands.
+                                       Killed in the same run.
+Top: lane 2 unit status     equivalent The front end also writes ``unit_status`` outside
+                                       ``EXPAND``, from ``decode_error``, ``unit_crc`` and
+                                       ``header_crc``. These hold their values from the end of
+                                       the expansion until the next unit starts, so it writes
+                                       the same value, which is read only when the unit's
+                                       record is taken.
+=========================== ========== ==========================================================
+
+The cut crossing write is sent to a lane's ``ENC_ROW``, and the ring reset
+starts after the lane's stop has taken it, once before the first ``clk_core``
+edge after that and once between the second and the third. The request passes
+two synchronizer flops in ``clk_core`` before it can reach a register, and the
+ring reset clears both sides of the bridge at once, so the row must still read
+its old value. The top's run cuts a write in each of its four lanes, and the
+lane bench's ``test=ring_reset`` run does the same at the lane's own stop. A
+copy of the lane's RTL with the core view stuck at 1, or without its reset,
+fails that run too.
 
 The mutant check first failed on its baseline: the lane bench did not pass
 on the RTL as Yosys writes it for mutation. Yosys writes the expander's

@@ -837,6 +837,58 @@ module gcr_lane_tb;
         check_counters(results_seen, stored_results, failed_results);
     endtask
 
+    // Time of the last clk_core rising edge
+    realtime core_rise_time;
+
+    always @(posedge clk_core) begin
+        core_rise_time = $realtime;
+    end
+
+    // A ring reset that starts while a register write still crosses to the core drops the write,
+    // because it clears both sides of the bridge at once. The request passes two synchronizer flops
+    // in clk_core before it can reach a register, so the reset here starts after the stop has taken
+    // the write and before clk_core edge 1 or 3 after that.
+    task automatic cut_crossing_write(input int before_edge);
+        logic [31:0] old_row;
+        logic [31:0] new_row;
+        bit placed;
+        realtime taken_time;
+
+        old_row = 32'(8'h60 + 8'(before_edge));
+        new_row = old_row ^ 32'hFF;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+            ring_write(0, LANE_ENC_ROW, old_row, 1'b0);
+
+            // The stop takes the frame at the edge that ends the send
+            @(posedge clk_ring);
+            u_ring.flush();
+            u_ring.send(ring_frame(1'b1, 0, LANE_ENC_ROW, new_row));
+            taken_time = $realtime;
+
+            // A clk_core edge at the same instant as the taking edge leaves the order open, so try another cycle
+            #0.02;
+            if (core_rise_time > taken_time - 0.01) begin
+                u_ring.idle(8);
+                continue;
+            end
+            repeat (before_edge - 1) @(posedge clk_core);
+            if (before_edge > 1) begin
+                #(core_period_ns / 4.0);
+            end
+            pulse_resets(1'b0, 1'b1);
+            placed = 1'b1;
+        end
+        checks++;
+        if (!placed) begin
+            fail("bench: no ring cycle apart from a clk_core edge");
+            return;
+        end
+        u_ring.idle(4);
+        u_ring.flush();
+        expect_read(LANE_ENC_ROW, old_row, 32'hFF);
+    endtask
+
     // Ring reset in mid-traffic, an access in the first ring cycle after it
     task automatic test_ring_reset();
         bit polling;
@@ -909,6 +961,10 @@ module gcr_lane_tb;
         for (int code = 0; code < 4; code++) begin
             expect_read(LANE_ESC0 + 10'(code), escape_entries[1 + code], 32'hFFFFFFFF);
         end
+
+        // Writes cut by a ring reset in their crossing
+        cut_crossing_write(1);
+        cut_crossing_write(3);
         wait_results(unit_count, 60000);
         check_counters(results_seen, stored_results, failed_results);
     endtask

@@ -1360,6 +1360,65 @@ module gcr_top_tb;
         $display("%0d beats drained with WSTRB 0 after the core reset", u_memory.drained_beats - drained);
     endtask
 
+    // Time of the last clk_core rising edge
+    realtime core_rise_time;
+
+    always @(posedge clk_core) begin
+        core_rise_time = $realtime;
+    end
+
+    // A ring reset that starts while a lane register write still crosses to the core drops the write,
+    // because it clears both sides of the lane's bridge at once. The request passes two synchronizer
+    // flops in clk_core before it can reach a register, so the reset here starts after the lane's stop
+    // has taken the write and before clk_core edge 1 or 3 after that.
+    task automatic cut_crossing_write(input int lane, input int before_edge);
+        logic [31:0] old_row;
+        logic [31:0] new_row;
+        logic [47:0] response;
+        bit arrived;
+        bit placed;
+        realtime taken_time;
+
+        old_row = 32'(8'h40 + 8'(4 * lane + before_edge));
+        new_row = old_row ^ 32'hFF;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+            u_ring.access(1'b1, lane + 1, LANE_ENC_ROW, old_row, response, arrived);
+            checks++;
+            if (!arrived || response[47:46] != 2'b10) begin
+                fail($sformatf("write of ENC_ROW in lane %0d returned as %h", lane, response));
+            end
+
+            // The top's stop takes the frame at the edge that ends the send, lane i's stop i + 1 edges later
+            @(posedge clk_ring);
+            u_ring.flush();
+            u_ring.send(ring_frame(1'b1, lane + 1, LANE_ENC_ROW, new_row));
+            u_ring.idle(lane + 1);
+            taken_time = $realtime;
+
+            // A clk_core edge at the same instant as the taking edge leaves the order open, so try another cycle
+            #0.02;
+            if (core_rise_time > taken_time - 0.01) begin
+                u_ring.idle(8);
+                continue;
+            end
+            repeat (before_edge - 1) @(posedge clk_core);
+            if (before_edge > 1) begin
+                #(core_period_ns / 4.0);
+            end
+            pulse_resets(1'b0, 1'b0, 1'b1, RESET_NS);
+            placed = 1'b1;
+        end
+        checks++;
+        if (!placed) begin
+            fail($sformatf("bench: no ring cycle apart from a clk_core edge for lane %0d", lane));
+            return;
+        end
+        u_ring.idle(4);
+        u_ring.flush();
+        expect_read(lane + 1, LANE_ENC_ROW, old_row, 32'hFF);
+    endtask
+
     // Ring reset alone while commands run and the ring is busy
     task automatic test_ring_reset();
         bit polling;
@@ -1427,6 +1486,12 @@ module gcr_top_tb;
         for (int lane = 0; lane < LANES; lane++) begin
             expect_read(lane + 1, LANE_ID, LANE_ID_VALUE, 32'hFFFFFFFF);
             expect_read(lane + 1, LANE_ESC0 + 10'(lane), escape_entries[1 + lane], 32'hFFFFFFFF);
+        end
+
+        // Writes cut by a ring reset in their crossing
+        for (int lane = 0; lane < LANES; lane++) begin
+            cut_crossing_write(lane, 1);
+            cut_crossing_write(lane, 3);
         end
         wait_commands(50000);
         check_write_regions();
