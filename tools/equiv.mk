@@ -53,8 +53,11 @@ EQUIV_TOP = --top gcr_top --rtl $(TOP_RTL) --clocks clk_core clk_fab clk_ring \
 
 lane-equiv: lane-netlist
 	$(EQUIV_RUN) $(EQUIV_LANE) --scan --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane
+# The top's registers are paired only from a common reset: without one the
+# checker found no relation between them and ended without an answer.
 top-equiv: top-netlist
 	$(EQUIV_RUN) $(EQUIV_TOP) --scan --box-pins scan_in scan_out \
+	    --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
 	    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v --work $(EQUIV_BUILD)/top
 
 lane-equiv-synth: lane-synth

@@ -30,15 +30,30 @@ def ports_to_wires(text, module, ports):
     return text
 
 
-def drop_box_pins(text, box, pins):
-    """Leave pins of a black box out of its instances and of its declaration."""
+def drop_box_pins(text, box, pins, tied=()):
+    """Leave pins of a black box out of its instances and of its declaration.
+
+    The nets on the pins named in tied lose their driver with the pin, so they
+    are tied low. These are the boxes' scan outputs, which reach only scan
+    inputs, and those are out of the comparison with scan_en at 0.
+    """
+    ties = []
+
     def strip_connections(match):
         body = match.group(0)
         for pin in pins:
-            body = re.sub(r"\.\s*" + pin + r"\s*\((?:[^()]|\{[^}]*\})*\)\s*,?", "", body)
+            pattern = r"\.\s*" + pin + r"\s*\(((?:[^()]|\{[^}]*\})*)\)\s*,?"
+            if pin in tied:
+                ties.extend(found.group(1).strip() for found in re.finditer(pattern, body) if found.group(1).strip())
+            body = re.sub(pattern, "", body)
         return re.sub(r",(\s*)\)\s*;$", r"\1);", body)
 
     text = re.sub(r"^\s*" + re.escape(box) + r"\s+\S+\s*\(.*?\)\s*;", strip_connections, text, flags=re.M | re.S)
+    if ties:
+        nets = [net.strip() for tie in ties for net in tie.strip("{} ").split(",") if net.strip()]
+        assigns = "".join(f"  assign {net} = 1'b0;\n" for net in nets)
+        end = text.rindex("endmodule")
+        text = text[:end] + assigns + text[end:]
     return text
 
 
@@ -65,6 +80,8 @@ def main():
     parser.add_argument("--box-libs", nargs="*", default=[], help="libraries of cells that the RTL instantiates")
     parser.add_argument("--blackbox", nargs="*", default=[])
     parser.add_argument("--box-pins", nargs="*", default=[], help="pins of the black boxes left out, both sides")
+    parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE of the reset that both designs start from")
+    parser.add_argument("--reset-cycles", type=int, default=0)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--stages", help="stages folder of synthesis, as hints")
     parser.add_argument("--scan", action="store_true", help="the netlist holds stitched scan chains")
@@ -107,7 +124,8 @@ def main():
     boxes_file = inputs / "ref.v.boxes"
     if arguments.box_pins:
         for box in arguments.blackbox:
-            netlist = drop_box_pins(netlist, box, arguments.box_pins)
+            outputs = [pin for pin in arguments.box_pins if pin == "scan_out"]
+            netlist = drop_box_pins(netlist, box, arguments.box_pins, outputs)
             golden = drop_box_pins((inputs / "ref.v").read_text(), box, arguments.box_pins)
             (inputs / "ref.v").write_text(golden)
             boxes_file.write_text(drop_box_ports(boxes_file.read_text(), box, arguments.box_pins))
@@ -134,6 +152,8 @@ def main():
         f"clock: [{clocks}]\n"
         "control_rule: off\n"
         + ("constants: {scan_en: 0, scan_mode: 0}\n" if arguments.scan else "")
+        + ("reset: {" + ", ".join(item.replace("=", ": ") for item in arguments.reset) + "}\n"
+           f"reset_cycles: {arguments.reset_cycles}\n" if arguments.reset else "")
         + hints
         + f"threads: {arguments.threads}\n"
         f"budget_wall_s: {arguments.wall}\n"
