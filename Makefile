@@ -13,7 +13,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff
+.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
 
 all: lint
 
@@ -79,6 +79,17 @@ signoff:
 	signoff run signoff/gcr_top.toml --out $(SIGNOFF_OUT)/gcr_top || status=1; \
 	$(MAKE) -k check-floorplan ci-checks own-targets || status=1; \
 	exit $$status
+
+# Pictures of the final layouts for runs/, drawn offscreen by OpenROAD
+PICTURE_LEF_DIR = /opt/orfs/flow/platforms/asap7/lef
+PICTURE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach m,fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_256x256,$(PICTURE_LEF_DIR)/$(m).lef)
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+    PICTURE_RESOLUTION=$(4) openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+pictures:
+	$(call picture,$(LANE_RESULTS)/6_final.def,runs/lane_routed.png,,0.25)
+	$(call picture,$(TOP_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
 
 # Hand-off views of both levels
 HANDOFF := $(BUILD)/handoff

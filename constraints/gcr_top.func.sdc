@@ -74,6 +74,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Scan data through the lanes in functional mode. With scan_en held at 0 every scan flip-flop loads its D
 # input, so what leaves a lane's scan output or enters its scan input reaches no register. The equivalence
 # proof of each level with scan_en at 0 against the RTL, which has no scan path, shows it. Shift mode times
-# these paths at its own period.
-set_false_path -setup -through [get_pins u_lane*/scan_out*]
-set_false_path -setup -through [get_pins u_lane*/scan_in*]
+# these paths at its own period. A chain that enters a lane on a ring flop crosses clocks there and keeps the
+# crossing bound above.
+set_false_path -setup -from [get_clocks clk_core] -through [get_pins u_lane*/scan_out*] -to [get_clocks clk_core]
+set_false_path -setup -from [get_clocks clk_core] -through [get_pins u_lane*/scan_in*] -to [get_clocks clk_core]

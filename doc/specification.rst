@@ -528,7 +528,11 @@ The lane gets **300 ps** of input and output delay on its ``clk_core`` ports,
 which leaves the top 440 ps and keeps room for a skew of up to 120 ps between
 the levels. The ring ports take half the ring period, as at the top, and the
 scan ports half the core period in ``func`` and half the shift period in
-``shift``.
+``shift``. A lane's ring and scan outputs drive the next lane's inputs (or the
+top's lockup latch and ring stop) across a channel and a lane's width, about
+118 um of wire at roughly 0.2 fF/um, so the lane takes a load of **25 fF** on
+them. With the 10 fF of the top's west edge, 35 of the lanes' ring outputs
+broke the slew limit of 320 ps at the top (run ``signoff-top``).
 
 Crossings
 =========

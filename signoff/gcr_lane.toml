@@ -1,10 +1,14 @@
 include = "signoff/gcr_lane.limits.toml"
 design = "designs/gcr_lane.json"
 
+# The lane's build folder; a trial layout is judged with -D lane_build=FOLDER
+[vars]
+lane_build = "build/lane"
+
 [files]
-synth = "build/lane/synth/gcr_lane.v"
-def = "build/lane/results/asap7/gcr_lane/base/6_final.def"
-gds = "build/lane/results/asap7/gcr_lane/base/6_final.gds"
+synth = "$lane_build/synth/gcr_lane.v"
+def = "$lane_build/results/asap7/gcr_lane/base/6_final.def"
+gds = "$lane_build/results/asap7/gcr_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,7 +37,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
 
-# Ring and scan pins: half their clock's period, as at the top's west edge
+# Ring and scan pins: half their clock's period, as at the top's west edge. Each
+# output drives the next lane's input 118 um away, which the specification counts as 25 fF.
 [[timing.port]]
 name = ["ring_*", "scan_*"]
 modes = ["func", "shift"]
@@ -41,7 +46,7 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
+load_ff = 25
 
 # Core ports on the south edge: the specification's 300 ps, derived from the top's wiring
 [[timing.port]]

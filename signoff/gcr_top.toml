@@ -42,9 +42,9 @@ lib = { slow = "build/lane/results/asap7/gcr_lane/base/gcr_lane_WC.lib", fast = 
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement, through a lockup latch in front of each lane's scan inputs"
 
 # Bumps 50 um apart on each rail, each as feed points on the M9 straps under its
 # 16 um pad, written by scripts/bump_sources.py from the layout
@@ -247,3 +247,95 @@ sources.VSS = [
     ["M9", 535.400, 337.000], ["M9", 535.400, 341.000], ["M9", 535.400, 345.000], ["M9", 535.400, 349.000],
     ["M9", 535.400, 353.000],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock to another and in front of each lane"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid*", "m_axi_arid*", "m_axi_awsize*", "m_axi_arsize*", "m_axi_awburst*", "m_axi_arburst*", "m_axi_awlen*", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "AXI4 fields that the interface fixes: one ID, 32-byte beats, incrementing bursts, 128-beat page bursts and read bursts of at most 16 beats"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_desc[0]", "cmd_desc[1]", "cmd_desc[2]", "cmd_desc[3]", "cmd_desc[52]", "cmd_desc[53]", "cmd_desc[54]", "cmd_desc[55]", "cmd_desc[56]", "cmd_desc[57]", "cmd_desc[58]", "cmd_desc[59]", "cmd_desc[60]", "cmd_desc[61]", "cmd_desc[62]", "cmd_desc[63]", "cmd_desc[90]", "cmd_desc[91]", "cmd_desc[92]", "cmd_desc[93]", "cmd_desc[94]", "cmd_desc[95]", "cmd_desc[112]", "cmd_desc[113]", "cmd_desc[114]", "cmd_desc[115]", "cmd_desc[116]", "cmd_desc[117]", "cmd_desc[118]", "cmd_desc[119]", "cmd_desc[120]", "cmd_desc[121]", "cmd_desc[122]", "cmd_desc[123]", "cmd_desc[124]", "cmd_desc[125]", "cmd_desc[126]", "cmd_desc[127]", "m_axi_bid*", "m_axi_rid*", "m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "reserved descriptor bits and the low bits of the 16-byte aligned list address; response IDs, since one ID is used; the low response bit, because SLVERR and DECERR are both errors"
+
+# Clock-domain crossings, in the functional mode
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_command_bridge.read_gray", "u_fabric.u_command_bridge.write_gray", "u_fabric.u_read_data_bridge.read_gray", "u_fabric.u_read_data_bridge.write_gray", "u_fabric.u_read_request_bridge.read_gray", "u_fabric.u_read_request_bridge.write_gray", "u_fabric.u_record_bridge.read_gray", "u_fabric.u_record_bridge.write_gray", "u_fabric.u_write_data_bridge.read_gray", "u_fabric.u_write_data_bridge.write_gray", "u_fabric.u_write_request_bridge.read_gray", "u_fabric.u_write_request_bridge.write_gray", "u_fabric.u_write_response_bridge.read_gray", "u_fabric.u_write_response_bridge.write_gray"]
+reason = "Gray-coded read and write pointers of the core-fabric bridges, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric.u_manager.drained", "u_ring_stop.ack_toggle", "u_ring_stop.request_toggle"]
+reason = "the manager's drain-done level, and the ring stop's request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_fabric.u_core_reset_fab.stage1_n", "u_fabric.u_core_reset_fab.stage2_n"]
+modes = ["func"]
+reason = "core reset pin: asserted asynchronously, released through the core synchronizer and the fabric side's view of the core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fabric.u_fab_reset.stage1_n", "u_fabric.u_fab_reset.stage2_n", "u_fabric.u_fab_reset_core.stage1_n", "u_fabric.u_fab_reset_core.stage2_n"]
+modes = ["func"]
+reason = "fabric reset pin: asserted asynchronously, released through the fabric synchronizer and the core side's view of the fabric reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset_sync.stage1_n", "u_ring_reset_sync.stage2_n", "u_ring_stop.u_ring_view.stage1_n", "u_ring_stop.u_ring_view.stage2_n"]
+modes = ["func"]
+reason = "ring reset pin: asserted asynchronously, released through the ring synchronizer and the ring stop's view of the ring reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_stop_reset_n", "u_ring_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "each side's synchronized reset clears the other side of the ring-to-core bridge through a synchronizer in that side's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fab_n", "rst_ring_n"]
+to = ["u_fabric.u_core_power_on.*", "u_fabric.u_fab_power_on.*"]
+reason = "power-on detection samples the level of all three reset pins in each of the core and fabric clocks through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.answer_data", "u_ring_stop.answer_error"]
+to = ["u_ring_stop.ring_out_data"]
+reason = "read answer: written with the acknowledge toggle and held until the next request, put on the ring only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.reg_address", "u_ring_stop.reg_write"]
+reason = "request payload: written before the request toggles and held until the acknowledge has come back, read by the core only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric.u_command_bridge.storage", "u_fabric.u_read_data_bridge.storage", "u_fabric.u_read_request_bridge.storage", "u_fabric.u_record_bridge.storage", "u_fabric.u_write_data_bridge.storage", "u_fabric.u_write_request_bridge.storage", "u_fabric.u_write_response_bridge.storage"]
+reason = "FIFO words of the core-fabric bridges: written before the write pointer moves and read only at entries that the synchronized write pointer shows full"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan path into each lane: with scan_en at 0 no register loads a scan input, and shift mode times it on one tester clock"
+
+# Synthesis builds the scan bypass of each reset synchronizer as a multiplexer with a consensus term,
+# which the search cannot close by case analysis. With scan_mode at 0 that term never decides the
+# output, so the pins reach these registers only in scan mode.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n", "rst_ring_n"]
+modes = ["func"]
+reason = "reset pins seen through the scan bypass of their synchronizers, which is off in the functional mode"

@@ -1,4 +1,4 @@
-# Top power grid: M1/M2 rails, M5/M6 straps, M7 over the lanes and SRAMs, M8/M9 mesh
+# Top power grid: M1/M2 rails, M5/M6 straps, M7 straps, M8/M9 mesh
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -14,11 +14,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The M6 and M8 straps both run east to west, so M7 straps across the whole
+# core join them. With M7 only over the lanes and SRAMs, the rows under the
+# strip's macros were fed along 50 um of M5 and dropped 13% (run signoff-top).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: vertical M7 straps join their M6 pins to the M8 straps, since both
