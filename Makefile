@@ -97,6 +97,7 @@ handoff:
 	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF)/gcr_top
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
 	    $(LANE_RESULTS)/gcr_lane.lef $(LANE_RESULTS)/gcr_lane_WC.lib $(LANE_RESULTS)/gcr_lane_BC.lib \
+	    $(LANE_RESULTS)/gcr_lane_TC.lib \
 	    constraints/gcr_lane.func.sdc constraints/gcr_lane.shift.sdc $(HANDOFF)/gcr_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	    constraints/gcr_top.func.sdc constraints/gcr_top.shift.sdc $(HANDOFF)/gcr_top/

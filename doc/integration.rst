@@ -58,9 +58,11 @@ register sees the skew allowed across the hierarchy (120 ps).
 Hand-off views
 ==============
 
-``make handoff`` builds, for each level, the GDS, LEF, Liberty for the slow and
-fast corners, the final netlist, the SPEF for each corner and the SDC of both
-modes, in ``build/handoff/``. The lane's Liberty views are written from the
-routed lane, each corner in a session of its own and from an SDC without the
-driving-cell lines, since the driving cell would otherwise be counted into
-every arc.
+``make handoff`` collects, for each level, the GDS, the final netlist, the
+extracted SPEF and the SDC of both modes in ``build/handoff/``, and for the
+lane also its LEF and its Liberty views for the slow, fast and typical
+corners. The lane's Liberty views are written from the routed lane, each
+corner in a session of its own and from an SDC without the driving-cell
+lines, since the driving cell would otherwise be counted into every arc.
+The SPEF is the flow's single extraction; the sign-off command extracts each
+corner for itself.

@@ -292,6 +292,8 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
             $clock_pin connect $feed
             estimate_parasitics -placement
             set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            utl::info FLW 517 [format "%s: %.1f ps from %s through %d buffers" \
+                $pin_name $arrival [$net getName] $count]
             set error [expr {abs($arrival - $target)}]
             if {$error < $best_error} {
                 foreach name $best_chain {

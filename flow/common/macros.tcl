@@ -146,9 +146,10 @@ proc ports_in_order {patterns} {
     return $names
 }
 
-# Spread ports evenly along one edge segment, on the layer's tracks
-proc place_edge_pins {patterns edge layer_name from to} {
-    set names [ports_in_order $patterns]
+# Spread ports evenly along one edge segment, on the layer's tracks; with
+# "names" the first argument lists port names rather than patterns
+proc place_edge_pins {patterns edge layer_name from to {given patterns}} {
+    set names [expr {$given eq "names" ? $patterns : [ports_in_order $patterns]}]
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set layer [[ord::get_db_tech] findLayer $layer_name]

@@ -107,8 +107,12 @@ export SETUP_SLACK_MARGIN = 5
 
 # ECO on the routed lane, from extracted wires, in both modes
 export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_lane.shift.sdc
-export ECO_HOLD_MARGIN  = 10
-export ECO_SETUP_MARGIN = 0
+# The ECO's own extraction read the decode loop's path into the decode table
+# 24 ps better than sign-off did (+22 against -2.4 ps with 25 fF on the ring
+# outputs), so setup is repaired to 40 ps in hand. Hold keeps 5 ps, because
+# with 10 ps a hold buffer at the decode table's address cost that loop 58 ps.
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 40
 export ECO_SLEW_MARGIN  = 30
 export ECO_LONG_NET     = 80
 

@@ -46,7 +46,16 @@ set layer $::env(PIN_LAYER_VERTICAL)
 place_edge_pins {m_axi_ar* cmd_desc* cpl_desc*} south $layer [expr {$core_left + 5}] $read_left
 place_edge_pins {m_axi_rid* m_axi_rresp* m_axi_rlast m_axi_rdata* m_axi_rvalid m_axi_rready} \
     south $layer $read_left $handshake_left
-place_edge_pins {cmd_valid cmd_ready rst_fab_n clk_fab clk_core rst_core_n cpl_valid cpl_ready
+place_edge_pins {cmd_valid cmd_ready rst_fab_n clk_fab rst_core_n cpl_valid cpl_ready
                  m_axi_bready m_axi_bvalid m_axi_bid* m_axi_bresp*} south $layer $handshake_left $write_left
-place_edge_pins {m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*} south $layer $write_left $write_right
+
+# clk_core stands in the middle of the south edge, between the two halves of
+# the write data, so that its tree reaches the four lanes alike. Near the
+# handshakes it was 250 um from lane 3's clock pin, which no buffer chain
+# reached before about 265 ps, against 140 to 200 ps for the other lanes.
+set write_names [ports_in_order {m_axi_wvalid m_axi_wready m_axi_wlast m_axi_wstrb* m_axi_wdata*}]
+set half [expr {[llength $write_names] / 2}]
+place_edge_pins [lrange $write_names 0 [expr {$half - 1}]] south $layer $write_left [expr {$middle - 2}] names
+place_edge_pins {clk_core} south $layer [expr {$middle - 2}] [expr {$middle + 2}]
+place_edge_pins [lrange $write_names $half end] south $layer [expr {$middle + 2}] $write_right names
 place_edge_pins {m_axi_aw*} south $layer $write_right [expr {$core_right - 5}]
