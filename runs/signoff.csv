@@ -1,16 +1,16 @@
 name,figure,value
 gcr_lane,bench_lane_bytes_per_cycle,0.2536
 gcr_lane,bench_stored_lane_bytes_per_cycle,0.2854
-gcr_lane,cell_area_um2,5811.08
+gcr_lane,cell_area_um2,5885.38
 gcr_lane,core_area_um2,23956.1
 gcr_lane,die_area_um2,24679.2
 gcr_lane,excepted_endpoints,28869
 gcr_lane,exceptions,14
-gcr_lane,hold_slack_ns,0.014494
+gcr_lane,hold_slack_ns,0.014502
 gcr_lane,max_delays_ns,8.54
 gcr_lane,period_ns,0.7407
-gcr_lane,power_mw,132.685
-gcr_lane,setup_slack_ns,0.018974
+gcr_lane,power_mw,132.828
+gcr_lane,setup_slack_ns,0.038797
 gcr_lane,synth_cells,28201
 gcr_lane,timed_endpoints,37087
-gcr_lane,wire_length_um,314152
+gcr_lane,wire_length_um,326190
