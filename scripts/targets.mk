@@ -7,7 +7,7 @@ TARGETS_OUT  ?= build/targets
 PYTHON       ?= python3
 TARGET_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
 
-.PHONY: lane-targets top-targets flat-timing own-targets
+.PHONY: lane-targets top-targets flat-timing own-targets offset-table
 
 # Every script runs even when one before it missed; the target fails at the end.
 lane-targets:
@@ -34,3 +34,9 @@ flat-timing:
 	    --out $(TARGETS_OUT)/flat --jobs 2
 
 own-targets: lane-targets top-targets flat-timing
+
+# runs/offsets.rst from two timer sessions on the final lane, SS and FF
+# With the sign-off run's own extraction, so that the table matches that run
+offset-table:
+	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --out $(TARGETS_OUT)/offsets \
+	    --parasitics $(SIGNOFF_DIR)/gcr_lane/parasitics
