@@ -41,10 +41,10 @@ gds = "build/lane/results/asap7/gcr_lane/base/6_final.gds"
 lib = { slow = "build/lane/results/asap7/gcr_lane/base/gcr_lane_WC.lib", fast = "build/lane/results/asap7/gcr_lane/base/gcr_lane_BC.lib", typical = "build/lane/results/asap7/gcr_lane/base/gcr_lane_TC.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flip-flops and stitches the chains after placement, through a lockup latch in front of each lane's scan inputs"
+reason = "the flow swaps in scan flip-flops and stitches the chains after placement, through a lockup latch in front of each lane's scan inputs; with scan_en at 0 the lanes' scan inputs reach no register, as each lane's own equivalence run shows"
 
 # Bumps 50 um apart on each rail, each as feed points on the M9 straps under its
 # 16 um pad, written by scripts/bump_sources.py from the layout
