@@ -612,3 +612,18 @@ flip-flops by scan flip-flops and stitches the chains by location. In
 ``scan_mode`` the reset synchronizers pass the reset pins straight through and
 the clock gates are held open by ``scan_en``. No chain ends on a synchronizer's
 first stage.
+
+RTL freeze
+==========
+
+The RTL is frozen from the landing that first took both levels through a
+whole sign-off run. The lane's outline stays **109.2 x 226 um**: its placed
+cell area (5,533 um2 with taps, before the clock tree) fills 55.6% of the rows
+that its macro columns leave, and an outline for 66% would be narrower than
+the four columns and their channels allow. The top's outline follows from the
+lane's at **560 x 373.3 um**, as derived under "Floorplan and sizes". The
+top's open items (static drop, a few slew limits, hold-buffer share and the
+scan exceptions) are physical, so none of them calls for an RTL change. A
+later RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
+

@@ -22,3 +22,11 @@ top-route-01,top,route,,,,653,24,,,,2852b06,lane global-route settings; M6 over 
 top-route-02,top,route,,,,0,42693,,,,2852b06,M2 M4 M6 at full capacity; detailed route did not close
 top-route-03,top,route,,,,2,26338,,,,2852b06,M4 M6 full and M2 0.05; detailed route did not close
 top-route-04,top,route,,,,653,62,,,,2852b06,lane settings again; ECO extraction refuses the shorts
+signoff-lane-1,lane,signoff,19.0,0,14.5,0,0,5811,55.6,34910,c7785ce,lane-route-05 rebuilt from a clean checkout; whole sign-off run passes
+top-route-05a,top,route,-19.6,-167,,4,4,,,,5ff2882,560 x 373.3 um; routes with 4 spacing violations at the seam of the middle page buffers; lane ECO settings broke the routed ECO
+top-route-05b,top,eco,-17.8,-133,,26,0,,,,5ff2882,gap between middle page buffers; lane clock pins balanced by buffer chains; clk_fab 6 buffers at its root; hold-only ECO; sign-off slack -17.8 ps
+signoff-top-1,top,signoff,0,0,13.5,1,0,11210,,,5ff2882,first whole top run: ir 12.8%/13.3%; 52 slew pins; crossings and structure unlisted; setup hold drc lvs pass
+lane-route-06,lane,signoff,38.8,0,14.5,0,0,5885,55.6,35462,7524d05,25 fF on ring and scan outputs; ECO setup margin 40 ps and hold 5 ps; sign-off passes (earlier margins -2.4 and -7.4 ps on the decode loop)
+top-route-06a,top,eco,-76.3,-5312,,13,0,,,,78f5981,M7 across the core; clk_core pin among the handshakes; lane 3 clock pin at 264 ps
+top-route-06b,top,final,0,0,13.1,1,0,11561,,85263,7524d05,clk_core pin in the middle of the south edge; lane pins 176-219 ps; routed setup met
+signoff-top,top,signoff,0,0,13.1,1,0,11561,,85263,7524d05,whole top run: ir 9.28%/10.16% at lane centres; 6 slew pins; exceptions match no path; equiv and rtl pass alone with the committed configuration
