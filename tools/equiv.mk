@@ -12,10 +12,11 @@ EQUIV_CELL_LIBS  = $(foreach vt,LVT RVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7s
 EQUIV_GATE_LIB   = $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 equiv_macro_libs = $(foreach m,$(1),$(EQUIV_LIB_DIR)/$(m).lib)
 
-# The newest database of a level's flow is its last netlist
-EQUIV_STAGES = 3_place 4_cts 5_route 5_3_eco 6_final
+# The latest stage whose database exists gives a level's last netlist. The
+# order of the stages decides, not the files' dates.
+EQUIV_STAGES = 6_final 5_3_eco 5_route 4_cts 3_place
 equiv_results = $(abspath $(BUILD))/$(1)/results/asap7/gcr_$(1)/base
-equiv_last_db = $(firstword $(shell ls -t $(foreach stage,$(EQUIV_STAGES),$(call equiv_results,$(1))/$(stage).odb) 2>/dev/null))
+equiv_last_db = $(firstword $(wildcard $(foreach stage,$(EQUIV_STAGES),$(call equiv_results,$(1))/$(stage).odb)))
 
 # $(call equiv_netlist,LEVEL,DATABASE): the router writes the database's netlist
 define equiv_netlist
@@ -55,8 +56,11 @@ lane-equiv: lane-netlist
 	$(EQUIV_RUN) $(EQUIV_LANE) --scan --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane
 # The top's registers are paired only from a common reset: without one the
 # checker found no relation between them and ended without an answer.
+# The checker's search for that relation took 2 to 3 minutes on this machine
+# and used up its share of a 30-minute budget on another, so the top gets four
+# threads and an hour.
 top-equiv: top-netlist
-	$(EQUIV_RUN) $(EQUIV_TOP) --scan --box-pins scan_in scan_out \
+	$(EQUIV_RUN) $(EQUIV_TOP) --threads 4 --wall 3600 --scan --box-pins scan_in scan_out \
 	    --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
 	    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v --work $(EQUIV_BUILD)/top
 
