@@ -596,7 +596,20 @@ expander, encoder and the lane's pins.
 Lanes route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power.
 The static drop limit of 3% of the supply is split into 0.5% inside the lane
 and 2.5% at the top. For the drop analysis each 128x64, 256x32 or 256x64 macro
-takes 2 mW, each 256x128 4 mW and each 256x256 7 mW.
+takes 2 mW, each 256x128 4 mW and each 256x256 7 mW, on top of the power that
+the macros' own views give for their clock (about 3.6 mW each at 1.35 GHz).
+A lane then takes 133 mW, 5.4 W/mm2 over its 109.2 x 226 um, well above the
+1.4 W/mm2 that the plan expected from the macro figures alone.
+
+The top's grid is sized for that density. M8 and M9 carry only power, so both
+are filled with 2 um straps (the widest that the rule deck allows) at a pitch
+of 6.25 um for each rail, eight pitches to the bumps' 50 um, so that each bump
+stands on a strap of its own rail and its 16 um pad covers three of them. Over
+the lanes, where the top routes no signal, vertical M7 straps at 2.7 um join
+the lanes' M6 pins to M8; elsewhere M7 straps at 10.8 um leave room for the
+top's signals. With 1.6 um straps at 25 um on M8 and M9 and M7 at 10.8 um over
+the lanes, the top dropped 9.3% on VDD and 10.2% on VSS at the lanes (run
+``signoff-top``).
 
 Scan
 ====

@@ -18,8 +18,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # core join them. With M7 only over the lanes and SRAMs, the rows under the
 # strip's macros were fed along 50 um of M5 and dropped 13% (run signoff-top).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M8 and M9 carry only power, so both are filled with straps of the widest
+# width the rule deck allows (2 um). Eight pitches make the bumps' 50 um, so a
+# bump always stands on a strap of its rail. With 1.6 um straps at 25 um each
+# lane's 133 mW dropped 9.3% there (run signoff-top).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -28,9 +32,10 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: vertical M7 straps join their M6 pins to the M8 straps, since both
-# run east to west
+# run east to west. The top routes no signal over a lane, so its M7 there is
+# given to the straps at 2.7 um, a quarter of the pitch elsewhere.
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells {gcr_lane} -halo {0 0 0 0}
-add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 
