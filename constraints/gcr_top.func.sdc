@@ -71,10 +71,15 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Scan data through the lanes in functional mode. With scan_en held at 0 every scan flip-flop loads its D
-# input, so what leaves a lane's scan output or enters its scan input reaches no register. The equivalence
-# proof of each level with scan_en at 0 against the RTL, which has no scan path, shows it. Shift mode times
-# these paths at its own period. A chain that enters a lane on a ring flop crosses clocks there and keeps the
-# crossing bound above.
-set_false_path -setup -from [get_clocks clk_core] -through [get_pins u_lane*/scan_out*] -to [get_clocks clk_core]
-set_false_path -setup -from [get_clocks clk_core] -through [get_pins u_lane*/scan_in*] -to [get_clocks clk_core]
+# Scan data into the lanes in functional mode. With scan_en held at 0 every scan
+# flip-flop loads its D input, so the lockup latches in front of the lanes' scan
+# inputs reach no register through them. The equivalence proof of each level
+# with scan_en at 0 against the RTL, which has no scan path, shows it. Shift
+# mode times these paths at its own period. The paths end at the lanes' pins,
+# so the exception names them as endpoints: given as a point to pass through,
+# the sign-off timer matched no path with it. Chains 0 and 1 enter each lane on
+# a clk_ring flip-flop and keep the crossing bound above instead.
+set_false_path -setup -to [get_pins {u_lane*/scan_in[2] u_lane*/scan_in[3] u_lane*/scan_in[4] u_lane*/scan_in[5] u_lane*/scan_in[6] u_lane*/scan_in[7]}]
+# The same holds for what leaves a lane's scan outputs: it reaches only the
+# lockup latch in front of the next scan input.
+set_false_path -setup -through [get_pins {u_lane*/scan_out[2] u_lane*/scan_out[3] u_lane*/scan_out[4] u_lane*/scan_out[5] u_lane*/scan_out[6] u_lane*/scan_out[7]}]
