@@ -25,7 +25,9 @@ set_case_analysis 0 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {src_ready dst_valid dst_data* dst_last res_valid res_desc*}]
-set_load 25 [get_ports {ring_out_* scan_out*}]
+# Ring and scan outputs run down the channel to the top's registers and
+# lockup latches in the strip, 180 to 250 um of routed wire
+set_load 50 [get_ports {ring_out_* scan_out*}]
 
 # core ports on the south edge: the top registers both sides and keeps 300 ps of its own wiring
 set core_inputs [get_ports {src_valid src_data* src_last dst_ready res_ready}]

@@ -23,7 +23,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {src_ready dst_valid dst_data* dst_last res_valid res_desc*}]
-set_load 25 [get_ports {ring_out_* scan_out*}]
+# Ring and scan outputs run down the channel to the top's registers and
+# lockup latches in the strip, 180 to 250 um of routed wire
+set_load 50 [get_ports {ring_out_* scan_out*}]
 
 # scan ports: half the shift period
 set outside [at_mean_arrival clk_core]

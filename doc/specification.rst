@@ -528,11 +528,14 @@ The lane gets **300 ps** of input and output delay on its ``clk_core`` ports,
 which leaves the top 440 ps and keeps room for a skew of up to 120 ps between
 the levels. The ring ports take half the ring period, as at the top, and the
 scan ports half the core period in ``func`` and half the shift period in
-``shift``. A lane's ring and scan outputs drive the next lane's inputs (or the
-top's lockup latch and ring stop) across a channel and a lane's width, about
-118 um of wire at roughly 0.2 fF/um, so the lane takes a load of **25 fF** on
-them. With the 10 fF of the top's west edge, 35 of the lanes' ring outputs
-broke the slew limit of 320 ps at the top (run ``signoff-top``).
+``shift``. A lane's ring and scan pins stand halfway up its east and west
+edges, and the top registers them (or passes them through a lockup latch) in
+the strip, so each output runs about 120 um down the channel and up to 130 um
+along the strip. The routed top measured 180 to 250 um on these nets, which at
+roughly 0.2 fF/um is up to 50 fF, so the lane takes a load of **50 fF** on
+them. With the 25 fF assumed first, the lane sized these drivers BUFx3 and
+BUFx4, and 6 to 17 of the lanes' ring and scan outputs broke the slew limit of
+320 ps at the top, by up to 123 ps (runs ``signoff-top`` and ``top-route-07``).
 
 Crossings
 =========

@@ -38,7 +38,8 @@ stage = "layout"
 reason = "the flow swaps in scan flip-flops and stitches the chains after placement"
 
 # Ring and scan pins: half their clock's period, as at the top's west edge. Each
-# output drives the next lane's input 118 um away, which the specification counts as 25 fF.
+# output runs down the channel to the top's registers in the strip, which the
+# specification counts as 50 fF.
 [[timing.port]]
 name = ["ring_*", "scan_*"]
 modes = ["func", "shift"]
@@ -46,7 +47,7 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 25
+load_ff = 50
 
 # Core ports on the south edge: the specification's 300 ps, derived from the top's wiring
 [[timing.port]]
