@@ -133,6 +133,7 @@ top-route:
 top-eco:
 	$(call layout,top,$(TOP_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=func RUN_LOG_NAME_STEM=5_3_eco_func)
 	$(call layout,top,$(TOP_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=shift RUN_LOG_NAME_STEM=5_3_eco_shift)
+	$(call layout,top,$(TOP_NETLIST),$(LANE_ECO_RUN) ECO_ROUND=setup RUN_LOG_NAME_STEM=5_3_eco_setup)
 top-final:
 	$(call layout,top,$(TOP_NETLIST),$(LANE_FINAL))
 

@@ -4,10 +4,14 @@
 # The second reads the shift mode's own constraints and repairs hold only,
 # because in shift the two clocks are timed together and the paths between
 # them get hold checks that the functional mode leaves out. It then fills.
+# A third round, where a level asks for it, mends functional setup on the
+# paths that the shift round's hold buffers made too slow, on those paths alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 set round $::env(ECO_ROUND)
 if {$round eq "func"} {
     load_design 5_2_route.odb 5_1_grt.sdc
+} elseif {$round eq "setup"} {
+    load_design 5_route.odb 5_3_eco.sdc
 } else {
     source_env_var_if_exists PLATFORM_TCL
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -57,6 +61,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+if {$round eq "setup"} {
+    remove_fillers
+}
 global_route -start_incremental
 # Sign-off's delay calculation read 0.44 ns of slew on a 110 um reset branch
 # driven by an INVx1, where the router's own estimate read 70 ps. Buffers and
@@ -103,7 +110,110 @@ if {$round eq "func" && $setup_repair} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# A level that leaves setup to the stages before routing still mends the
+# paths that routing left short, with every cell and net off those paths held.
+# On the top the pre-route hold repair had padded lane-to-staging paths with
+# chains of up to 13 hold buffers that routed wires then made 30 ps too slow,
+# while the same paths kept 100 ps of hold slack. In the third round the hold
+# buffers stay as they are.
+proc hold_all_but {free_nets free_insts} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $free_nets [$net getName]]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch] && ![dict exists $free_insts [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    return $held
+}
+if {$round in {func setup} && !$setup_repair && [info exists ::env(ECO_PATH_SETUP_REPAIR)] \
+        && $::env(ECO_PATH_SETUP_REPAIR)} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_SETUP_MARGIN)]
+    set free_nets {}
+    set free_insts {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {$round eq "setup" && [string match hold* [[$db_pin getInst] getName]]} {
+                continue
+            }
+            dict set free_nets [[$db_pin getNet] getName] 1
+            if {![[[$db_pin getInst] getMaster] isBlock]} {
+                dict set free_insts [[$db_pin getInst] getName] 1
+            }
+        }
+    }
+    utl::info FLW 604 "setup repair on [llength $ends] endpoints: [dict size $free_nets] nets, [dict size $free_insts] cells"
+    if {[llength $ends] > 0} {
+        set held [hold_all_but $free_nets $free_insts]
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+        foreach object $held {
+            $object setDoNotTouch 0
+        }
+    }
+}
+
+# A level that repairs hold alone here still repairs slew, on the nets that
+# its hardened blocks drive, whose drivers it cannot size, and on nets whose
+# driver is already past the slew limit less ECO_SLEW_MARGIN. On the routed
+# top the lanes' ring outputs ran up to 250 um down the channels and across
+# the strip and reached 359 ps against 320 (run signoff-top). Only nets whose
+# setup slack can pay for a buffer (ECO_SLEW_SLACK ps) are taken: the same
+# repair on the lanes' core outputs cost 80 ps of setup, and on the SRAMs'
+# outputs 45 ps. Every other net is held, so that the rest of the routing
+# stays as it is.
+proc slew_candidate {net threshold} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slack_max] <= $::env(ECO_SLEW_SLACK)} {
+            return 0
+        }
+        if {[regexp $::env(ECO_SLEW_BLOCKS) [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+        return [expr {[get_property $pin slew_max] > $threshold}]
+    }
+    return 0
+}
+if {$round eq "func" && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPAIR)] \
+        && $::env(ECO_BLOCK_SLEW_REPAIR)} {
+    set threshold [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    set held {}
+    set free 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        if {[slew_candidate $net $threshold]} {
+            incr free
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    utl::info FLW 603 "slew repair on $free nets, [llength $held] held"
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+if {$round ne "setup"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -155,8 +265,9 @@ utl::info FLW 601 "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill after the last round, supplies and the repaired timing
-if {$round eq "shift"} {
+# Fill after the shift round and again after the third, supplies and the
+# repaired timing
+if {$round in {shift setup}} {
     filler_placement $::env(FILL_CELLS)
 }
 global_connect

@@ -111,8 +111,16 @@ export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_top.shift.sdc
 # did not close again under the middle page buffers (runs top-route-05/06).
 export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_MARGIN  = 5
-export ECO_SETUP_MARGIN = 0
-export ECO_SLEW_MARGIN  = 10
+# Setup is mended on the paths that miss it by ECO_SETUP_MARGIN alone
+export ECO_PATH_SETUP_REPAIR = 1
+export ECO_SETUP_MARGIN = 15
+# Slew is still repaired on the nets that the lanes drive and on nets past
+# the kit's 320 ps less a fifth, where setup can pay for a buffer
+export ECO_BLOCK_SLEW_REPAIR = 1
+export ECO_SLEW_BLOCKS  = ^gcr_lane
+export ECO_SLEW_SLACK   = 200
+export ECO_SLEW_LIMIT   = 320
+export ECO_SLEW_MARGIN  = 20
 export ECO_LONG_NET     = 150
 
 # Final layout
