@@ -638,8 +638,9 @@ cell area (5,533 um2 with taps, before the clock tree) fills 55.6% of the rows
 that its macro columns leave, and an outline for 66% would be narrower than
 the four columns and their channels allow. The top's outline follows from the
 lane's at **560 x 373.3 um**, as derived under "Floorplan and sizes". The
-top's open items (static drop, a few slew limits, hold-buffer share and the
-scan exceptions) are physical, so none of them calls for an RTL change. A
+top's open items (a few picoseconds of setup from lane 3's ``src_ready``,
+a few slew limits and the hold-buffer share) are physical, so none of them
+calls for an RTL change. A
 later RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 

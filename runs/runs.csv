@@ -30,3 +30,7 @@ lane-route-06,lane,signoff,38.8,0,14.5,0,0,5885,55.6,35462,7524d05,25 fF on ring
 top-route-06a,top,eco,-76.3,-5312,,13,0,,,,78f5981,M7 across the core; clk_core pin among the handshakes; lane 3 clock pin at 264 ps
 top-route-06b,top,final,0,0,13.1,1,0,11561,,85263,7524d05,clk_core pin in the middle of the south edge; lane pins 176-219 ps; routed setup met
 signoff-top,top,signoff,0,0,13.1,1,0,11561,,85263,7524d05,whole top run: ir 9.28%/10.16% at lane centres; 6 slew pins; exceptions match no path; equiv and rtl pass alone with the committed configuration
+lane-route-07,lane,final,21.8,0,14.5,0,0,5848,55.7,34934,328e846,50 fF on ring and scan outputs: BUFx5 and BUFx6f drivers; placement moved with them
+top-route-07,top,final,-0.5,-0.5,,,0,,,86461,5fae750,2 um M8 and M9 straps at 6.25 um; lane M7 at 2.7 um; scan false paths by endpoint; ECO repairs the failing paths in two rounds; flow's own extraction
+signoff-lane-2,lane,signoff,21.8,0,14.5,0,0,5848,55.7,34934,328e846,lane-route-07 rebuilt from a clean folder; whole sign-off run passes
+signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 27 checks pass incl. ir 1.72%/2.25% and exceptions; setup -4.2 ps on two src_ready endpoints; 9 slew pins open
