@@ -56,11 +56,13 @@ lane-equiv: lane-netlist
 	$(EQUIV_RUN) $(EQUIV_LANE) --scan --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane
 # The top's registers are paired only from a common reset: without one the
 # checker found no relation between them and ended without an answer.
-# The checker's search for that relation took 2 to 3 minutes on this machine
-# and used up its share of a 30-minute budget on another, so the top gets four
-# threads and an hour.
+# The checker's search for that relation took 2 to 3 minutes on earlier
+# netlists. On the final one it found no partner for 34 bits of the
+# sequencer's list address and used up its share of the budget, at 1,269 s of
+# 30 minutes and at 2,398 s of an hour alike, so the top keeps four threads and
+# 30 minutes.
 top-equiv: top-netlist
-	$(EQUIV_RUN) $(EQUIV_TOP) --threads 4 --wall 3600 --scan --box-pins scan_in scan_out \
+	$(EQUIV_RUN) $(EQUIV_TOP) --threads 4 --wall 1800 --scan --box-pins scan_in scan_out \
 	    --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
 	    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v --work $(EQUIV_BUILD)/top
 
