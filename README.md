@@ -56,8 +56,9 @@ size with both benches, mutants (27 of 30 and 19 of 20 at each level) and
 coverage over 97% of lines and 95% of branches; the lane's layout and its
 whole sign-off run; the top routed to GDS with hold met, static drop within
 its share and every exception matching a path; equivalence of both levels'
-final netlists to the RTL; scan shift through every chain of both levels; the
-four-state reset check.
+final netlists to the RTL in the sign-off runs, and in the project's own run
+for the lane; scan shift through every chain of both levels; the four-state
+reset check.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -83,6 +84,10 @@ Open, each listed in `signoff/pending` with its figure:
   gave on the earlier lane. The SRAM leaf buffers hang on tree nets chosen by
   distance alone. `runs/offsets.rst` still shows the earlier lane, because
   its generator refuses to rewrite it while undeclared offsets stand.
+- The project's own equivalence run of the top's final netlist ends without
+  an answer: the checker finds no partner for 34 bits of the sequencer's list
+  address and uses up its budget. Earlier netlists passed in 2 to 3 minutes,
+  and the sign-off command's `equiv` and `rtl` checks pass on this layout.
 - Lane utilization 55.7% against 66%: with about 31,000 cells the lane's
   outline is set by its macro columns (specification, "Floorplan and sizes").
 
