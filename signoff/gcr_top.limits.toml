@@ -65,3 +65,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_input_bytes_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: the 3:2 rectangle that holds the row of lanes
+# along the north edge and the strip of staging and page buffers (560 x 373.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 209100
