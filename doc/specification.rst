@@ -562,21 +562,43 @@ placed cells (28,200 synthesized, 8,400 flip-flops) instead of the planned
 size, and no logic is added to reach a size. The planned size is therefore
 corrected to 31,000 cells a lane.
 
-With so little logic the lane's outline is set by its macros, not by its
-cells. The west pair's columns are 210 um tall, and the macros with their
-keep-outs take about 14,000 um2 whatever the outline. A strip between macros
-narrower than about 18 um holds no rows, because rows under 14 um beside a
-macro get no taps. The lane is therefore **109.2 x 226 um**: four columns of
-16.72 um, two channels of 20 um and the backs of the two pairs meeting in the
-middle, and the west pair's height with its keep-out and the 61 west pins
-under it. It reaches **55.2%** utilization (5,512 um2 of cells in 9,980 um2 of
-rows, run ``lane-place-01``). 66% would need about 8,350 um2 of rows, which is
-less than the columns leave, so the 66% target cannot be met with this column
-scheme at this logic size; it stays open.
+With so little logic the lane's outline is set by its macros, and the rows
+left between them decide the utilization. The west pair's columns are 210 um
+tall (a head bank over four link banks), the east pair's 170.4 um (four
+history banks over the south tables), and the four columns of 16.72 um take
+66.9 um of the width. The lane is **102.2 x 226 um** (23,097 um2): the west
+pair's height with its keep-out and the 61 west pins under it, and two
+channels of 16.5 um. A channel's rows are 12.4 um wide once the 2 um keep-outs
+on both pin edges are cut. Each row keeps the tap cells at both of its ends,
+which cover a row of that width, so the floorplan keeps rows down to 10 um. The
+placed lane then fills **66.1%** of its rows (5,538 um2 of cells in 8,380 um2,
+run ``lane-place-02``).
+
+We weighed these other ways to the same density:
+
+* Head banks out of the link columns. The link columns shorten to 168 um, but
+  the heads must then stand in the east pair, whose columns grow to 213 um
+  with the south tables and take the whole east edge, where the ring outputs
+  leave. The head word, which every walker reads in the cycle after the head
+  read, would also cross both middle columns. The outline would not shrink.
+* South tables elsewhere. Under the east pair they fill the height that the
+  west pair sets anyway, and the channel in front of the narrow tables widens
+  to 20.8 um for the decoder and expander.
+* Fewer keep-outs. The backs of the two pairs already meet, and the west and
+  east columns' backs lie on the core's edges. Every remaining keep-out is on a
+  pin edge, where the hold buffers of the SRAM inputs stand.
+
+Each walker sits in the west channel between its two link banks, and the
+decoder's bit window at the decode table's pin edge, at the foot of the east
+channel. Both one-cycle loops are reported on their own after placement and
+after the final extraction, with the distance of the farthest loop cell from
+the macro's pin edge (``3_place_loops.rpt`` and ``6_final_loops.rpt``). In
+run ``lane-route-07`` the link loops keep 67.7 to 138.9 ps at SS within 22 to
+50 um of their banks, and the decode loop 46.7 ps within 37 um.
 
 The top is a 3:2 rectangle with the four lanes in a row along its north edge,
 plain channels of 8.64 um between them, and its own logic and macros in a
-strip along the south edge. The row of lanes is 462.7 um wide. The width is
+strip along the south edge. The row of lanes is 434.7 um wide. The width is
 set by the strip's height, because the strip's east-west wiring must pass
 under its 84 um macros: every unit read from a staging macro and every beat
 read from a page buffer crosses towards the packer and the write-data pins in
@@ -601,7 +623,7 @@ The static drop limit of 3% of the supply is split into 0.5% inside the lane
 and 2.5% at the top. For the drop analysis each 128x64, 256x32 or 256x64 macro
 takes 2 mW, each 256x128 4 mW and each 256x256 7 mW, on top of the power that
 the macros' own views give for their clock (about 3.6 mW each at 1.35 GHz).
-A lane then takes 133 mW, 5.4 W/mm2 over its 109.2 x 226 um, well above the
+A lane then takes 133 mW, 5.8 W/mm2 over its 102.2 x 226 um, well above the
 1.4 W/mm2 that the plan expected from the macro figures alone.
 
 The top's grid is sized for that density. M8 and M9 carry only power, so both
@@ -633,14 +655,10 @@ RTL freeze
 ==========
 
 The RTL is frozen from the landing that first took both levels through a
-whole sign-off run. The lane's outline stays **109.2 x 226 um**: its placed
-cell area (5,533 um2 with taps, before the clock tree) fills 55.6% of the rows
-that its macro columns leave, and an outline for 66% would be narrower than
-the four columns and their channels allow. The top's outline follows from the
-lane's at **560 x 373.3 um**, as derived under "Floorplan and sizes". The
-top's open items (a few picoseconds of setup from lane 3's ``src_ready``,
-a few slew limits and the hold-buffer share) are physical, so none of them
-calls for an RTL change. A
+whole sign-off run. The lane's outline is **102.2 x 226 um** (23,097 um2),
+for 66% utilization of the rows that its macro columns leave, as derived under
+"Floorplan and sizes". The top's outline is **560 x 373.3 um**. The top's
+open items are physical, so none of them calls for an RTL change. A
 later RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
 

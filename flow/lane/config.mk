@@ -23,12 +23,11 @@ export ADDITIONAL_LIBS = $(foreach m,$(LANE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m
 # Floorplan
 # The height is the west pair (a head bank over four link banks, 210 um) with
 # its keep-out and the west pins under it. The width is the four columns and
-# the two 20 um channels, whose rows keep the 14 um that taps need. The backs
-# of the two pairs meet in the middle, because a strip there narrower than
-# 18 um would hold no rows.
+# two channels of 16.5 um, which the 66% utilization of the specification sets.
+# The backs of the two pairs meet in the middle.
 export DIE_AREA  = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(LANE_WIDTH) - 1.08" | bc) $(shell echo "$(LANE_HEIGHT) - 1.08" | bc)
-LANE_WIDTH  ?= 109.2
+LANE_WIDTH  ?= 102.2
 LANE_HEIGHT ?= 226
 export FOOTPRINT_TCL       = $(FLOW_DIR)/lane/pins.tcl
 export PIN_LAYER_HORIZONTAL = M4
@@ -40,11 +39,13 @@ export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/lane/macros.tcl
 # The keep-outs are cut from the rows by the tap step, so the placer's own
 # halos are switched off.
 export MACRO_PLACE_HALO           = 0 0
-export LANE_WEST_CHANNEL          = 20
-export LANE_EAST_CHANNEL          = 20
+export LANE_WEST_CHANNEL          = 16.5
+export LANE_EAST_CHANNEL          = 16.5
 export MACRO_KEEPOUT_X            = 2.0
 export MACRO_KEEPOUT_Y            = 2.16
-export ROW_MIN_WIDTH              = 14
+# The channels' rows are 12.4 um wide. Each row keeps the tap cells at both
+# of its ends, which cover it, so rows down to 10 um are kept.
+export ROW_MIN_WIDTH              = 10
 export MACRO_PIN_RESERVE          = 4
 export MACRO_PIN_RESERVE_DENSITY  = 50
 # The last signal pin of a history bank lies 0.2 um under its top edge, and
@@ -71,6 +72,8 @@ export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane/place_resets.tcl
 export RESET_PORTS   = rst_core_n rst_ring_n
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
+# The loops again after routing, from the final extraction
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/loop_report.tcl
 export REPORT_CORNER = WC
 export LOOP_MACROS   = ^fakeram_256x64 .*link_h|^fakeram7_256x32 .*decod
 
