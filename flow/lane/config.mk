@@ -76,6 +76,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/place_report.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/loop_report.tcl
 export REPORT_CORNER = WC
 export LOOP_MACROS   = ^fakeram_256x64 .*link_h|^fakeram7_256x32 .*decod
+export EDGE_LOOP_MACROS = ^fakeram7_256x32 .*decod
 
 # Routing layers
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/lane/global_route.tcl

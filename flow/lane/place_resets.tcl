@@ -63,3 +63,6 @@ foreach port $::env(RESET_PORTS) {
         [expr {[llength $moved] - $registers}] buffers moved to\
         ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
+
+# Loop gates to their SRAM pin edges
+source $::env(FLOW_DIR)/lane/place_loops.tcl
