@@ -504,6 +504,22 @@ def check_top(design, config, lefs, macros, boxes, core, report):
                 under += 1
         report.check("staging_under_lanes", under == 4, f"a staging macro under each lane ({under} of 4)")
 
+    # SRAMs side by side keep both keep-outs between them, because abutting
+    # obstructions break metal spacing on M1 to M4
+    keep_x = float(config.get("MACRO_KEEPOUT_X", "0"))
+    srams = sorted(n for n, c in macros.items() if c["master"].startswith("fakeram"))
+    close = []
+    for i, a in enumerate(srams):
+        for b in srams[i + 1:]:
+            ba, bb = boxes[a], boxes[b]
+            if min(ba[3], bb[3]) - max(ba[1], bb[1]) <= 0:
+                continue
+            gap = max(bb[0] - ba[2], ba[0] - bb[2])
+            if 0 <= gap < 2 * keep_x - 0.001:
+                close.append(f"{a} and {b} {gap:.3f} um")
+    report.check("sram_gaps", not close, f"SRAMs side by side at least {2 * keep_x} um apart" +
+                 ("" if not close else ": " + "; ".join(close[:4])))
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)

@@ -66,9 +66,11 @@ set east_back [expr {[lindex $lane_x 2] + $lane_width}]
 set middle [expr {($west_back + $east_back) / 2}]
 # The middle pair keeps its two keep-outs between the backs, because the
 # obstructions of abutting macros break metal spacing on M1 to M4.
+# Placement snaps down to the sites, so the pages east of a back get one site more.
+set site 0.054
 set page_x [list [expr {$west_back - 2 * $keepout_x - $staging_width}] \
-                 [expr {$middle - $keepout_x - $staging_width}] [expr {$middle + $keepout_x}] \
-                 [expr {$east_back + 2 * $keepout_x}]]
+                 [expr {$middle - $keepout_x - $staging_width}] [expr {$middle + $keepout_x + $site}] \
+                 [expr {$east_back + 2 * $keepout_x + $site}]]
 foreach page $pages x $page_x side {west west east east} {
     place_column [list $page] $x $strip_top $side
 }
