@@ -1,6 +1,7 @@
 # One-cycle loops: SRAM read data back to the same SRAM's address
 # Sourced at placement and after the final extraction; LOOP_STAGE names the
 # report files.
+source $::env(FLOW_DIR)/common/macros.tcl
 set loop_stage [expr {[info exists ::env(LOOP_STAGE)] ? $::env(LOOP_STAGE) : "6_final"}]
 set loop_corner $::env(REPORT_CORNER)
 set loop_summary [open $::env(REPORTS_DIR)/${loop_stage}_loops.rpt w]
@@ -14,16 +15,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
     if {![regexp $::env(LOOP_MACROS) "$master $name"]} {
         continue
     }
-    set read_data {}
-    set address {}
-    foreach pin [get_pins -of_objects $cell] {
-        set port [get_property $pin lib_pin_name]
-        if {[string match rd_out* $port]} {
-            lappend read_data $pin
-        } elseif {[string match addr_in* $port]} {
-            lappend address $pin
-        }
-    }
+    lassign [sram_loop_pins $cell] read_data address
     set path [find_timing_paths -through $read_data -to $address -path_delay max -corner $loop_corner]
     if {[llength $path] == 0} {
         puts $loop_summary [format "%-34s %-18s %9s %9s %9s" $name $master - none -]

@@ -187,3 +187,18 @@ proc place_edge_pins {patterns edge layer_name from to {given patterns}} {
         set position [expr {$position + $step}]
     }
 }
+
+# Read-data and address pins of an SRAM cell, for its one-cycle loop
+proc sram_loop_pins {cell} {
+    set read_data {}
+    set address {}
+    foreach pin [get_pins -of_objects $cell] {
+        set port [get_property $pin lib_pin_name]
+        if {[string match rd_out* $port]} {
+            lappend read_data $pin
+        } elseif {[string match addr_in* $port]} {
+            lappend address $pin
+        }
+    }
+    return [list $read_data $address]
+}

@@ -4,22 +4,14 @@
 # on a path from the table's read data back to its address is moved in front
 # of the pin edge, where the pins that the loop uses sit. Detailed placement
 # then finds their sites.
+source $::env(FLOW_DIR)/common/macros.tcl
 set block [ord::get_db_block]
 foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
     set name [get_full_name $cell]
     if {![regexp $::env(EDGE_LOOP_MACROS) "[get_property $cell ref_name] $name"]} {
         continue
     }
-    set read_data {}
-    set address {}
-    foreach pin [get_pins -of_objects $cell] {
-        set port [get_property $pin lib_pin_name]
-        if {[string match rd_out* $port]} {
-            lappend read_data $pin
-        } elseif {[string match addr_in* $port]} {
-            lappend address $pin
-        }
-    }
+    lassign [sram_loop_pins $cell] read_data address
 
     # Gates both downstream of the read data and upstream of the address
     set downstream {}
