@@ -14,6 +14,8 @@ TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
 .PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
+.PHONY: ci-levels ci-lane-checks ci-top ci-lane-early ci-top-early ci-layout ci-lane-equiv ci-top-equiv
+.PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset
 
 all: lint
 
@@ -36,11 +38,17 @@ model-test:
 # check. Each signoff run gets its own folder, since a run empties it.
 CI_OUT := $(BUILD)/ci
 
-ci: model-test ci-function ci-flow ci-early ci-layout check-floorplan ci-checks
+# Parts that share no files run side by side at fixed thread counts: the
+# function checks beside the flow, and each level's checks as soon as that
+# level is built.
+SIDE_BY_SIDE := MAKE="$(MAKE)" scripts/side_by_side.sh $(CI_OUT)/logs
+
+ci: model-test
+	$(SIDE_BY_SIDE) ci-function ci-levels
 
 ci-function:
-	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/lane_function
-	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/top_function
+	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/lane_function
+	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_function
 
 # Every level through detailed routing, ECO and GDS; each stage stops on an
 # unconstrained endpoint, an illegal macro, an unconnected supply, an unrouted
@@ -48,23 +56,50 @@ ci-function:
 ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract
 ci-flow: top-place top-cts top-route top-eco top-final
 
-ci-early:
+ci-levels:
+	$(MAKE) lane-place lane-cts lane-route lane-eco lane-final lane-abstract
+	$(SIDE_BY_SIDE) ci-lane-checks ci-top
+
+ci-lane-checks:
+	$(SIDE_BY_SIDE) ci-lane-early ci-layout ci-lane-equiv ci-lane-scan ci-lane-reset
+
+ci-top:
+	$(MAKE) top-place top-cts top-route top-eco top-final
+	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset
+
+ci-early: ci-lane-early ci-top-early
+
+ci-lane-early:
 	signoff run signoff/gcr_lane.toml --early $(BUILD)/lane/results/asap7/gcr_lane/base/3_place.def --out $(CI_OUT)/lane_early
+
+ci-top-early:
 	signoff run signoff/gcr_top.toml --early $(BUILD)/top/results/asap7/gcr_top/base/3_place.def --out $(CI_OUT)/top_early
 
 # the routed lane: legal placement, macros, supplies, routing and slack, with
 # misses failing unless signoff/pending lists them
 ci-layout:
-	signoff run signoff/gcr_lane.toml --only placement,macros,grid,routing,slack -j 8 --out $(CI_OUT)/lane_layout
+	signoff run signoff/gcr_lane.toml --only placement,macros,grid,routing,slack -j 4 --out $(CI_OUT)/lane_layout
 
 # the project's own checks on the last netlists of the flow
 GATE := $(PYTHON) scripts/pending_gate.py
-ci-checks:
+ci-checks: ci-lane-equiv ci-top-equiv ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset
+
+ci-lane-equiv:
 	$(GATE) lane_equivalence -- $(MAKE) lane-equiv
+
+ci-top-equiv:
 	$(GATE) top_equivalence -- $(MAKE) top-equiv
+
+ci-lane-scan:
 	$(GATE) lane_scan_shift -- $(MAKE) lane-scan-sim
+
+ci-top-scan:
 	$(GATE) top_scan_shift -- $(MAKE) top-scan-sim
+
+ci-lane-reset:
 	$(GATE) lane_reset_x -- $(MAKE) lane-xcheck
+
+ci-top-reset:
 	$(GATE) top_reset_x -- $(MAKE) top-xcheck
 
 # Sign-off from a clean build: every level to GDS, the sign-off command at
