@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, and the specification carries every fix below. A second reading
-of the plan added the cases D1 to D5. Each row names the test or run that
+of the plan added the cases D1 to D5, and a reading of the lane's floorplan at
+66% utilization added F1 to F4. Each row names the test or run that
 covers it; the benches' runs are listed in *Verification*.
 
 ========= ===================================================== ========= ============================================================== ==============================================
@@ -56,4 +57,16 @@ D4        A fabric reset withdraws AXI requests that the        serious   AW, W 
 D5        A stored copy and the single output slot stall the    serious   A 64-word FIFO behind the bit packer holds the next unit's      lane bench ``lane_incompressible`` and the
           finder, so incompressible units miss 0.25 bytes a               words while a stored copy is sent; the top drains a slot in     workload runs
           cycle.                                                          about 130 cycles.
+F1        In the 102.2 um lane the decoder follows the source-  minor     Every gate between the decode table's read data and its         ``3_place_loops.rpt`` and ``6_final_loops.rpt``
+          word pins and stands 15 to 28 um behind the decode              address is moved in front of its pin edge after global          (run ``lane-route-09``), sign-off ``slack``
+          table, and the decode loop drops from 82.2 to 46.7 ps           placement: the loop keeps 72.2 ps, its farthest gate 15.3 um
+          at SS in the flow's extraction.                                 from the edge.
+F2        The specification put the decoder at the decode       minor     The loop report gives each loop's reach from the pin edge, and  ``6_final_loops.rpt``
+          table's pin edge, which no lane had met.                        the specification quotes it.
+F3        The middle page buffers snap to 3.956 um apart        minor     Pages east of a back are placed one site further, and the       floorplan check ``sram_gaps``
+          beside the narrower lanes, under their two 2 um                 floorplan check holds every pair of SRAMs side by side to both
+          keep-outs.                                                      keep-outs.
+F4        The README and the sign-off record still gave the     minor     Both are written again from the sign-off run of the new lane.   sign-off ``goals`` (``die_area_um2``) and
+          109.2 um lane (24,679 um2, over the 23,400 um2                                                                                  ``record``
+          goal).
 ========= ===================================================== ========= ============================================================== ==============================================

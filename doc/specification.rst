@@ -572,7 +572,7 @@ channels of 16.5 um. A channel's rows are 12.4 um wide once the 2 um keep-outs
 on both pin edges are cut. Each row keeps the tap cells at both of its ends,
 which cover a row of that width, so the floorplan keeps rows down to 10 um. The
 placed lane then fills **66.1%** of its rows (5,538 um2 of cells in 8,380 um2,
-run ``lane-place-02``).
+run ``lane-route-08``).
 
 We weighed these other ways to the same density:
 
@@ -588,13 +588,16 @@ We weighed these other ways to the same density:
   east columns' backs lie on the core's edges. Every remaining keep-out is on a
   pin edge, where the hold buffers of the SRAM inputs stand.
 
-Each walker sits in the west channel between its two link banks, and the
-decoder's bit window at the decode table's pin edge, at the foot of the east
-channel. Both one-cycle loops are reported on their own after placement and
-after the final extraction, with the distance of the farthest loop cell from
-the macro's pin edge (``3_place_loops.rpt`` and ``6_final_loops.rpt``). In
-run ``lane-route-07`` the link loops keep 67.7 to 138.9 ps at SS within 22 to
-50 um of their banks, and the decode loop 46.7 ps within 37 um.
+Each walker sits in the west channel between its two link banks. The decoder
+follows the source-word pins, which left the decode loop's gates 15 to 28 um
+behind the decode table, so after global placement every gate on a path from
+the table's read data back to its address is moved in front of its pin edge.
+Both one-cycle loops are reported on their own after placement and after the
+final extraction, with the distance of the farthest loop gate from the
+macro's pin edge (``3_place_loops.rpt`` and ``6_final_loops.rpt``). In run
+``lane-route-09`` the link loops keep 70.8 to 151.7 ps at SS within 19 to
+50 um of their banks, and the decode loop 72.2 ps within 15 um (46.7 ps
+within 37 um before the move, run ``lane-route-08``).
 
 The top is a 3:2 rectangle with the four lanes in a row along its north edge,
 plain channels of 8.64 um between them, and its own logic and macros in a
