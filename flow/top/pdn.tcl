@@ -34,7 +34,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Lanes: vertical M7 straps join their M6 pins to the M8 straps, since both
 # run east to west. The top routes no signal over a lane, so its M7 there is
 # given to the straps at 2.7 um, a quarter of the pitch elsewhere.
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells {gcr_lane} -halo {0 0 0 0}
+# The top's straps keep 1 um from a lane, because a strap cut at the lane's
+# edge ends on its next via, which put two M6 strap ends 0.17 and 0.34 um
+# inside the lanes and broke M6 spacing to the lanes' own shapes.
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells {gcr_lane} -halo {1 1 1 1}
 add_pdn_stripe -grid lane -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 2.0
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
