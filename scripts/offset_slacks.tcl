@@ -7,8 +7,10 @@ if {[info exists ::env(STA_OUTPUT)] && $::env(STA_OUTPUT) ne ""} {
 }
 
 set path_delay [need STA_PATH_DELAY]
+set sram_pattern [need STA_SRAM_PATTERN]
 set slack_file [open [need STA_SLACKS].part w]
 puts $slack_file "parasitics\t[need STA_SPEF]"
+puts $slack_file "worst\t[format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]]"
 puts $slack_file "macro\tmaster\tclock_pin\tside\tslack_ps\tstartpoint\tendpoint"
 
 # Worst constrained path of a search, or nothing
@@ -24,11 +26,11 @@ proc worst_path {args} {
     return $worst
 }
 
-# Macros are the registers that are not kit cells, as in clock_arrivals.tcl
+# SRAMs by their master; a hardened lane read by its views is left out
 set macro_count 0
 foreach cell [all_registers -cells] {
     set master [get_property $cell ref_name]
-    if {[string match *_ASAP7_75t_* $master]} {
+    if {![string match $sram_pattern $master]} {
         continue
     }
     set name [get_full_name $cell]

@@ -35,8 +35,10 @@ flat-timing:
 
 own-targets: lane-targets top-targets flat-timing
 
-# runs/offsets.rst from two timer sessions on the final lane, SS and FF
-# With the sign-off run's own extraction, so that the table matches that run
+# runs/offsets.rst from three timer sessions a level on the final layouts, with
+# the extraction of each level's sign-off run, whose record names the run
+LANE_RUN ?= signoff-lane-2
+TOP_RUN  ?= signoff-top-2
 offset-table:
-	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --out $(TARGETS_OUT)/offsets \
-	    --parasitics $(SIGNOFF_DIR)/gcr_lane/parasitics
+	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
+	    --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --out $(TARGETS_OUT)/offsets
