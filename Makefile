@@ -4,6 +4,7 @@
 # make model         regenerate the test vectors from the reference model
 # make ci            what CI runs on every landing
 # make signoff       every level from a clean checkout to GDS, then the sign-off command
+# make handoff       hand-off views of both levels from their final databases
 
 SHELL := /bin/bash
 PYTHON ?= python3
@@ -91,17 +92,7 @@ pictures:
 	$(call picture,$(LANE_RESULTS)/6_final.def,runs/lane_routed.png,,0.25)
 	$(call picture,$(TOP_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
 
-# Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff:
-	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF)/gcr_top
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	    $(LANE_RESULTS)/gcr_lane.lef $(LANE_RESULTS)/gcr_lane_WC.lib $(LANE_RESULTS)/gcr_lane_BC.lib \
-	    $(LANE_RESULTS)/gcr_lane_TC.lib \
-	    constraints/gcr_lane.func.sdc constraints/gcr_lane.shift.sdc $(HANDOFF)/gcr_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	    constraints/gcr_top.func.sdc constraints/gcr_top.shift.sdc $(HANDOFF)/gcr_top/
-
 include tools/tools.mk
 include scripts/targets.mk
 -include flow/flow.mk
+include scripts/handoff.mk

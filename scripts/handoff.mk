@@ -1,0 +1,84 @@
+# Hand-off views of both levels from their final databases, included by the top Makefile
+
+HANDOFF      = $(BUILD_DIR)/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+VIEW_CORNERS = SS TT FF
+
+# The kit's cell libraries of a corner (SS, TT or FF)
+view_groups  = AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+               SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+view_cells   = $(foreach vt,LVT RVT SLVT,$(foreach group,$(call view_groups,$(vt),$(1)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+# The lane's views as the top reads them, named by the flow's corners
+flow_corner  = $(if $(filter SS,$(1)),WC,$(if $(filter FF,$(1)),BC,TC))
+lane_view    = $(LANE_RESULTS)/gcr_lane_$(call flow_corner,$(1)).lib
+VIEW_LEFS    = $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEFS)
+LANE_VIEW_LIBS = $(call macro_libs,$(LANE_SRAMS))
+TOP_VIEW_LIBS  = $(call macro_libs,$(TOP_SRAMS))
+
+# $(call view_session,TOOL SCRIPT,LOG,SETTINGS): one session, which fails on an error in its log
+define view_session
+	env $(3) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 \
+	    && ! grep -q '^\[ERROR' $(HANDOFF_LOGS)/$(2).log \
+	    || { tail -20 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+endef
+VIEWS_RUN   = $(LAYOUT_EXE) -no_splash -exit $(PROJECT_ROOT)/flow/common/handoff_views.tcl
+# Parasitics come from OpenROAD's extraction with the kit's rules, as at
+# sign-off, because the router's own extraction read some paths up to 24 ps
+# apart from it. The files then equal the sign-off run's but for the date.
+EXTRACT_RUN = openroad -no_splash -no_init -threads 1 -exit $(PROJECT_ROOT)/flow/common/handoff_extract.tcl
+
+# Parasitics of one level: $(call view_extract,LEVEL,RESULTS,MACRO_LEFS)
+define view_extract
+	$(call view_session,$(EXTRACT_RUN),gcr_$(1)_extract,VIEW_LEFS='$(VIEW_LEFS) $(3)' \
+	    VIEW_DEF=$(2)/6_final.def VIEW_RC_SETTINGS=$(PLATFORM_DIR)/setRC.tcl \
+	    VIEW_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    VIEW_SPEFS='$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(corner).spef)')
+endef
+
+# Constraints of one mode as timed at SS, and the netlist with the first:
+# $(call view_constraints,LEVEL,RESULTS,LIBS,MODE,MORE)
+define view_constraints
+	$(call view_session,$(VIEWS_RUN),gcr_$(1)_$(4),VIEW_LIBS='$(call view_cells,SS) $(3)' \
+	    VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/gcr_$(1)/gcr_$(1)_SS.spef \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gcr_$(1).$(4).sdc VIEW_SDC_OUT=$(HANDOFF)/gcr_$(1)/gcr_$(1).$(4).sdc $(5))
+endef
+
+# The top's Liberty model of one corner, and more views: $(call view_model,CORNER,MORE)
+define view_model
+	$(call view_session,$(VIEWS_RUN),gcr_top_model_$(1),VIEW_LIBS='$(call view_cells,$(1)) $(TOP_VIEW_LIBS) $(call lane_view,$(1))' \
+	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/gcr_top/gcr_top_$(1).spef \
+	    VIEW_SDC=$(HANDOFF_LOGS)/gcr_top_models.sdc VIEW_DESIGN=gcr_top VIEW_LIBRARY_NAME=gcr_top_$(1) \
+	    VIEW_LIBERTY=$(HANDOFF)/gcr_top/gcr_top_$(1).lib $(2))
+endef
+
+.PHONY: handoff handoff-lane handoff-top
+
+# The lane's LEF and Liberty are the ones that the top was built and signed off with.
+handoff-lane:
+	rm -rf $(HANDOFF)/gcr_lane
+	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF_LOGS)
+	$(call view_extract,lane,$(LANE_RESULTS),$(call macro_lefs,$(LANE_SRAMS)))
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),func,VIEW_NETLIST=$(HANDOFF)/gcr_lane/gcr_lane.v)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),shift)
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/gcr_lane/gcr_lane.gds
+	cp $(LANE_RESULTS)/gcr_lane.lef $(HANDOFF)/gcr_lane/gcr_lane.lef
+	$(foreach corner,$(VIEW_CORNERS),cp $(call lane_view,$(corner)) $(HANDOFF)/gcr_lane/gcr_lane_$(corner).lib;)
+
+# The top's models are written one corner a session, since with several corners
+# loaded the fast model takes the slow clock-to-output. They start from the
+# flow's final constraints without the set_driving_cell lines, because a
+# driving cell on the clock ports would be counted into every arc.
+handoff-top:
+	rm -rf $(HANDOFF)/gcr_top
+	mkdir -p $(HANDOFF)/gcr_top $(HANDOFF_LOGS)
+	$(call view_extract,top,$(TOP_RESULTS),$(call macro_lefs,$(TOP_SRAMS)) $(LANE_RESULTS)/gcr_lane.lef)
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF_LOGS)/gcr_top_models.sdc
+	$(call view_model,SS,VIEW_LEF=$(HANDOFF)/gcr_top/gcr_top.lef)
+	$(call view_model,TT)
+	$(call view_model,FF)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),func,VIEW_NETLIST=$(HANDOFF)/gcr_top/gcr_top.v)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),shift)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gcr_top/gcr_top.gds
+
+handoff: handoff-lane handoff-top
+	cd $(HANDOFF) && sha256sum gcr_lane/* gcr_top/* > SHA256SUMS
