@@ -2,67 +2,380 @@
 Integration notes
 =================
 
-The engine is delivered as one top block, ``gcr_top``, that holds four copies
-of the hardened lane ``gcr_lane``. Chip integration sees only the top. This
-note says what the top needs from its surroundings and what the lane needs
-from the top.
+The engine is delivered as one hard block, ``gcr_top``, in ASAP7. It holds
+four copies of the hardened lane ``gcr_lane`` in a row along its north edge,
+and its own logic and SRAMs in a strip along the south edge. The chip places
+and times only the top. The lane's views come with it because the top's
+netlist and GDS instantiate the lane.
 
-The top in the chip
-===================
-
-The top is a 3:2 rectangle. The AXI4 manager, command and completion ports
-and the core and fabric clocks and resets are on the south edge, where the
-fabric router abuts. The ring, the ring clock and reset, and the scan ports
-are on the west edge, because the next ring stop is across the die.
-
-================ ===================================================================
-Item             What integration must provide
-================ ===================================================================
-clk_core         1.35 GHz from the controller PLL, on the south edge
-clk_fab          1.0 GHz, asynchronous to clk_core, on the south edge
-clk_ring         200 MHz, asynchronous to both, on the west edge
-Resets           each reset low for at least 40 ns with every clock running; the
-                 three together only at power-on (see the specification, Resets)
-AXI4 subordinate in-order responses on ID 0; it must not be reset with rst_fab_n
-                 alone, since the manager finishes owed beats after such a reset
-Port timing      400 ps of input and output delay on the south ports in clk_fab,
-                 half the period on the west ports, minimum delays of 0
-Supply           VDD and VSS from bumps at most 50 um apart on each rail, on the
-                 top's M9 straps; the top's static drop budget is 2.5% of the
-                 supply and the lane's 0.5%
-Scan             all three clock pins at 100 MHz in shift, scan_en and scan_mode
-                 high; chain k runs from scan_in[k] through chain k of lanes 0 to 3
-                 and the top's segment k to scan_out[k]
-================ ===================================================================
-
-Firmware must load each lane's encode table after power-on and the escape
-entries after every core reset, over the ring (see the interface document).
-
-The lane in the top
-===================
-
-The lane's south edge faces the top's staging logic, its west edge the
-previous ring stop and its east edge the next. Both sides register every lane
-port, and the lane takes 300 ps of input and output delay on its ``clk_core``
-ports, which leaves the top 440 ps of its own wiring and register timing.
-
-The lane's supply pins are on M6 and run east to west; the top joins them with
-vertical M7 straps over the lanes, which also meet the top's M8 straps. The
-lane routes signals on M1 to M6 and the top on M1 to M7, so the top may route
-over a lane only on M7.
-
-The top's ``clk_core`` tree is balanced against the lanes' insertion delay as
-their Liberty views give it, so that a path from a top register to a lane
-register sees the skew allowed across the hierarchy (120 ps).
+The figures below come from the final layouts of runs ``signoff-lane-2`` and
+``signoff-top-2``. The top is not yet signed off (see `Open items`_). The
+tables marked as generated are rewritten from each new layout and sign-off
+run, as described under `Hand-off views`_.
 
 Hand-off views
 ==============
 
-``make handoff`` collects, for each level, the GDS, the final netlist, the
-extracted SPEF and the SDC of both modes in ``build/handoff/``, and for the
-lane also its LEF and its Liberty views for the slow, fast and typical
-corners. The lane's Liberty views are written from the routed lane, each
-corner in a session of its own and from an SDC without the driving-cell
-lines, since the driving cell would otherwise be counted into every arc.
-The SPEF is the flow's single extraction; the sign-off command extracts each
-corner for itself.
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/gcr_lane`` and ``build/handoff/gcr_top``, together with
+``build/handoff/SHA256SUMS``. Each file is named by its level and, where it
+has one, by its corner or mode.
+
+======================== ==================================================== ========================================
+File                     Contents                                             Written by
+======================== ==================================================== ========================================
+``gcr_top.gds``          layout, with the lanes' GDS merged in                the flow's final stage (``make top-final``)
+``gcr_top.lef``          abstract, every metal obstructed over the die        ``flow/common/handoff_views.tcl``
+``gcr_top_SS.lib``,      timing model of one corner, each written in a        ``flow/common/handoff_views.tcl``
+``_TT.lib``, ``_FF.lib`` session of its own
+``gcr_top.v``            netlist without taps, fill and decap                 ``flow/common/handoff_views.tcl``
+``gcr_top_SS.spef``,     parasitics of the top's own nets                     ``flow/common/handoff_extract.tcl``
+``_TT.spef``, ``_FF``
+``gcr_top.func.sdc``,    constraints of each mode as timed after the tree     ``flow/common/handoff_views.tcl``
+``gcr_top.shift.sdc``
+``gcr_lane.gds``         layout of one lane                                   the flow's final stage (``make lane-final``)
+``gcr_lane.lef``,        the lane's abstract and timing models, as the top    the flow's lane views
+``gcr_lane_SS.lib`` ...  was built and signed off with                        (``make lane-abstract``)
+``gcr_lane.v``,          netlist, parasitics and constraints, as for the top  ``flow/common/handoff_views.tcl``,
+``gcr_lane_*.spef``,                                                          ``flow/common/handoff_extract.tcl``
+``gcr_lane.*.sdc``
+======================== ==================================================== ========================================
+
+The sessions are run by ``scripts/handoff.mk``. The timing models are written
+from the flow's final constraints (the functional mode with ``scan_en`` left
+free, so that both modes' arcs are in them) without the ``set_driving_cell``
+lines, because a driving cell on a clock port would be counted into every
+arc. They leave out the exceptions given with ``-through`` or ``-to``, which
+at the top are the false paths of the scan data into and out of the lanes in
+the functional mode, so those arcs are pessimistic.
+
+The SDC files need no helper script. The port budgets, which the project's
+constraints count from the mean clock arrival at the port registers, are
+written as delays against a register clock pin near that mean
+(``-reference_pin``), so they hold at every corner. Timing the views with
+them gives the sign-off's worst slacks within 0.3 ps. The times are in ps and
+the loads in fF.
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level carry the same parasitics. They equal the extraction of the
+sign-off run but for the date line. The top's SPEF covers its own nets only,
+and each lane instance takes ``gcr_lane_*.spef`` (``read_spef -path``) where
+the chip times the top flat.
+
+The SRAMs are the kit's ``fakeram`` macros, which have no layout, so their
+cells are empty in both GDS files, and only a typical timing view. Every
+figure through an SRAM is therefore an estimate (see the offset record in
+``runs/offsets.rst``).
+
+To regenerate everything on a new layout, after the sign-off runs of both
+levels (``SIGNOFF_DIR`` holds their folders), the commands are::
+
+   make handoff
+   make offset-table LANE_RUN=signoff-lane-3 TOP_RUN=signoff-top-3
+   make integration-doc LANE_RUN=signoff-lane-3 TOP_RUN=signoff-top-3
+
+with the names of the runs' records in ``runs/``. ``make integration-doc``
+reads the hand-off views, so it runs after ``make handoff``. Both generators
+refuse a layout other than the one that the sign-off run read.
+
+Pins
+====
+
+The AXI4 manager, the command and completion ports and the core and fabric
+clocks and resets are on the south edge, where the fabric router abuts. The
+ring, the ring clock and reset, and the scan ports are on the west edge,
+because the next ring stop is across the die. The north and east edges have
+no pins. The ports and their protocols are given in *GC recompression engine:
+interface*.
+
+.. integration-pins: generated by make integration-doc (scripts/integration_tables.py), edit the script instead
+
+The top is 560 x 373.333 um. Generated by ``make integration-doc`` from the
+final top of run ``signoff-top-2`` (1000 signal pins). Positions are the pin
+centres in um, along the edge from the die's lower left corner: x on the south
+and north edges, y on the west and east edges.
+
+===== ======================= ========= ===== ==================
+Edge  Port                    Direction Layer Position, um
+===== ======================= ========= ===== ==================
+south ``m_axi_araddr[39:0]``  output    M5    10.572 to 23.676
+south ``m_axi_arburst[1:0]``  output    M5    24.012 to 24.348
+south ``m_axi_arid[3:0]``     output    M5    24.684 to 25.692
+south ``m_axi_arlen[7:0]``    output    M5    26.028 to 28.380
+south ``m_axi_arready``       input     M5    28.716
+south ``m_axi_arsize[2:0]``   output    M5    29.052 to 29.724
+south ``m_axi_arvalid``       output    M5    30.060
+south ``cmd_desc[127:0]``     input     M5    30.396 to 73.068
+south ``cpl_desc[63:0]``      output    M5    73.404 to 94.572
+south ``m_axi_rid[3:0]``      input     M5    96.876 to 97.884
+south ``m_axi_rresp[1:0]``    input     M5    98.220 to 98.556
+south ``m_axi_rlast``         input     M5    98.892
+south ``m_axi_rdata[255:0]``  input     M5    99.228 to 184.908
+south ``m_axi_rvalid``        input     M5    185.244
+south ``m_axi_rready``        output    M5    185.580
+south ``cmd_valid``           input     M5    191.964
+south ``cmd_ready``           output    M5    192.492
+south ``rst_fab_n``           input     M5    193.020
+south ``clk_fab``             input     M5    193.548
+south ``rst_core_n``          input     M5    194.076
+south ``cpl_valid``           output    M5    194.604
+south ``cpl_ready``           input     M5    195.132
+south ``m_axi_bready``        output    M5    195.660
+south ``m_axi_bvalid``        input     M5    196.188
+south ``m_axi_bid[3:0]``      input     M5    196.716 to 198.300
+south ``m_axi_bresp[1:0]``    input     M5    198.828 to 199.356
+south ``m_axi_wvalid``        output    M5    199.980
+south ``m_axi_wready``        input     M5    200.508
+south ``m_axi_wlast``         output    M5    201.036
+south ``m_axi_wstrb[31:0]``   output    M5    201.564 to 217.932
+south ``m_axi_wdata[255:0]``  output    M5    218.460 to 358.812
+south ``clk_core``            input     M5    279.948
+south ``m_axi_awaddr[39:0]``  output    M5    361.836 to 485.388
+south ``m_axi_awburst[1:0]``  output    M5    488.556 to 491.724
+south ``m_axi_awid[3:0]``     output    M5    494.892 to 504.396
+south ``m_axi_awlen[7:0]``    output    M5    507.564 to 529.740
+south ``m_axi_awready``       input     M5    532.908
+south ``m_axi_awsize[2:0]``   output    M5    536.076 to 542.412
+south ``m_axi_awvalid``       output    M5    545.580
+west  ``clk_ring``            input     M4    10.908
+west  ``rst_ring_n``          input     M4    11.964
+west  ``ring_in_valid``       input     M4    13.020
+west  ``ring_in_data[47:0]``  input     M4    14.076 to 63.708
+west  ``ring_out_valid``      output    M4    64.764
+west  ``ring_out_data[47:0]`` output    M4    65.820 to 115.452
+west  ``scan_en``             input     M4    116.508
+west  ``scan_mode``           input     M4    117.564
+west  ``scan_in[7:0]``        input     M4    118.620 to 126.012
+west  ``scan_out[7:0]``       output    M4    127.068 to 134.460
+===== ======================= ========= ===== ==================
+
+.. integration-pins: end
+
+Clocks
+======
+
+============ ========= =========================================================
+Clock        Frequency Source and domain
+============ ========= =========================================================
+``clk_core`` 1.35 GHz  controller PLL, for the lanes, sequencer, staging, packer
+``clk_fab``  1.0 GHz   fabric clock, asynchronous to ``clk_core``, for the AXI4
+                       and descriptor ports
+``clk_ring`` 200 MHz   ring clock, asynchronous to both, for the register ring
+============ ========= =========================================================
+
+Every crossing between the clocks is inside the top, through Gray-pointer
+FIFOs or a request and acknowledge handshake, so the chip needs no relation
+between them. The table gives the insertion delay behind each clock pin. The
+port budgets below count from the mean arrival at the port registers, which
+is therefore the latency to use for the top's clock pins where the chip times
+its interface to the top with ideal clocks (``set_clock_latency`` on the
+top's pins). With the Liberty models, or the netlist and SPEF, the clocks
+are propagated and the insertion is already in the arcs. The chip's clock
+tree must treat each clock pin as a sink with that insertion, so that the
+top's port registers are clocked with the chip's registers that exchange
+data with them.
+
+.. integration-clocks: generated by make integration-doc (scripts/integration_tables.py), edit the script instead
+
+Generated by ``make integration-doc`` from the sign-off run ``signoff-top-2``
+(mean arrival at the port registers, in the functional mode) and from the
+top's Liberty models in the hand-off (earliest and latest register, rising
+edge, for an ideal edge at the pin). All times are in ps from the clock pin.
+
+======== ============= ====== ====== ======== ============== ======
+Clock    Pin, um       Period Corner Earliest Port registers Latest
+======== ============= ====== ====== ======== ============== ======
+clk_core south 279.948  740.7 SS          332            444    490
+                              TT          259            337    381
+                              FF          216            278    319
+clk_fab  south 193.548   1000 SS          283            303    307
+                              TT          210            224    228
+                              FF          167            178    182
+clk_ring west 10.908     5000 SS          340            378    387
+                              TT          266            292    303
+                              FF          223            242    255
+======== ============= ====== ====== ======== ============== ======
+
+.. integration-clocks: end
+
+Port budgets
+============
+
+Each budget is an input or output delay counted from the mean clock arrival
+at the port registers, so an input budget of 400 ps means that the data must
+reach the pin within 400 ps of the clock edge as the top's port registers
+see it. Minimum delays are 0 in both modes, inputs are driven by
+``BUFx4_ASAP7_75t_R`` in the constraints, and every path has 25 ps of setup
+and 10 ps of hold uncertainty on top of its budget.
+
+=============================== ========= ================ ================ ======
+Ports                           Clock     ``func``, ps     ``shift``, ps    Load
+=============================== ========= ================ ================ ======
+``m_axi_*``, ``cmd_*``,         clk_fab   400 in, 400 out  400 in, 400 out  5 fF
+``cpl_*`` (south)
+``ring_in_*``, ``ring_out_*``   clk_ring  2500 in and out  5000 in and out  10 fF
+(west)
+``scan_in*``, ``scan_out*``     clk_core  371 in and out   5000 in and out  10 fF
+(west)
+``rst_core_n``, ``rst_fab_n``   none      740 from the pin 5000 from the
+                                          to the           pin
+                                          synchronizers
+``rst_ring_n``                  none      5000             5000
+``scan_en``, ``scan_mode``      none      held at 0        held at 1
+=============================== ========= ================ ================ ======
+
+The resets are asynchronous and have no hold check. Each is bounded by a
+maximum delay from its pin, which the chip's reset tree adds to. The scan
+control pins are constants in each mode and are not timed.
+
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer in each domain that it clears. Each reset
+must be held low for at least **40 ns** with every clock running. A port never
+accepts a transfer while the logic behind it is in reset.
+
+============== ================================================================
+Reset alone    Effect
+============== ================================================================
+``rst_core_n`` Clears the sequencer, lanes, staging, packer and mapping FIFO.
+               Commands taken and not finished complete with the aborted bit,
+               commands not yet taken survive, and the AXI4 manager drains its
+               transactions in flight. The lanes then clear their tables for
+               256 core cycles before they take work.
+``rst_fab_n``  Clears the fabric side, but holds the AXI4 output registers until
+               each is accepted and keeps the counts of owed write beats and
+               outstanding transactions. After release the manager drains, and
+               the units and pages whose transfers were cut are reported as
+               ``lost``. The command and completion bridges keep their
+               contents.
+``rst_ring_n`` Clears the ring stops. Core registers keep their values, and a
+               frame on the ring is lost.
+============== ================================================================
+
+Only the three resets low together for at least 40 ns count as a power-on,
+which also clears the kept counts, the AXI4 output registers and the bridges.
+Overlaps of single resets between 4 and 40 ns are not allowed. The chip's
+AXI4 subordinate must not be reset with ``rst_fab_n`` alone, because the
+manager finishes owed write beats (with WSTRB 0) and takes the responses of
+earlier transactions after such a reset. Firmware must load each lane's
+encode table and escape entries over the ring after power-on and after every
+core reset, since until then every unit is stored.
+
+Scan
+====
+
+The top has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chain *k*
+runs from ``scan_in[k]`` through chain *k* of lanes 0, 1, 2 and 3 and then
+the top's own segment *k* to ``scan_out[k]``. A lockup latch stands in front
+of each lane's scan input and wherever a chain passes from one clock to
+another. The scan flip-flops (ASAP7 ``SDFH`` and ``SDFL``) have only an
+inverted output, so the data can be inverted along a chain, and the pattern
+generator must take the inversions from the netlist.
+
+Shift needs ``scan_mode`` and ``scan_en`` at 1 and all three clock pins driven
+at 100 MHz from one source, in phase, because shift mode times the three
+clocks together. With ``scan_mode`` at 1 the reset synchronizers pass the reset
+pins straight through and ``scan_en`` holds the clock gates open.
+
+Capture (``scan_en`` at 0, ``scan_mode`` at 1) is not a timed mode. Paths
+within one clock are the functional ones, met at their own periods, so a slow
+capture pulse on one clock passes them. Paths between the clocks are bounded
+only by the crossings' maximum delay and have no hold check, so capture must
+pulse one clock at a time, with the other two held low. The pattern
+generator must treat the crossings' first synchronizer stages as unknown after
+a capture.
+
+.. integration-scan: generated by make integration-doc (scripts/integration_tables.py), edit the script instead
+
+Generated by ``make integration-doc`` from the scan stitching reports of the
+final lane and top. A pattern takes 5853 shift cycles on the longest chain,
+latches included, or 58.5 us at 100 MHz.
+
+===== ======================= ===================== ================= ==============
+Chain Flip-flops in each lane Flip-flops in the top Flip-flops in all Lockup latches
+===== ======================= ===================== ================= ==============
+0                        1045                  1663              5843             10
+1                        1045                  1663              5843             10
+2                        1045                  1663              5843              6
+3                        1045                  1664              5844              6
+4                        1045                  1663              5843              7
+5                        1045                  1663              5843              7
+6                        1045                  1663              5843              6
+7                        1045                  1664              5844              4
+===== ======================= ===================== ================= ==============
+
+.. integration-scan: end
+
+Power
+=====
+
+The top has one supply, VDD, and its ground, VSS, with no power domains. M8
+and M9 carry only power, in 2 um straps at a pitch of 6.25 um for each rail.
+The bumps are 16 um pads on the M9 straps, each on a strap of its own rail,
+50 um apart on each rail, with the two rails' grids offset by half a pitch in
+both directions. The drop figures hold only for bumps at the positions in the
+table. The specification's 3% static drop limit is split into 0.5% inside a
+lane and 2.5% at the top.
+
+.. integration-power: generated by make integration-doc (scripts/integration_tables.py), edit the script instead
+
+Generated by ``make integration-doc`` from runs ``signoff-lane-2`` and
+``signoff-top-2`` and the top's M9 straps. At the sustained workload the top
+takes 651 mW at SS with its four lanes, of which each lane takes 133 mW. Bump
+centres are in um, 50 um apart in x and y on each rail. Static drop is in
+percent of the supply, and the drops of the two levels add.
+
+==== ================= ============ ===== ================= ================== ===========
+Rail Bump columns, x   Bump rows, y Bumps Drop in a lane, % Drop in the top, % Together, %
+==== ================= ============ ===== ================= ================== ===========
+VDD  9.525 to 509.525  20 to 370       88              0.32               1.72        2.05
+VSS  31.400 to 531.400 45 to 345       77              0.34               2.25        2.58
+==== ================= ============ ===== ================= ================== ===========
+
+.. integration-power: end
+
+Keep-outs and blockages
+=======================
+
+The top asks for no keep-out outside its outline. Its pins lie on the
+outline, on M5 at the south edge and M4 at the west edge, and the chip's
+wires reach them from outside.
+
+.. integration-blockages: generated by make integration-doc (scripts/integration_tables.py), edit the script instead
+
+Generated by ``make integration-doc`` from the top's LEF in the hand-off. It
+obstructs M1, M2, M3, M4, M5, M6, M7, M8, M9 over the whole die, so the chip
+routes nothing over the top. The supply pins are on M1, M2, M3, M5, M6, M7,
+M8, M9 (VDD) and M1, M2, M3, M5, M6, M7, M8, M9 (VSS).
+
+.. integration-blockages: end
+
+Open items
+==========
+
+The following stand in ``signoff/pending`` with their figures:
+
+* Setup at the top misses by 4.2 ps at SS on two endpoints fed by lane 3's
+  ``src_ready``, and nine pins are over the 320 ps slew limit at SS (run
+  ``signoff-top-2``). The top is not signed off until both are closed.
+* Some SRAMs are clocked more than 15 ps from their registers without a
+  declared offset. Their slacks are positive, but they fail the offset table
+  in ``runs/offsets.rst`` (seven rows on runs ``signoff-lane-2`` and
+  ``signoff-top-2``) and the clock checks.
+* Flat timing of the top with its lanes misses shift hold by 8.8 ps at FF
+  inside lane 1, between ``clk_core`` and ``clk_ring``, because the top clocks
+  the lanes' ``clk_ring`` pins later than their ``clk_core`` pins (run
+  ``signoff-top-2`` layout). Shift at the FF corner is therefore not yet
+  proven across the hierarchy.
+* Hold buffers take 10.74% of the top's cell area against 7%.
+
+These are not in ``signoff/pending`` but matter for integration:
+
+* The SRAMs are the kit's ``fakeram`` stand-ins. The chip must supply real
+  macros with the same names, pins and outlines, and their timing views at
+  SS and FF, and every figure through an SRAM must then be checked again.
+* Capture is not timed, and no test patterns have been generated.
+* The lane's outline will shrink for the release, so every generated table
+  here will be rewritten from the release run's layouts.

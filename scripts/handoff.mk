@@ -82,3 +82,11 @@ handoff-top:
 
 handoff: handoff-lane handoff-top
 	cd $(HANDOFF) && sha256sum gcr_lane/* gcr_top/* > SHA256SUMS
+
+# Generated tables of doc/integration.rst: pins, clocks, scan, power and
+# blockages, from the final top, its hand-off views and both sign-off runs
+.PHONY: integration-doc
+integration-doc:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/integration_tables.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
+	    --lane-reports $(BUILD_DIR)/lane/reports/asap7/gcr_lane/base --top-reports $(BUILD_DIR)/top/reports/asap7/gcr_top/base \
+	    --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN)
