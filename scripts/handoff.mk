@@ -14,6 +14,8 @@ lane_view    = $(LANE_RESULTS)/gcr_lane_$(call flow_corner,$(1)).lib
 VIEW_LEFS    = $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEFS)
 LANE_VIEW_LIBS = $(call macro_libs,$(LANE_SRAMS))
 TOP_VIEW_LIBS  = $(call macro_libs,$(TOP_SRAMS))
+LANE_VIEW_LEFS = $(call macro_lefs,$(LANE_SRAMS))
+TOP_VIEW_LEFS  = $(call macro_lefs,$(TOP_SRAMS)) $(LANE_RESULTS)/gcr_lane.lef
 
 # $(call view_session,TOOL SCRIPT,LOG,SETTINGS): one session, which fails on an error in its log
 define view_session
@@ -26,6 +28,7 @@ VIEWS_RUN   = $(LAYOUT_EXE) -no_splash -exit $(PROJECT_ROOT)/flow/common/handoff
 # sign-off, because the router's own extraction read some paths up to 24 ps
 # apart from it. The files then equal the sign-off run's but for the date.
 EXTRACT_RUN = openroad -no_splash -no_init -threads 1 -exit $(PROJECT_ROOT)/flow/common/handoff_extract.tcl
+SDC_RUN     = openroad -no_splash -no_init -threads 1 -exit $(PROJECT_ROOT)/flow/common/handoff_views.tcl
 
 # Parasitics of one level: $(call view_extract,LEVEL,RESULTS,MACRO_LEFS)
 define view_extract
@@ -35,12 +38,20 @@ define view_extract
 	    VIEW_SPEFS='$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(corner).spef)')
 endef
 
-# Constraints of one mode as timed at SS, and the netlist with the first:
-# $(call view_constraints,LEVEL,RESULTS,LIBS,MODE,MORE)
+# Constraints of one mode at one corner: $(call view_constraints,LEVEL,RESULTS,LIBS,LEFS,MODE,CORNER)
+# The port budgets refer to the register nearest the mean clock arrival, which
+# can differ between corners, so each corner gets its own file. The sign-off's
+# timer picks it, because the router's timer chose other registers in the lane
+# and moved the worst setup by up to 2.3 ps.
 define view_constraints
-	$(call view_session,$(VIEWS_RUN),gcr_$(1)_$(4),VIEW_LIBS='$(call view_cells,SS) $(3)' \
-	    VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(HANDOFF)/gcr_$(1)/gcr_$(1)_SS.spef \
-	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gcr_$(1).$(4).sdc VIEW_SDC_OUT=$(HANDOFF)/gcr_$(1)/gcr_$(1).$(4).sdc $(5))
+	$(call view_session,$(SDC_RUN),gcr_$(1)_$(6).$(5),VIEW_LIBS='$(call view_cells,$(6)) $(3)' \
+	    VIEW_LEFS='$(VIEW_LEFS) $(4)' VIEW_DEF=$(2)/6_final.def VIEW_SPEF=$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(6).spef \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gcr_$(1).$(5).sdc VIEW_SDC_OUT=$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(6).$(5).sdc)
+endef
+
+# Netlist of one level: $(call view_netlist,LEVEL,RESULTS)
+define view_netlist
+	$(call view_session,$(VIEWS_RUN),gcr_$(1)_netlist,VIEW_LIBS= VIEW_ODB=$(2)/6_final.odb VIEW_NETLIST=$(HANDOFF)/gcr_$(1)/gcr_$(1).v)
 endef
 
 # The top's Liberty model of one corner, and more views: $(call view_model,CORNER,MORE)
@@ -55,11 +66,16 @@ endef
 
 # The lane's LEF and Liberty are the ones that the top was built and signed off with.
 handoff-lane:
-	rm -rf $(HANDOFF)/gcr_lane
+	rm -rf $(HANDOFF)/gcr_lane $(HANDOFF_LOGS)/gcr_lane_*
 	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF_LOGS)
-	$(call view_extract,lane,$(LANE_RESULTS),$(call macro_lefs,$(LANE_SRAMS)))
-	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),func,VIEW_NETLIST=$(HANDOFF)/gcr_lane/gcr_lane.v)
-	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),shift)
+	$(call view_extract,lane,$(LANE_RESULTS),$(LANE_VIEW_LEFS))
+	$(call view_netlist,lane,$(LANE_RESULTS))
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),func,SS)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),func,TT)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),func,FF)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),shift,SS)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),shift,TT)
+	$(call view_constraints,lane,$(LANE_RESULTS),$(LANE_VIEW_LIBS),$(LANE_VIEW_LEFS),shift,FF)
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/gcr_lane/gcr_lane.gds
 	cp $(LANE_RESULTS)/gcr_lane.lef $(HANDOFF)/gcr_lane/gcr_lane.lef
 	$(foreach corner,$(VIEW_CORNERS),cp $(call lane_view,$(corner)) $(HANDOFF)/gcr_lane/gcr_lane_$(corner).lib;)
@@ -69,15 +85,20 @@ handoff-lane:
 # flow's final constraints without the set_driving_cell lines, because a
 # driving cell on the clock ports would be counted into every arc.
 handoff-top:
-	rm -rf $(HANDOFF)/gcr_top
+	rm -rf $(HANDOFF)/gcr_top $(HANDOFF_LOGS)/gcr_top_*
 	mkdir -p $(HANDOFF)/gcr_top $(HANDOFF_LOGS)
-	$(call view_extract,top,$(TOP_RESULTS),$(call macro_lefs,$(TOP_SRAMS)) $(LANE_RESULTS)/gcr_lane.lef)
+	$(call view_extract,top,$(TOP_RESULTS),$(TOP_VIEW_LEFS))
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF_LOGS)/gcr_top_models.sdc
 	$(call view_model,SS,VIEW_LEF=$(HANDOFF)/gcr_top/gcr_top.lef)
 	$(call view_model,TT)
 	$(call view_model,FF)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),func,VIEW_NETLIST=$(HANDOFF)/gcr_top/gcr_top.v)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),shift)
+	$(call view_netlist,top,$(TOP_RESULTS))
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),func,SS)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),func,TT)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),func,FF)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),shift,SS)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),shift,TT)
+	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),shift,FF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gcr_top/gcr_top.gds
 
 handoff: handoff-lane handoff-top
@@ -90,3 +111,10 @@ integration-doc:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/integration_tables.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
 	    --lane-reports $(BUILD_DIR)/lane/reports/asap7/gcr_lane/base --top-reports $(BUILD_DIR)/top/reports/asap7/gcr_top/base \
 	    --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN)
+
+# Each level timed from its own hand-off netlist, SPEF and SDC at every mode and
+# corner, against the worst setup and hold of its sign-off run
+.PHONY: handoff-check
+handoff-check:
+	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_check.py --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) \
+	    --out $(HANDOFF)/check

@@ -1,17 +1,26 @@
-# Hand-off views of a final layout at one corner: a Liberty model and LEF, or
-# the constraints of one mode and the netlist
+# Hand-off views of a final layout at one corner: a Liberty model and LEF, the
+# constraints of one mode, or the netlist
 
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
-read_db $::env(VIEW_ODB)
-read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_DEF)]} {
+    foreach lef $::env(VIEW_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(VIEW_DEF)
+} else {
+    read_db $::env(VIEW_ODB)
+}
 
 # Port budgets count from the mean clock arrival at the registers, which the
 # constraints turn into a reference pin once the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(VIEW_SDC)]} {
+    read_spef $::env(VIEW_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+}
 
 if {[info exists ::env(VIEW_SDC_OUT)]} {
     write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
