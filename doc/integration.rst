@@ -21,25 +21,31 @@ into ``build/handoff/gcr_lane`` and ``build/handoff/gcr_top``, together with
 ``build/handoff/SHA256SUMS``. Each file is named by its level and, where it
 has one, by its corner or mode.
 
-======================== ==================================================== ========================================
-File                     Contents                                             Written by
-======================== ==================================================== ========================================
-``gcr_top.gds``          layout, with the lanes' GDS merged in                the flow's final stage (``make top-final``)
-``gcr_top.lef``          abstract, every metal obstructed over the die        ``flow/common/handoff_views.tcl``
-``gcr_top_SS.lib``,      timing model of one corner, each written in a        ``flow/common/handoff_views.tcl``
-``_TT.lib``, ``_FF.lib`` session of its own
-``gcr_top.v``            netlist without taps, fill and decap                 ``flow/common/handoff_views.tcl``
-``gcr_top_SS.spef``,     parasitics of the top's own nets                     ``flow/common/handoff_extract.tcl``
-``_TT.spef``, ``_FF``
-``gcr_top.func.sdc``,    constraints of each mode as timed after the tree     ``flow/common/handoff_views.tcl``
-``gcr_top.shift.sdc``
-``gcr_lane.gds``         layout of one lane                                   the flow's final stage (``make lane-final``)
-``gcr_lane.lef``,        the lane's abstract and timing models, as the top    the flow's lane views
-``gcr_lane_SS.lib`` ...  was built and signed off with                        (``make lane-abstract``)
-``gcr_lane.v``,          netlist, parasitics and constraints, as for the top  ``flow/common/handoff_views.tcl``,
-``gcr_lane_*.spef``,                                                          ``flow/common/handoff_extract.tcl``
-``gcr_lane.*.sdc``
-======================== ==================================================== ========================================
+========================= =================================================== ============================================
+File                      Contents                                            Written by
+========================= =================================================== ============================================
+``gcr_top.gds``           layout, with the lanes' GDS merged in               the flow's final stage (``make top-final``)
+``gcr_top.lef``           abstract, every metal obstructed over the die       ``flow/common/handoff_views.tcl``
+``gcr_top_SS.lib``,       timing model of one corner, each written in a       ``flow/common/handoff_views.tcl``
+``gcr_top_TT.lib``,       session of its own
+``gcr_top_FF.lib``
+``gcr_top.v``             netlist without taps, fill and decap                ``flow/common/handoff_views.tcl``
+``gcr_top_SS.spef``,      parasitics of the top's own nets                    ``flow/common/handoff_extract.tcl``
+``gcr_top_TT.spef``,
+``gcr_top_FF.spef``
+``gcr_top_SS.func.sdc``,  constraints of each mode at each corner, as timed   ``flow/common/handoff_views.tcl``
+``gcr_top_SS.shift.sdc``, after the tree
+and so on
+``gcr_lane.gds``          layout of one lane                                  the flow's final stage (``make lane-final``)
+``gcr_lane.lef``,         the lane's abstract and timing models, as the top   the flow's lane views
+``gcr_lane_SS.lib``,      was built and signed off with                       (``make lane-abstract``)
+``gcr_lane_TT.lib``,
+``gcr_lane_FF.lib``
+``gcr_lane.v``,           netlist, parasitics and constraints, as for the top ``flow/common/handoff_views.tcl``,
+``gcr_lane_SS.spef``,                                                         ``flow/common/handoff_extract.tcl``
+``gcr_lane_SS.func.sdc``,
+and so on
+========================= =================================================== ============================================
 
 The sessions are run by ``scripts/handoff.mk``. The timing models are written
 from the flow's final constraints (the functional mode with ``scan_en`` left
@@ -51,10 +57,14 @@ the functional mode, so those arcs are pessimistic.
 
 The SDC files need no helper script. The port budgets, which the project's
 constraints count from the mean clock arrival at the port registers, are
-written as delays against a register clock pin near that mean
-(``-reference_pin``), so they hold at every corner. Timing the views with
-them gives the sign-off's worst slacks within 0.3 ps. The times are in ps and
-the loads in fF.
+written as delays against the register clock pin nearest that mean
+(``-reference_pin``). That register can differ between corners, so each
+corner has its own file, written by the sign-off's timer (OpenROAD) from the
+final layout. ``make handoff-check`` times each level from its own netlist,
+SPEF and SDC in both modes at every corner, and compares the worst setup and
+hold with the level's sign-off run. On runs ``signoff-lane-2`` and
+``signoff-top-2`` all 24 figures are equal. The times are in ps and the
+loads in fF.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level carry the same parasitics. They equal the extraction of the
@@ -62,15 +72,15 @@ sign-off run but for the date line. The top's SPEF covers its own nets only,
 and each lane instance takes ``gcr_lane_*.spef`` (``read_spef -path``) where
 the chip times the top flat.
 
-The SRAMs are the kit's ``fakeram`` macros, which have no layout, so their
-cells are empty in both GDS files, and only a typical timing view. Every
-figure through an SRAM is therefore an estimate (see the offset record in
+The SRAMs are the kit's ``fakeram`` macros, which have no layout and only a
+typical timing view. Their cells are therefore empty in both GDS files, and
+every figure through an SRAM is an estimate (see the offset record in
 ``runs/offsets.rst``).
 
 To regenerate everything on a new layout, after the sign-off runs of both
 levels (``SIGNOFF_DIR`` holds their folders), the commands are::
 
-   make handoff
+   make handoff handoff-check
    make offset-table LANE_RUN=signoff-lane-3 TOP_RUN=signoff-top-3
    make integration-doc LANE_RUN=signoff-lane-3 TOP_RUN=signoff-top-3
 
