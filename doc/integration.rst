@@ -378,8 +378,14 @@ The following stand in ``signoff/pending`` with their figures:
   inside lane 1, between ``clk_core`` and ``clk_ring``, because the top clocks
   the lanes' ``clk_ring`` pins later than their ``clk_core`` pins (run
   ``signoff-top-2`` layout). Shift at the FF corner is therefore not yet
-  proven across the hierarchy.
-* Hold buffers take 10.74% of the top's cell area against 7%.
+  proven across the hierarchy. Flat timing in the functional mode also reads
+  setup misses of up to 271.7 ps on the scan paths from the lockup latches
+  into the lanes' first scan flip-flops. The top's false path names those
+  paths at the lanes' scan pins, which a flat netlist passes through rather
+  than ends at, so a chip that times the top flat must name them at the
+  lanes' first scan flip-flops instead.
+* Hold buffers take 10.74% of the top's cell area against 7% (run
+  ``signoff-top-2`` layout).
 
 These are not in ``signoff/pending`` but matter for integration:
 
