@@ -34,3 +34,6 @@ lane-route-07,lane,final,21.8,0,14.5,0,0,5848,55.7,34934,328e846,50 fF on ring a
 top-route-07,top,final,-0.5,-0.5,,,0,,,86461,5fae750,2 um M8 and M9 straps at 6.25 um; lane M7 at 2.7 um; scan false paths by endpoint; ECO repairs the failing paths in two rounds; flow's own extraction
 signoff-lane-2,lane,signoff,21.8,0,14.5,0,0,5848,55.7,34934,328e846,lane-route-07 rebuilt from a clean folder; whole sign-off run passes
 signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 27 checks pass incl. ir 1.72%/2.25% and exceptions; setup -4.2 ps on two src_ready endpoints; 9 slew pins open
+lane-route-08,lane,final,36.6,0,13.1,0,0,,66.1,34175,765e8ba,102.2 x 226 um with 16.5 um channels and 12.4 um rows tapped at both ends; decode loop +46.7 ps; flow's own extraction
+lane-route-09,lane,final,36.6,0,14.4,0,0,,66.1,34944,ddcb8ce,decode loop gates moved to the table's pin edge: loop +72.2 ps within 15.3 um; flow's own extraction
+signoff-lane-3,lane,signoff,40.6,0,14.3,0,0,5840,66.1,34944,ddcb8ce,lane-route-09: every check passes but record (figures of the 109.2 um lane); ir 0.42%/0.39%; die 23097 of 23400 um2
