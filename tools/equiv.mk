@@ -49,22 +49,34 @@ EQUIV_RUN = $(PYTHON) tools/equiv_run.py --synthesis $(SYNTH_EXE) --checker $(EQ
 EQUIV_LANE = --top gcr_lane --rtl $(LANE_RTL) --clocks clk_core clk_ring \
     --macro-libs $(call equiv_macro_libs,fakeram7_128x64 fakeram_256x64 fakeram7_256x32 fakeram_256x128) \
     --stages $(abspath $(BUILD))/lane/synth/stages
+# The stages of synthesis guide the checker's search. Without them it found
+# no partner for the registers that synthesis removes as unread, the four low
+# bits of the sequencer's list address among them, and the top's final
+# netlist ended without an answer after 1,323 s of its 30 minutes.
 EQUIV_TOP = --top gcr_top --rtl $(TOP_RTL) --clocks clk_core clk_fab clk_ring \
-    --macro-libs $(call equiv_macro_libs,fakeram7_256x256 fakeram_256x64) --blackbox gcr_lane
+    --macro-libs $(call equiv_macro_libs,fakeram7_256x256 fakeram_256x64) --blackbox gcr_lane \
+    --stages $(abspath $(BUILD))/top/synth/stages
+# The top's registers are paired only from a common reset: without one the
+# checker found no relation between them and ended without an answer.
+EQUIV_TOP_LAYOUT = --threads 4 --scan --box-pins scan_in scan_out \
+    --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
+    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v
 
 lane-equiv: lane-netlist
 	$(EQUIV_RUN) $(EQUIV_LANE) --scan --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane
-# The top's registers are paired only from a common reset: without one the
-# checker found no relation between them and ended without an answer.
-# The checker's search for that relation took 2 to 3 minutes on earlier
-# netlists. On the final one it found no partner for 34 bits of the
-# sequencer's list address and used up its share of the budget, at 1,269 s of
-# 30 minutes and at 2,398 s of an hour alike, so the top keeps four threads and
-# 30 minutes.
 top-equiv: top-netlist
-	$(EQUIV_RUN) $(EQUIV_TOP) --threads 4 --wall 1800 --scan --box-pins scan_in scan_out \
-	    --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
-	    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v --work $(EQUIV_BUILD)/top
+	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --work $(EQUIV_BUILD)/top
+
+# Bad input: the D input of one register inverted in the netlist copy; both
+# runs must fail with a difference (exit 1)
+EQUIV_LANE_FAULT = u_ctrl.res_desc[9]$$_SDFFE_PP0P_
+EQUIV_TOP_FAULT  = u_sequencer.list_address[9]$$_DFFE_PP_
+.PHONY: lane-equiv-fault top-equiv-fault
+lane-equiv-fault: lane-netlist
+	$(EQUIV_RUN) $(EQUIV_LANE) --scan --bad-input '$(EQUIV_LANE_FAULT)' \
+	    --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane_fault
+top-equiv-fault: top-netlist
+	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --bad-input '$(EQUIV_TOP_FAULT)' --work $(EQUIV_BUILD)/top_fault
 
 lane-equiv-synth: lane-synth
 	$(EQUIV_RUN) $(EQUIV_LANE) --netlist $(abspath $(BUILD))/lane/synth/gcr_lane.v --work $(EQUIV_BUILD)/lane_synth

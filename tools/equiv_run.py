@@ -2,6 +2,7 @@
 """Equivalence of one level's netlist to its RTL with eqcheck."""
 
 import argparse
+import json
 import re
 import shutil
 import subprocess
@@ -30,6 +31,14 @@ def ports_to_wires(text, module, ports):
     return text
 
 
+def net_width(text, net):
+    """Width of a net as declared, 1 for a bit or an undeclared name."""
+    if "[" in net:
+        return 1
+    declared = re.search(r"^[ \t]*(?:wire|input|output)\s+\[(\d+):(\d+)\]\s+" + re.escape(net) + r"\s*;", text, re.M)
+    return abs(int(declared.group(1)) - int(declared.group(2))) + 1 if declared else 1
+
+
 def drop_box_pins(text, box, pins, tied=()):
     """Leave pins of a black box out of its instances and of its declaration.
 
@@ -48,10 +57,12 @@ def drop_box_pins(text, box, pins, tied=()):
             body = re.sub(pattern, "", body)
         return re.sub(r",(\s*)\)\s*;$", r"\1);", body)
 
-    text = re.sub(r"^\s*" + re.escape(box) + r"\s+\S+\s*\(.*?\)\s*;", strip_connections, text, flags=re.M | re.S)
+    # [ \t] rather than \s at the line start: the dropped physical cells leave
+    # long runs of empty lines, which \s* would scan again from every line.
+    text = re.sub(r"^[ \t]*" + re.escape(box) + r"[ \t]+\S+\s*\(.*?\)\s*;", strip_connections, text, flags=re.M | re.S)
     if ties:
         nets = [net.strip() for tie in ties for net in tie.strip("{} ").split(",") if net.strip()]
-        assigns = "".join(f"  assign {net} = 1'b0;\n" for net in nets)
+        assigns = "".join(f"  assign {net} = {net_width(text, net)}'b0;\n" for net in nets)
         end = text.rindex("endmodule")
         text = text[:end] + assigns + text[end:]
     return text
@@ -67,6 +78,38 @@ def drop_box_ports(text, box, pins):
     body = "".join(line + "\n" for line in body.split("\n")
                    if not re.match(r"\s*(input|output)\b.*\b(" + "|".join(pins) + r")\s*;", line) and line.strip())
     return text[:match.start()] + f"module {box}({header});\n{body}endmodule" + text[match.end():]
+
+
+def invert_register_input(text, register):
+    """Put an inverter in front of one register's D pin, for a run that must fail."""
+    instance = re.search(r"^[ \t]*\w+[ \t]+" + re.escape("\\" + register) + r"\s*\((.*?)\)\s*;", text, re.M | re.S)
+    if not instance:
+        sys.exit(f"no register {register} in the netlist")
+    data = re.search(r"\.D\(\s*([^()]*?)\s*\)", instance.group(1))
+    if not data:
+        sys.exit(f"the register {register} has no D pin")
+    pins = instance.group(1)
+    pins = pins[:data.start()] + ".D(bad_input_n)" + pins[data.end():]
+    inverter = f" wire bad_input_n;\n INVx1_ASAP7_75t_R bad_input (.A({data.group(1)}), .Y(bad_input_n));\n"
+    return text[:instance.start()] + "\n" + inverter + text[instance.start():instance.start(1)] + pins + text[instance.end(1):]
+
+
+def prepare_stages(source, target, arguments, boxes):
+    """Copy the synthesis stages as hints, with the black boxes declared.
+
+    A stage that instantiates a module defined nowhere is not read, so every
+    stage gets the boxes that the reference has, and loses the same box pins
+    as the netlist copy.
+    """
+    shutil.copytree(source, target)
+    if not arguments.blackbox:
+        return
+    for stage in target.glob("*.v"):
+        text = stage.read_text()
+        for box in arguments.blackbox:
+            outputs = [pin for pin in arguments.box_pins if pin == "scan_out"]
+            text = drop_box_pins(text, box, arguments.box_pins, outputs)
+        stage.write_text(text + "\n" + boxes)
 
 
 def main():
@@ -87,6 +130,7 @@ def main():
     parser.add_argument("--scan", action="store_true", help="the netlist holds stitched scan chains")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--bad-input", metavar="REGISTER", help="invert the D input of this register in the netlist copy")
     parser.add_argument("--synthesis", default="gatesyn", help="synthesis executable, which writes the reference")
     parser.add_argument("--checker", default="eqcheck")
     arguments = parser.parse_args()
@@ -129,11 +173,14 @@ def main():
             golden = drop_box_pins((inputs / "ref.v").read_text(), box, arguments.box_pins)
             (inputs / "ref.v").write_text(golden)
             boxes_file.write_text(drop_box_ports(boxes_file.read_text(), box, arguments.box_pins))
+    if arguments.bad_input:
+        netlist = invert_register_input(netlist, arguments.bad_input)
+        print(f"bad input: D of {arguments.bad_input} inverted")
     (inputs / "net.v").write_text(netlist)
 
     hints = ""
     if arguments.stages:
-        shutil.copytree(arguments.stages, inputs / "stages")
+        prepare_stages(Path(arguments.stages), inputs / "stages", arguments, boxes_file.read_text())
         hints = "hints: ['in/stages']\n"
 
     # Job
@@ -168,6 +215,8 @@ def main():
     elapsed = time.time() - started
     if verdicts:
         print(verdicts[-1].split("[eqcheck] ", 1)[-1])
+    if arguments.stages and (work / "report.json").exists():
+        print("hints:", json.loads((work / "report.json").read_text()).get("hints", "none"))
     if result.returncode != 0:
         print((work / "run.log").read_text()[-3000:])
         print(f"FAIL {arguments.top} equivalence of {arguments.netlist}: exit {result.returncode} after {elapsed:.0f} s")
