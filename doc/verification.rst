@@ -38,6 +38,19 @@ path itself is covered by the scan simulation below, and the crossings by the
 sign-off command. Only a proof passes. A run that ends without an answer, for
 example at its wall-clock budget of 30 minutes, fails like a difference.
 
+The stages that synthesis writes on its way to the netlist are given to the
+checker as hints for pairing the registers, and nothing in them is taken as
+proved. Without them the top's search found no partner for the registers that
+synthesis removes as unread, such as bits 3 to 0 of the sequencer's list
+address (the address only ever adds 16), and ran out of time. At the top the
+lane is declared as a black box in every copied stage, because a stage that
+names an undefined module is skipped.
+
+``make lane-equiv-fault`` and ``make top-equiv-fault`` run the same proofs on
+a copy of the netlist in which an inverter is put in front of the D input of
+one register (``u_ctrl.res_desc[9]`` in the lane, ``u_sequencer.list_address[9]``
+at the top). Both must fail with a difference.
+
 Scan shift simulation
 =====================
 
@@ -104,16 +117,19 @@ and the completion offer of the fabric side lose their reset. Both must fail.
 Results
 =======
 
-The latest runs of the checks are listed below. The lane was checked at its
-final (routed and filled) stage and the top at placement.
+The latest runs of the checks are listed below. The equivalence of the last
+netlists was proved on the final (routed and filled) stage of both levels, and
+the other top checks were run at placement.
 
 ========================= ========================== ================ =========
 Target                    Netlist                    Result           Run time
 ========================= ========================== ================ =========
 ``lane-equiv-synth``      lane, synthesized          proved           9 s
-``lane-equiv``            lane, ``6_final``          proved           9 s
+``lane-equiv``            lane, ``6_final``          proved           10 s
 ``top-equiv-synth``       top, synthesized           proved           10 s
-``top-equiv``             top, ``3_place``           no answer        147 s
+``top-equiv``             top, ``6_final``           proved           17 s
+``lane-equiv-fault``      lane, one D input inverted fails            36 s
+``top-equiv-fault``       top, one D input inverted  fails            153 s
 ``lane-scan-sim``         lane, ``6_final``          pass             41 s
 ``top-scan-sim``          top ``3_place``, lanes     pass             4 min
 ``lane-scan-sim-fault``   lane, two links exchanged  fails            44 s
@@ -128,12 +144,10 @@ Each of the lane's eight chains holds 1045 flops and is inverted end to end.
 Each of the top's eight chains holds 1654 flops of its own and 4180 in the
 lanes, 5834 in all, and is not inverted.
 
-The top's placed netlist was synthesized before a later change to the mapping
-FIFO's RTL, so its comparison with the current RTL found registers of the RTL
-without a partner in the netlist and ended without an answer. The same netlist,
-prepared in the same way, was proved equal to its own synthesized netlist in
-13 s. The top must be synthesized again from the current RTL before
-``top-equiv`` can pass.
+Both fault runs report a difference at the output that the inverted register
+drives (``res_desc[9]`` and ``m_axi_araddr[9]``). The top's final netlist is
+also equal, register by register, to its synthesized netlist once the lockup
+latches are taken out, so no layout stage changed a register's function.
 
 Mutants and coverage
 ====================

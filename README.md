@@ -84,10 +84,6 @@ Open, each listed in `signoff/pending` with its figure:
   gave on the earlier lane. The SRAM leaf buffers hang on tree nets chosen by
   distance alone. `runs/offsets.rst` still shows the earlier lane, because
   its generator refuses to rewrite it while undeclared offsets stand.
-- The project's own equivalence run of the top's final netlist ends without
-  an answer: the checker finds no partner for 34 bits of the sequencer's list
-  address and uses up its budget. Earlier netlists passed in 2 to 3 minutes,
-  and the sign-off command's `equiv` and `rtl` checks pass on this layout.
 - Lane utilization 55.7% against 66%: with about 31,000 cells the lane's
   outline is set by its macro columns (specification, "Floorplan and sizes").
 
