@@ -126,6 +126,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_
 pictures:
 	$(call picture,$(LANE_RESULTS)/6_final.def,runs/lane_routed.png,,0.25)
 	$(call picture,$(TOP_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
+	PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9" PICTURE_SIGNALS=0 PICTURE_FILL=0 \
+	    $(call picture,$(TOP_RESULTS)/6_final.def,$(BUILD)/top_cells.png,$(LANE_RESULTS)/gcr_lane.lef,0.25)
+	convert $(BUILD)/top_cells.png -resize 800x runs/top_cells.png
 
 include tools/tools.mk
 include scripts/targets.mk
