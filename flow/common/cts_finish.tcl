@@ -1,4 +1,4 @@
-# After the tree: SRAM clock leaves, block clock pins, scan order, constraints again, repair
+# After the tree: SRAM clock chains, block clock pins, scan order, constraints again, repair
 
 set block [ord::get_db_block]
 
@@ -47,6 +47,19 @@ proc remove_buffer {name} {
     set net [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+}
+
+# Removes the chain of buffers that hang_by_arrival put in front of a pin
+proc remove_chain {iterm} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net ne "NULL" && [regexp {^clknet_clk(sram|block)_} [$net getName]] && [llength [$net getITerms]] == 1} {
+        set inst [[net_driver $net] getInst]
+        set feed [input_net $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $feed
+    }
 }
 
 # Port at the root of a clock net through buffers and inverters, with the
@@ -111,12 +124,151 @@ proc register_leaves {} {
     return $leaves
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own, fed from the net that
-# feeds the nearest register leaf, so that the SRAM is clocked with the
-# registers. A pin takes as much as 25 fF, so hung on a register leaf it
-# slowed that leaf's edges far past the slew limit. Only leaves within a few
-# ps of the clock's median leaf are taken, because the tree builder delays
-# some leaves on purpose for their paths.
+# Clock pins of the level's own registers of a clock, every step-th of them
+proc register_sample {clock step} {
+    set pins {}
+    set index 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        if {[incr index] % $step == 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Mean late arrival over clock pins
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Tree nets from a net up to its root, the net first
+proc tree_ancestors {net {depth 16}} {
+    set nets [list $net]
+    while {[llength $nets] <= $depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set net [input_net [$driver getInst]]
+        if {$net eq "NULL"} {
+            break
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Chain of buffers of a master from a net to the point x y, one at least
+# every reach dbu and count more, the last of its own master; returns the
+# buffer names
+proc buffer_chain {net x y reach count chain_master last prefix} {
+    set master [[ord::get_db] findMaster $chain_master]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$driver getAvgXY] found start_x start_y
+    }
+    set span [expr {abs($x - $start_x) + abs($y - $start_y)}]
+    set count [expr {max(1, int(ceil(double($span) / $reach))) + $count}]
+    set chain {}
+    set feed $net
+    for {set step 1} {$step <= $count} {incr step} {
+        if {$step == $count} {
+            set master [[ord::get_db] findMaster $last]
+        }
+        set buffer_x [expr {$start_x + ($x - $start_x) * $step / $count}]
+        set buffer_y [expr {$start_y + ($y - $start_y) * $step / $count}]
+        set name "${prefix}_$step"
+        set feed [clock_buffer $master $name "clknet_$name" $buffer_x $buffer_y $feed]
+        lappend chain $name
+    }
+    return $chain
+}
+
+# Hangs a clock pin on the tree by its arrival. From each candidate net a
+# chain of buffers runs to the point x y, one buffer at least every reach um
+# and, with extra, one or more buffers besides. Each chain is tried on the
+# pin with placement parasitics. A chain near the root loads the whole tree
+# and moves the registers, so with reference pins the target counts from
+# their mean arrival in the same trial. Near the target the last buffer is also
+# tried in the other sizes of CLOCK_LEAF_BUFFERS, which moves the arrival by
+# a few ps where whole buffers step by about 25. The chain whose arrival lies
+# nearest the target stays. Returns the arrival and the feeding net.
+proc hang_by_arrival {iterm x y candidates target reference master reach extra prefix} {
+    set block [ord::get_db_block]
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set reach [ord::microns_to_dbu $reach]
+    set best_chain {}
+    set best_error 1e9
+    set trial 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    foreach net $candidates {
+        for {set count 0} {$count <= $extra} {incr count} {
+            set masters [list $master]
+            while {[llength $masters] > 0} {
+                set masters [lassign $masters last]
+                set chain [buffer_chain $net $x $y $reach $count $master $last "${prefix}_[incr trial]"]
+                $iterm connect [[[$block findInst [lindex $chain end]] findITerm Y] getNet]
+                estimate_parasitics -placement
+                set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+                set aim $target
+                if {[llength $reference] > 0} {
+                    set aim [expr {$target + [mean_arrival $reference]}]
+                }
+                utl::info FLW 517 [format "%s: %.1f ps against %.1f from %s through %d buffers, the last %s" \
+                    $pin_name $arrival $aim [$net getName] [llength $chain] $last]
+                $iterm disconnect
+                set error [expr {abs($arrival - $aim)}]
+                if {$last eq $master && $error < $::env(CLOCK_LEAF_RANGE)} {
+                    set masters [lsearch -all -inline -not -exact $::env(CLOCK_LEAF_BUFFERS) $last]
+                }
+                if {$error < $best_error} {
+                    foreach name $best_chain {
+                        remove_buffer $name
+                    }
+                    set best_error $error
+                    set best_chain $chain
+                    set best_net $net
+                    set best_arrival $arrival
+                    set best_aim $aim
+                } else {
+                    foreach name $chain {
+                        remove_buffer $name
+                    }
+                }
+            }
+        }
+    }
+    $iterm connect [[[$block findInst [lindex $best_chain end]] findITerm Y] getNet]
+    utl::info FLW 515 [format "%s from %s through %d buffers, %.1f ps at the pin against %.1f" \
+        $pin_name [$best_net getName] [llength $best_chain] $best_arrival $best_aim]
+    return [list $best_arrival $best_net]
+}
+
+# SRAM clock pins
+# Each SRAM clock pin hangs on a chain of buffers of its own, so that its
+# 25 fF never slows a register leaf. The chain starts at the feed of one of
+# the register leaves nearest the pin or at any tree net above it, and is
+# chosen by the arrival at the pin against the mean register arrival. A chain
+# chosen by distance alone could cross a macro from a far tree net, and ended
+# 54 ps late after routing. Only leaves within a few ps of the clock's median
+# leaf are taken, because the tree builder delays some leaves on purpose for
+# their paths. The clock port itself is never a start, because its driver
+# slowed the whole tree by some 40 ps under the extra wire. Macros named in
+# SRAM_EARLY_PATTERN are aimed at SRAM_EARLY_OFFSET ps from the mean, their
+# declared offset.
 global sram_clock_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -134,51 +286,72 @@ dict for {root entries} [register_leaves] {
             dict lappend leaves $root $leaf
         }
     }
+    dict set samples $root [register_sample $root 8]
 }
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set step [ord::microns_to_dbu 1.0]
+set sram_chains {}
 foreach entry $sram_clock_pins {
     lassign $entry inst_name net_name
     set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm clk]
     lassign [clock_net_root [$block findNet $net_name]] root
     if {![dict exists $leaves $root]} {
         utl::error FLW 511 "no register tree of $root for $inst_name"
     }
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best NULL
-    set best_distance 0
-    foreach leaf [dict get $leaves $root] {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "NULL" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    set feed [input_net [[net_driver $best] getInst]]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
 
-    # A macro whose read data start a long path takes its buffer from one
-    # tree level nearer the root, which clocks it about one buffer earlier.
-    # Only macros named in SRAM_EARLY_PATTERN get this offset.
-    if {[info exists ::env(SRAM_EARLY_PATTERN)] && [regexp $::env(SRAM_EARLY_PATTERN) $inst_name]} {
-        set upper [net_driver $feed]
-        if {$upper ne "NULL" && [input_net [$upper getInst]] ne "NULL"} {
-            set feed [input_net [$upper getInst]]
-        }
-    }
-
-    # The buffer stands just off the pin edge; legalization finds its site
+    # The last buffer stands just off the pin edge; legalization finds its site
     set box [$inst getBBox]
-    set step [ord::microns_to_dbu 1.0]
     if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-        set x [expr {[$box xMin] - $step - [$buffer_master getWidth]}]
+        set x [expr {[$box xMin] - $step - [$master getWidth]}]
     } else {
         set x [expr {[$box xMax] + $step}]
     }
-    set name "sram_[string map {. _} [$inst getName]]"
-    set sram_net [clock_buffer $buffer_master "clkbuf_$name" "clknet_$name" $x $pin_y $feed]
-    $iterm connect $sram_net
-    utl::info FLW 512 "$inst_name clock from [$feed getName], beside [$best getName]"
+
+    set nearest [lsort -integer -index 0 [lmap leaf [dict get $leaves $root] {
+        lassign $leaf net leaf_x leaf_y
+        list [expr {abs($leaf_x - $x) + abs($leaf_y - $pin_y)}] $net
+    }]]
+    set candidates {}
+    foreach pair [lrange $nearest 0 2] {
+        set feed [input_net [[net_driver [lindex $pair 1]] getInst]]
+        foreach net [tree_ancestors $feed] {
+            if {$net ni $candidates && [net_driver $net] ne "NULL"} {
+                lappend candidates $net
+            }
+        }
+    }
+
+    set offset 0.0
+    if {[info exists ::env(SRAM_EARLY_PATTERN)] && [regexp $::env(SRAM_EARLY_PATTERN) $inst_name]} {
+        set offset $::env(SRAM_EARLY_OFFSET)
+    }
+    lappend sram_chains [list $inst_name $x $pin_y $candidates $offset [dict get $samples $root]]
+}
+
+# Chains hung later load the tree above the earlier ones, so a second pass
+# hangs again every pin that has moved off its aim by more than
+# SRAM_CLOCK_SLACK ps.
+foreach chain $sram_chains {
+    lassign $chain inst_name x y candidates offset sample
+    hang_by_arrival [[$block findInst $inst_name] findITerm clk] $x $y $candidates $offset $sample \
+        $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_REACH) 1 "clksram_[string map {. _} $inst_name]"
+}
+estimate_parasitics -placement
+foreach chain $sram_chains {
+    lassign $chain inst_name x y candidates offset sample
+    set iterm [[$block findInst $inst_name] findITerm clk]
+    set arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    set aim [expr {[mean_arrival $sample] + $offset}]
+    if {abs($arrival - $aim) <= $::env(SRAM_CLOCK_SLACK)} {
+        continue
+    }
+    utl::info FLW 518 [format "%s/clk at %.1f ps against %.1f, hung again" $inst_name $arrival $aim]
+    remove_chain $iterm
+    hang_by_arrival $iterm $x $y $candidates $offset $sample \
+        $::env(SRAM_CLOCK_BUFFER) $::env(SRAM_CLOCK_REACH) 1 "clksram_[string map {. _} $inst_name]_again"
+    estimate_parasitics -placement
 }
 global_connect
 
@@ -214,110 +387,69 @@ if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
 # The tree builder balances a block's clock pin by the insertion of its view,
 # but on the top its estimate of the long branches up to the lanes came out
 # about 110 ps short of global routing's, and the lanes' registers were
-# clocked 120 ps after the top's. Each block pin therefore hangs on a buffer
-# beside it, fed from the tree net above it that brings the pin nearest to
-# the top registers' mean arrival less the block's insertion
-# (BLOCK_CLOCK_INSERTION) and less BLOCK_CLOCK_EARLY for the estimate. The
-# lockup latches in front of the blocks stay on the register tree, because the
-# scan paths through the blocks are false in the functional mode, and in shift
-# the latch gives half a period either way.
+# clocked 120 ps after the top's. Each block pin therefore hangs on a chain of
+# buffers from the tree net above it that brings the pin nearest to the top
+# registers' mean arrival less the block's insertion (BLOCK_CLOCK_INSERTION)
+# and less BLOCK_CLOCK_EARLY for the estimate. The lockup latches in front of
+# the blocks stay on the register tree, because the scan paths through the
+# blocks are false in the functional mode, and in shift the latch gives half
+# a period either way.
+#
+# The lane is signed off in shift with all its clock pins switching together,
+# and its paths between clk_core and clk_ring are padded for that alone. The
+# pins of BLOCK_PAIRED_CLOCKS are therefore aimed at the arrival that the
+# SCAN_BLOCK_CLOCK pin of the same block reached. Where the paired tree cannot
+# reach a pin that early, the first pin is moved later to meet it.
 if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
-    # Mean arrival at the top's own registers of the blocks' clock
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock $::env(SCAN_BLOCK_CLOCK) -clock_pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+    set sample [register_sample $::env(SCAN_BLOCK_CLOCK) 8]
+    set target [expr {-$::env(BLOCK_CLOCK_INSERTION) - $::env(BLOCK_CLOCK_EARLY)}]
+    utl::info FLW 514 [format "block clock pins aimed at %.1f ps from the mean register" $target]
+    set paired {}
+    if {[info exists ::env(BLOCK_PAIRED_CLOCKS)]} {
+        set paired $::env(BLOCK_PAIRED_CLOCKS)
     }
-    set target [expr {$total / $count - $::env(BLOCK_CLOCK_INSERTION) - $::env(BLOCK_CLOCK_EARLY)}]
-    utl::info FLW 514 [format "block clock pins aimed at %.1f ps, %d registers" $target $count]
 
-    foreach pattern $::env(SCAN_BLOCKS) {
-        set instance [$block findInst $pattern]
-        set clock_pin [$instance findITerm $::env(SCAN_BLOCK_CLOCK)]
-        set pin_name "[$instance getName]/$::env(SCAN_BLOCK_CLOCK)"
-        lassign [$clock_pin getAvgXY] found pin_x pin_y
-        set original [$clock_pin getNet]
+    foreach name $::env(SCAN_BLOCKS) {
+        set instance [$block findInst $name]
+        set box [$instance getBBox]
+        set gap [ord::microns_to_dbu 2.0]
+        set points {}
+        set block_candidates {}
+        foreach clock [concat $::env(SCAN_BLOCK_CLOCK) $paired] {
+            set iterm [$instance findITerm $clock]
+            lassign [$iterm getAvgXY] found pin_x pin_y
 
-        # Tree nets from the pin up to the root
-        set ancestors {}
-        set net $original
-        while {[llength $ancestors] < 16} {
-            set driver [net_driver $net]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set net [input_net [$driver getInst]]
-            if {$net eq "NULL"} {
-                break
-            }
-            lappend ancestors $net
-        }
+            # The last buffer stands just outside the edge that holds the pin
+            set edges [list \
+                [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $pin_y] \
+                [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+                [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap}]] \
+                [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+            set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+            dict set points $clock $nearest
+            dict set block_candidates $clock [tree_ancestors [$iterm getNet]]
 
-        # A chain of buffers from each of them to the pin, one at least every
-        # BLOCK_CLOCK_REACH um and the last beside the pin, tried in turn
-        set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-        set reach [ord::microns_to_dbu $::env(BLOCK_CLOCK_REACH)]
-        set pin_y [expr {$pin_y - [ord::microns_to_dbu 2.0]}]
-        set best_chain {}
-        set best_error 1e9
-        set trial 0
-        foreach net [linsert $ancestors 0 $original] {
-            set driver [net_driver $net]
-            if {$driver eq "NULL"} {
-                set box [[lindex [$net getBTerms] 0] getBBox]
-                set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set start_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            } else {
-                lassign [$driver getAvgXY] found start_x start_y
+            if {$clock eq $::env(SCAN_BLOCK_CLOCK)} {
+                lassign [hang_by_arrival $iterm {*}$nearest [dict get $block_candidates $clock] $target \
+                    $sample $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$clock"] first
+                continue
             }
-            set span [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
-            set count [expr {max(1, int(ceil(double($span) / $reach)))}]
-            set chain {}
-            set feed $net
-            for {set step 1} {$step <= $count} {incr step} {
-                set x [expr {$start_x + ($pin_x - $start_x) * $step / $count}]
-                set y [expr {$start_y + ($pin_y - $start_y) * $step / $count}]
-                set name "clkblock_[$instance getName]_[incr trial]_$step"
-                set feed [clock_buffer $master $name "clknet_$name" $x $y $feed]
-                lappend chain $name
-            }
-            $clock_pin disconnect
-            $clock_pin connect $feed
-            estimate_parasitics -placement
-            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-            utl::info FLW 517 [format "%s: %.1f ps from %s through %d buffers" \
-                $pin_name $arrival [$net getName] $count]
-            set error [expr {abs($arrival - $target)}]
-            if {$error < $best_error} {
-                foreach name $best_chain {
-                    remove_buffer $name
-                }
-                set best_error $error
-                set best_chain $chain
-                set best_net $net
-                set best_arrival $arrival
-            } else {
-                $clock_pin disconnect
-                foreach name $chain {
-                    remove_buffer $name
-                }
+            set aim [expr {$first + $::env(BLOCK_PAIRED_LAG)}]
+            lassign [hang_by_arrival $iterm {*}$nearest [dict get $block_candidates $clock] $aim {} \
+                $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$clock"] arrival
+            if {abs($arrival - $aim) > $::env(BLOCK_CLOCK_TOLERANCE)} {
+                # The paired tree cannot reach the pin that early: the first pin follows it
+                set iterm [$instance findITerm $::env(SCAN_BLOCK_CLOCK)]
+                remove_chain $iterm
+                hang_by_arrival $iterm {*}[dict get $points $::env(SCAN_BLOCK_CLOCK)] \
+                    [dict get $block_candidates $::env(SCAN_BLOCK_CLOCK)] [expr {$arrival - $::env(BLOCK_PAIRED_LAG)}] {} \
+                    $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$::env(SCAN_BLOCK_CLOCK)_late"
             }
         }
-        set feed [[[$block findInst [lindex $best_chain end]] findITerm Y] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $feed
-        utl::info FLW 515 [format "%s from %s through %d buffers, %.1f ps at the pin" \
-            $pin_name [$best_net getName] [llength $best_chain] $best_arrival]
     }
     global_connect
-
 }
 
 source $::env(FLOW_DIR)/common/scan_reorder.tcl

@@ -82,19 +82,25 @@ export MAX_ROUTING_LAYER     = M6
 
 # Clock tree
 # Both trees start at the lane's pins. The SRAM clock pins are taken off
-# before the tree is built and get leaf buffers of their own beside the
-# register leaves after, so that the SRAMs are clocked with their registers.
+# before the tree is built, and each then gets a chain of buffers of its own
+# from the tree net that brings it nearest the mean register arrival.
 # CTS_TOOL_ARGS holds the router's own skew bound (tools/).
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
 export FLOW_SDC_FILE          = $(FLOW_DIR)/lane/flow.sdc
 export SRAM_LEAF_WINDOW       = 8
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_REACH       = 50
+export CLOCK_LEAF_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_RANGE       = 30
+export SRAM_CLOCK_SLACK       = 5
 # The head banks' read data feed the chain step's first compare, which ends
-# at resolve_tested with about 430 ps of logic after the read. Their clocks
-# are taken one tree level nearer the root, a declared offset of about one
-# buffer. The paths into them had some 85 ps to spare.
+# at resolve_tested with about 430 ps of logic after the read. On the lane of
+# run signoff-lane-2 that path kept 47.7 ps of setup at SS with the banks
+# clocked 48.7 ps early, so it would miss by about 1 ps with them on time. The
+# banks are aimed 40 ps early, and the paths into them had some 125 ps to spare.
 export SRAM_EARLY_PATTERN     = u_match_finder\.u_head[01]\.
+export SRAM_EARLY_OFFSET      = -40
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \

@@ -73,21 +73,34 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/top/global_route.tcl
 
 # Clock tree
-# Trees start at the top's pins. The lanes stay on the clk_core and clk_ring
-# trees as sinks, balanced by the insertion delay of their views, and the SRAM
-# clock pins are moved onto leaf buffers beside the register leaves, as in the
-# lane.
+# Trees start at the top's pins. The SRAM clock pins are hung on the tree by
+# arrival, as in the lane. Each lane's clk_core pin hangs on a chain of its
+# own aimed at the top registers less the lane's insertion, and its clk_ring
+# pin on a chain aimed at the clk_core pin.
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_finish.tcl
 export FLOW_SDC_FILE          = $(FLOW_DIR)/top/flow.sdc
 export SRAM_LEAF_WINDOW       = 8
 export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
+export SRAM_CLOCK_REACH       = 50
+export CLOCK_LEAF_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_RANGE       = 30
+export SRAM_CLOCK_SLACK       = 5
 # Lane clock pins: the view's insertion at SS (max_clock_tree_path of
 # clk_core, about 260 ps), and an allowance for the estimate of the long
 # branches to the lanes, which placement reads shorter than global routing
 export BLOCK_CLOCK_INSERTION  = 260
 export BLOCK_CLOCK_EARLY      = 40
-export BLOCK_CLOCK_REACH      = 100
+# Chains of BUFx12f every 140 um reached lane 3's clk_ring pin from the west
+# edge in 274 ps, against 361 ps with BUFx8 every 100 um.
+export BLOCK_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export BLOCK_CLOCK_REACH      = 140
+# Each lane's clk_ring pin is delivered with its clk_core pin, aimed
+# BLOCK_PAIRED_LAG ps after it, because a later ring pin only adds hold
+# slack to the lane's own paths from clk_ring to clk_core
+export BLOCK_PAIRED_CLOCKS    = clk_ring
+export BLOCK_PAIRED_LAG       = 10
+export BLOCK_CLOCK_TOLERANCE  = 10
 # clk_fab at the top: about 130 ps more at its root, which keeps it under its
 # 380 ps insertion limit
 export CLOCK_ROOT_DELAY       = clk_fab BUFx4_ASAP7_75t_L 6
