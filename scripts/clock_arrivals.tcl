@@ -38,6 +38,36 @@ foreach clock [all_clocks] {
         }
     }
 }
+
+# Lane clock pins at the top, read at the cells that the pin drives inside the lane
+if {[info exists ::env(STA_BLOCKS)]} {
+    foreach instance $::env(STA_BLOCKS) {
+        foreach clock [all_clocks] {
+            set name [get_name $clock]
+            set net [get_nets -quiet $instance/$name]
+            if {$net eq ""} {
+                continue
+            }
+            set port_pin [sta::get_port_pin [get_ports $name]]
+            set early {}
+            set late {}
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {[get_property $pin is_hierarchical]} {
+                    continue
+                }
+                lappend early [get_property $pin arrival_min_rise]
+                lappend late [get_property $pin arrival_max_rise]
+            }
+            if {[llength $late] == 0} {
+                puts stderr "ERROR: $instance/$name drives no cell"
+                exit 1
+            }
+            puts $output [join [list $name block $instance/$name gcr_lane \
+                [format %.2f [expr {[tcl::mathfunc::min {*}$early] - [get_property $port_pin arrival_min_rise]}]] \
+                [format %.2f [expr {[tcl::mathfunc::min {*}$late] - [get_property $port_pin arrival_max_rise]}]]] "\t"]
+        }
+    }
+}
 close $output
 
 # The file appears only when every sink was written

@@ -119,6 +119,19 @@ def check_offsets(report, level, sinks, declared, limit, tolerance):
             report.check(key, False, f"declared offset at {name} matches no SRAM of the layout")
 
 
+def print_block_pins(blocks):
+    """Arrival at each lane's clock pins at the top; shift mode times them together."""
+    pins = defaultdict(dict)
+    for sink in blocks:
+        pins[sink["instance"]][sink["clock"]] = sink["late"]
+    for instance in sorted(pins):
+        arrivals = pins[instance]
+        text = ", ".join(f"{clock} {arrivals[clock]:.1f} ps" for clock in sorted(arrivals))
+        if "clk_core" in arrivals and "clk_ring" in arrivals:
+            text += f", clk_ring {arrivals['clk_ring'] - arrivals['clk_core']:+.1f} ps from clk_core"
+        print(f"note  {instance} clock pins: {text}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=("lane", "top"), required=True)
@@ -164,6 +177,8 @@ def main():
             report.check(key, False, f"cannot run: {failure}")
         return report.finish()
 
+    blocks = [sink for sink in sinks if sink["kind"] == "block"]
+    sinks = [sink for sink in sinks if sink["kind"] != "block"]
     check_insertion(report, level, sinks, CLOCKS[level], limits)
 
     # Skew of each clock over the registers; lockup latches and SRAMs are clocked apart on purpose
@@ -191,6 +206,7 @@ def main():
                    args.hierarchy_skew)
 
     check_offsets(report, level, sinks, declared, args.offset_limit, args.offset_tolerance)
+    print_block_pins(blocks)
     return report.finish()
 
 
