@@ -203,7 +203,10 @@ proc buffer_chain {net x y reach count chain_master last prefix} {
 # their mean arrival in the same trial. Near the target the last buffer is also
 # tried in the other sizes of CLOCK_LEAF_BUFFERS, which moves the arrival by
 # a few ps where whole buffers step by about 25. The chain whose arrival lies
-# nearest the target stays. Returns the arrival and the feeding net.
+# nearest the target stays, each buffer past the first counting as
+# CLOCK_CHAIN_PENALTY ps off, because global routing laid a three-buffer chain
+# to a page buffer 25 ps later than its estimate. Returns the arrival and the
+# feeding net.
 proc hang_by_arrival {iterm x y candidates target reference master reach extra prefix} {
     set block [ord::get_db_block]
     set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -234,6 +237,7 @@ proc hang_by_arrival {iterm x y candidates target reference master reach extra p
                 if {$last eq $master && $error < $::env(CLOCK_LEAF_RANGE)} {
                     set masters [lsearch -all -inline -not -exact $::env(CLOCK_LEAF_BUFFERS) $last]
                 }
+                set error [expr {$error + $::env(CLOCK_CHAIN_PENALTY) * ([llength $chain] - 1)}]
                 if {$error < $best_error} {
                     foreach name $best_chain {
                         remove_buffer $name
@@ -390,16 +394,19 @@ if {[info exists ::env(CLOCK_ROOT_DELAY)]} {
 # clocked 120 ps after the top's. Each block pin therefore hangs on a chain of
 # buffers from the tree net above it that brings the pin nearest to the top
 # registers' mean arrival less the block's insertion (BLOCK_CLOCK_INSERTION)
-# and less BLOCK_CLOCK_EARLY for the estimate. The lockup latches in front of
-# the blocks stay on the register tree, because the scan paths through the
-# blocks are false in the functional mode, and in shift the latch gives half
-# a period either way.
+# and less BLOCK_CLOCK_EARLY. The lockup latches in front of the blocks stay
+# on the register tree, because the scan paths through the blocks are false
+# in the functional mode, and in shift the latch gives half a period either
+# way.
 #
 # The lane is signed off in shift with all its clock pins switching together,
-# and its paths between clk_core and clk_ring are padded for that alone. The
-# pins of BLOCK_PAIRED_CLOCKS are therefore aimed at the arrival that the
-# SCAN_BLOCK_CLOCK pin of the same block reached. Where the paired tree cannot
-# reach a pin that early, the first pin is moved later to meet it.
+# and at FF its paths from clk_ring to clk_core kept 45 ps of hold and those
+# back 67 ps. The pins of BLOCK_PAIRED_CLOCKS are therefore aimed
+# BLOCK_PAIRED_LAG ps after the SCAN_BLOCK_CLOCK pin of the same block, on a
+# chain from the tree net above the nearest register leaf of their clock or
+# any net above it. Where the tree is too far for that, the pin comes later,
+# because a later clk_core pin would cost the lane's outputs their setup into
+# the top.
 if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -411,12 +418,10 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
         set paired $::env(BLOCK_PAIRED_CLOCKS)
     }
 
+    set gap [ord::microns_to_dbu 2.0]
     foreach name $::env(SCAN_BLOCKS) {
         set instance [$block findInst $name]
         set box [$instance getBBox]
-        set gap [ord::microns_to_dbu 2.0]
-        set points {}
-        set block_candidates {}
         foreach clock [concat $::env(SCAN_BLOCK_CLOCK) $paired] {
             set iterm [$instance findITerm $clock]
             lassign [$iterm getAvgXY] found pin_x pin_y
@@ -427,26 +432,28 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
                 [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
                 [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap}]] \
                 [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
-            set nearest [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-            dict set points $clock $nearest
-            dict set block_candidates $clock [tree_ancestors [$iterm getNet]]
+            set point [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+            set prefix "clkblock_${name}_$clock"
 
             if {$clock eq $::env(SCAN_BLOCK_CLOCK)} {
-                lassign [hang_by_arrival $iterm {*}$nearest [dict get $block_candidates $clock] $target \
-                    $sample $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$clock"] first
+                lassign [hang_by_arrival $iterm {*}$point [tree_ancestors [$iterm getNet]] $target $sample \
+                    $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 $prefix] first
                 continue
             }
-            set aim [expr {$first + $::env(BLOCK_PAIRED_LAG)}]
-            lassign [hang_by_arrival $iterm {*}$nearest [dict get $block_candidates $clock] $aim {} \
-                $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$clock"] arrival
-            if {abs($arrival - $aim) > $::env(BLOCK_CLOCK_TOLERANCE)} {
-                # The paired tree cannot reach the pin that early: the first pin follows it
-                set iterm [$instance findITerm $::env(SCAN_BLOCK_CLOCK)]
-                remove_chain $iterm
-                hang_by_arrival $iterm {*}[dict get $points $::env(SCAN_BLOCK_CLOCK)] \
-                    [dict get $block_candidates $::env(SCAN_BLOCK_CLOCK)] [expr {$arrival - $::env(BLOCK_PAIRED_LAG)}] {} \
-                    $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "clkblock_${name}_$::env(SCAN_BLOCK_CLOCK)_late"
+            set nearest [lsort -integer -index 0 [lmap leaf [dict get $leaves $clock] {
+                lassign $leaf net leaf_x leaf_y
+                list [expr {abs($leaf_x - [lindex $point 0]) + abs($leaf_y - [lindex $point 1])}] $net
+            }]]
+            set candidates {}
+            foreach pair [lrange $nearest 0 2] {
+                foreach net [tree_ancestors [input_net [[net_driver [lindex $pair 1]] getInst]]] {
+                    if {$net ni $candidates} {
+                        lappend candidates $net
+                    }
+                }
             }
+            hang_by_arrival $iterm {*}$point $candidates [expr {$first + $::env(BLOCK_PAIRED_LAG)}] {} \
+                $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 $prefix
         }
     }
     global_connect

@@ -26,3 +26,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 utl::info FLW 502 "[llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Paired clock pins of hardened blocks
+# The tree builder would balance the top's own clk_ring registers against the
+# lanes' pins and their views' insertion, and they ended 467 ps after the
+# port. The lanes' clk_ring pins are hung after the tree (cts_finish.tcl).
+if {[info exists ::env(BLOCK_PAIRED_CLOCKS)]} {
+    foreach name $::env(SCAN_BLOCKS) {
+        foreach clock $::env(BLOCK_PAIRED_CLOCKS) {
+            [[[ord::get_db_block] findInst $name] findITerm $clock] disconnect
+        }
+    }
+    utl::info FLW 503 "$::env(BLOCK_PAIRED_CLOCKS) pins of $::env(SCAN_BLOCKS) taken off the tree"
+}

@@ -86,6 +86,7 @@ export SRAM_CLOCK_REACH       = 50
 export CLOCK_LEAF_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_RANGE       = 30
 export SRAM_CLOCK_SLACK       = 5
+export CLOCK_CHAIN_PENALTY    = 3
 # Lane clock pins: the view's insertion at SS (max_clock_tree_path of
 # clk_core, about 260 ps), and an allowance for the estimate of the long
 # branches to the lanes, which placement reads shorter than global routing
@@ -95,12 +96,9 @@ export BLOCK_CLOCK_EARLY      = 40
 # edge in 274 ps, against 361 ps with BUFx8 every 100 um.
 export BLOCK_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export BLOCK_CLOCK_REACH      = 140
-# Each lane's clk_ring pin is delivered with its clk_core pin, aimed
-# BLOCK_PAIRED_LAG ps after it, because a later ring pin only adds hold
-# slack to the lane's own paths from clk_ring to clk_core
+# Each lane's clk_ring pin is aimed BLOCK_PAIRED_LAG ps after its clk_core pin
 export BLOCK_PAIRED_CLOCKS    = clk_ring
 export BLOCK_PAIRED_LAG       = 10
-export BLOCK_CLOCK_TOLERANCE  = 10
 # clk_fab at the top: about 130 ps more at its root, which keeps it under its
 # 380 ps insertion limit
 export CLOCK_ROOT_DELAY       = clk_fab BUFx4_ASAP7_75t_L 6
