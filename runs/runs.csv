@@ -34,3 +34,5 @@ lane-route-07,lane,final,21.8,0,14.5,0,0,5848,55.7,34934,328e846,50 fF on ring a
 top-route-07,top,final,-0.5,-0.5,,,0,,,86461,5fae750,2 um M8 and M9 straps at 6.25 um; lane M7 at 2.7 um; scan false paths by endpoint; ECO repairs the failing paths in two rounds; flow's own extraction
 signoff-lane-2,lane,signoff,21.8,0,14.5,0,0,5848,55.7,34934,328e846,lane-route-07 rebuilt from a clean folder; whole sign-off run passes
 signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 27 checks pass incl. ir 1.72%/2.25% and exceptions; setup -4.2 ps on two src_ready endpoints; 9 slew pins open
+lane-cts-02,lane,final,19.9,0,13.6,,,,,,0f94b0c,SRAM clock chains hung by arrival; undeclared SRAMs within 9.4 ps of the mean register; head banks -44.7/-46.0 ps; sign-off slack and electrical only
+top-cts-02,top,final,0,0,4.6,,,,,85109,0f94b0c,SRAM chains by arrival; lane clk_ring pins 50-67 ps after clk_core; flat shift hold +4.4 ps; two SRAMs at +17.7/+21.7 ps; m_axi_arready port buffer lost; sign-off slack and electrical only
