@@ -550,6 +550,33 @@ by 740 ps, of which the lane takes 300 ps for the core reset, and the ring
 reset by the ring period, of which the lane takes half. Each lane places its
 reset synchronizers at its reset pins.
 
+Clock trees
+===========
+
+Each level's trees are built from its own clock pins. The tree builder would
+give the SRAMs a tree of their own, balanced apart from the registers and far
+earlier than them, so their clock pins are taken off before the tree is built.
+Each SRAM clock pin then gets a chain of buffers of its own, hung on the tree
+net that brings its arrival nearest the mean arrival of the registers of its
+level. An SRAM is to be clocked within 15 ps of that mean unless its offset
+is declared. Two offsets are declared, at the head banks, which are clocked
+about 40 ps early for the chain step (see `The one-cycle loops`_) and are
+listed in the offset record.
+
+At the top each lane's ``clk_core`` pin is aimed at the mean arrival of the
+top's registers less the lane's insertion (about 260 ps at SS) and less 40 ps
+for the estimate. In ``shift`` the three clocks are timed together, and the
+lane is signed off with both its clock pins switching at once. Its paths from
+``clk_ring`` to ``clk_core`` keep about 45 ps of hold at FF in ``shift`` and
+those the other way about 67 ps, so at FF a lane's ``clk_ring`` pin may come
+up to about 45 ps before its ``clk_core`` pin or 67 ps after it. The top aims
+each lane's ``clk_ring`` pin 10 ps after its ``clk_core`` pin, near the middle
+of that window. The
+``clk_ring`` port stands at the west edge, over 500 um of wire from lane 3,
+so lane 3's ``clk_ring`` pin comes later than that. Its ``clk_core`` pin is
+not moved to follow it, because the lane's outputs into the staging would
+lose the same time of setup.
+
 Floorplan and sizes
 ===================
 

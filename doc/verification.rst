@@ -293,6 +293,12 @@ all registers of the top and the four lanes together to 120 ps, and fails when
 a clock of the lane does not reach every copy. The top's own SRAMs follow the
 same offset rule, while the lanes' SRAMs are judged at the lane level.
 
+At the top the arrivals file also holds each lane's clock pins, read at the
+cells that the pin drives inside the lane, and the check prints the arrival of
+``clk_ring`` against ``clk_core`` for every lane. These lines judge nothing,
+because the hold of the lane's paths between the two clocks in shift is
+judged by the flat timing below.
+
 Cells and scan chains
 ---------------------
 
