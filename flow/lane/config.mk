@@ -94,6 +94,8 @@ export SRAM_CLOCK_REACH       = 50
 export CLOCK_LEAF_BUFFERS     = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_RANGE       = 30
 export SRAM_CLOCK_SLACK       = 5
+# The lane's chains are short and all landed within 9.4 ps of the mean
+# after routing, so they take no count of their buffers
 export CLOCK_CHAIN_PENALTY    = 0
 # The head banks' read data feed the chain step's first compare, which ends
 # at resolve_tested with about 430 ps of logic after the read. On the lane of
