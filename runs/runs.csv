@@ -37,3 +37,5 @@ signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 2
 lane-route-08,lane,final,36.6,0,13.1,0,0,,66.1,34175,765e8ba,102.2 x 226 um with 16.5 um channels and 12.4 um rows tapped at both ends; decode loop +46.7 ps; flow's own extraction
 lane-route-09,lane,final,36.6,0,14.4,0,0,,66.1,34944,ddcb8ce,decode loop gates moved to the table's pin edge: loop +72.2 ps within 15.3 um; flow's own extraction
 signoff-lane-3,lane,signoff,40.6,0,14.3,0,0,5840,66.1,34944,ddcb8ce,lane-route-09: every check passes but record (figures of the 109.2 um lane); ir 0.42%/0.39%; die 23097 of 23400 um2
+lane-cts-02,lane,final,19.9,0,13.6,,,,,,0f94b0c,SRAM clock chains hung by arrival; undeclared SRAMs within 9.4 ps of the mean register; head banks -44.7/-46.0 ps; sign-off slack and electrical only
+top-cts-02,top,final,0,0,4.6,,,,,85109,0f94b0c,SRAM chains by arrival; lane clk_ring pins 50-67 ps after clk_core; flat shift hold +4.4 ps; two SRAMs at +17.7/+21.7 ps; m_axi_arready port buffer lost; sign-off slack and electrical only
