@@ -62,11 +62,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # Placement
 # Global placement holds each staging unit in a region in front of its SRAM's
 # pins, STAGING_REGION_REACH um wide and up to its lane, and the regions are
-# released before repair.
+# released before repair. Nets over MAX_WIRE_LENGTH um are buffered before
+# the tree.
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top/staging_regions.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/top/staging_release.tcl
 export STAGING_REGION_REACH = 30
+export MAX_WIRE_LENGTH = 120
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/place_repair.tcl
 export REPORT_CORNER = WC

@@ -22,6 +22,33 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 utl::info FLW 520 "$kept port buffers kept"
 
 estimate_parasitics -placement
+
+# Long wires
+# Nets longer than MAX_WIRE_LENGTH are buffered before the clock tree. The
+# placement estimate reads far less slew on such nets than extraction does:
+# an INVx1 driving eight loads over 131 um read 357 ps at sign-off. The lanes'
+# ring and scan outputs are left out, because no row stands in the channels
+# between the lanes and a buffer cut into them is legalized beside the next
+# macro, off the net's way.
+set lane_outputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![regexp {^u_lane\d+$} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(ring|scan)_out} [[$iterm getMTerm] getName]] \
+                && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+            [$iterm getNet] setDoNotTouch 1
+            lappend lane_outputs [$iterm getNet]
+        }
+    }
+}
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) \
+    -cap_margin $::env(CAP_MARGIN)
+foreach net $lane_outputs {
+    $net setDoNotTouch 0
+}
+
 repair_timing -setup -skip_pin_swap -repair_tns 100
 detailed_placement
 check_placement -verbose
