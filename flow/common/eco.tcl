@@ -164,34 +164,168 @@ if {$round in {func setup} && !$setup_repair && [info exists ::env(ECO_PATH_SETU
     }
 }
 
-# A level that repairs hold alone here still repairs slew, on the nets that
-# its hardened blocks drive, whose drivers it cannot size, and on nets whose
-# driver is already past the slew limit less ECO_SLEW_MARGIN. On the routed
-# top the lanes' ring outputs ran up to 250 um down the channels and across
-# the strip and reached 359 ps against 320 (run signoff-top). Only nets whose
-# setup slack can pay for a buffer (ECO_SLEW_SLACK ps) are taken: the same
-# repair on the lanes' core outputs cost 80 ps of setup, and on the SRAMs'
-# outputs 45 ps. Every other net is held, so that the rest of the routing
-# stays as it is.
-proc slew_candidate {net threshold} {
+# A level that repairs hold alone here still repairs slew, in two steps.
+# First the driver of each net past the slew limit less ECO_SLEW_MARGIN, and
+# each x1 or x2 buffer or inverter on a net longer than ECO_LONG_NET um, is
+# made larger one size at a time. A size is kept only where setup through the
+# driver and through the nets that feed it stays where it was, or at least at
+# ECO_SETUP_MARGIN. Sizing every long net's x1 driver at once cleared the
+# slew but cost 7.7 ps of setup at sign-off (run signoff-top-2). The long
+# nets are taken by length because the router's delay calculation reads far
+# less slew on them than sign-off does.
+proc pin_of {iterm} {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc worst_slew {net} {
+    set worst 0.0
     foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
+        set pin [pin_of $iterm]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc pin_slack {pin} {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        return 1e30
+    }
+    return $slack
+}
+proc feed_slack {inst} {
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {[get_property $pin slack_max] <= $::env(ECO_SLEW_SLACK)} {
-            return 0
+        set driver $iterm
+        if {[$iterm isInputSignal]} {
+            set driver [net_driver $net]
         }
-        if {[regexp $::env(ECO_SLEW_BLOCKS) [[[$iterm getInst] getMaster] getName]]} {
+        if {$driver ne "NULL" && [set pin [pin_of $driver]] ne ""} {
+            set worst [expr {min($worst, [pin_slack $pin])}]
+        }
+    }
+    return $worst
+}
+proc larger_masters {master} {
+    set pattern {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_\w+)$}
+    if {![regexp $pattern [$master getName] -> base size flag suffix]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set name [$other getName]
+            if {![regexp $pattern $name -> other_base other_size other_flag other_suffix] \
+                    || $other_base ne $base || $other_suffix ne $suffix || $other_size <= $size} {
+                continue
+            }
+            set usable 1
+            foreach banned $::env(DONT_USE_CELLS) {
+                if {[string match $banned $name]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                lappend found [list $other_size $other]
+            }
+        }
+    }
+    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+}
+proc size_for_slew {net threshold least} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$net isDoNotTouch]} {
+        return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        return 0
+    }
+    set original [$inst getMaster]
+    set floor [expr {min([feed_slack $inst], $::env(ECO_SETUP_MARGIN))}]
+    foreach master [larger_masters $original] {
+        set previous [$inst getMaster]
+        $inst swapMaster $master
+        if {[feed_slack $inst] < $floor} {
+            $inst swapMaster $previous
+            break
+        }
+        regexp {x(\d+)} [$master getName] -> size
+        if {$size >= $least && [worst_slew $net] <= $threshold} {
+            utl::info FLW 605 "[$inst getName] made [$master getName] for slew on [$net getName]"
             return 1
         }
-        return [expr {[get_property $pin slew_max] > $threshold}]
     }
+    $inst swapMaster $original
     return 0
+}
+
+# Then buffers go on the nets that are still past the limit, and on the nets
+# that the hardened blocks drive, whose drivers cannot be sized. Only nets
+# whose setup slack can pay for a buffer (ECO_SLEW_SLACK ps) are taken: the
+# same repair on the lanes' core outputs cost 80 ps of setup, and on the
+# SRAMs' outputs 45 ps. Every other net is held, so that the rest of the
+# routing stays as it is.
+proc slew_candidate {net threshold} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [set pin [pin_of $driver]] eq ""} {
+        return 0
+    }
+    if {[pin_slack $pin] <= $::env(ECO_SLEW_SLACK)} {
+        return 0
+    }
+    if {[regexp $::env(ECO_SLEW_BLOCKS) [[[$driver getInst] getMaster] getName]]} {
+        return 1
+    }
+    return [expr {[worst_slew $net] > $threshold}]
 }
 if {$round eq "func" && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPAIR)] \
         && $::env(ECO_BLOCK_SLEW_REPAIR)} {
     set threshold [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+    # Loads are read only where the driver's own slew is past half the limit
+    set over {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [set pin [pin_of $driver]] eq ""
+                || [get_property $pin slew_max] < $threshold / 2} {
+            continue
+        }
+        if {[worst_slew $net] > $threshold} {
+            lappend over $net
+        }
+    }
+    set sized 0
+    foreach net $over {
+        incr sized [size_for_slew $net $threshold 0]
+    }
+    set long {}
+    foreach driver [long_net_drivers $::env(ECO_LONG_NET)] {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $over} {
+                lappend long [$iterm getNet]
+            }
+        }
+    }
+    foreach net $long {
+        incr sized [size_for_slew $net $threshold 4]
+    }
+    utl::info FLW 606 "[llength $over] nets over [format %.0f $threshold] ps of slew and [llength $long] long nets with weak drivers, $sized sized"
+
     set held {}
     set free 0
     foreach net [$block getNets] {

@@ -122,14 +122,16 @@ export ECO_HOLD_MARGIN  = 5
 # Setup is mended on the paths that miss it by ECO_SETUP_MARGIN alone
 export ECO_PATH_SETUP_REPAIR = 1
 export ECO_SETUP_MARGIN = 15
-# Slew is still repaired on the nets that the lanes drive and on nets past
-# the kit's 320 ps less a fifth, where setup can pay for a buffer
+# Slew: the drivers of nets past the kit's 320 ps less a fifth, and x1 and x2
+# drivers of nets over ECO_LONG_NET um, are sized where setup allows it. Then
+# buffers go on the nets that the lanes drive and on nets still past the
+# limit, where setup can pay for them.
 export ECO_BLOCK_SLEW_REPAIR = 1
 export ECO_SLEW_BLOCKS  = ^gcr_lane
 export ECO_SLEW_SLACK   = 200
 export ECO_SLEW_LIMIT   = 320
 export ECO_SLEW_MARGIN  = 20
-export ECO_LONG_NET     = 150
+export ECO_LONG_NET     = 100
 
 # Final layout
 # The lanes' GDS is merged in. The SRAM views have no layout, so their cells
