@@ -327,22 +327,59 @@ if {$round eq "func" && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPA
     utl::info FLW 606 "[llength $over] nets over [format %.0f $threshold] ps of slew and [llength $long] long nets with weak drivers, $sized sized"
 
     set held {}
-    set free 0
+    set drivers {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
             continue
         }
         if {[slew_candidate $net $threshold]} {
-            incr free
+            set driver [net_driver $net]
+            lappend drivers $driver [pin_slack [pin_of $driver]]
             continue
         }
         $net setDoNotTouch 1
         lappend held $net
     }
-    utl::info FLW 603 "slew repair on $free nets, [llength $held] held"
+    utl::info FLW 603 "slew repair on [expr {[llength $drivers] / 2}] nets, [llength $held] held"
+    set existing {}
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] 1
+    }
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
     foreach net $held {
         $net setDoNotTouch 0
+    }
+
+    # Buffers are taken out again where they cost a driver's paths their
+    # setup, down from where it was or below ECO_SETUP_MARGIN. On lane 2's
+    # res_desc[19] the repair had strung ten buffers and cost 300 ps.
+    set undo {}
+    foreach {driver slack} $drivers {
+        if {[pin_slack [pin_of $driver]] >= min($slack, $::env(ECO_SETUP_MARGIN))} {
+            continue
+        }
+        set queue [list [$driver getNet]]
+        while {[llength $queue] > 0} {
+            set net [lindex $queue end]
+            set queue [lrange $queue 0 end-1]
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || [dict exists $existing [$inst getName]] \
+                        || ![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getName] in $undo} {
+                    continue
+                }
+                lappend undo [$inst getName]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {[llength $undo] > 0} {
+        utl::info FLW 607 "[llength $undo] slew buffers taken out again for setup"
+        remove_buffers {*}$undo
     }
 }
 if {$round ne "setup"} {
