@@ -34,4 +34,4 @@ lane-route-07,lane,final,21.8,0,14.5,0,0,5848,55.7,34934,328e846,50 fF on ring a
 top-route-07,top,final,-0.5,-0.5,,,0,,,86461,5fae750,2 um M8 and M9 straps at 6.25 um; lane M7 at 2.7 um; scan false paths by endpoint; ECO repairs the failing paths in two rounds; flow's own extraction
 signoff-lane-2,lane,signoff,21.8,0,14.5,0,0,5848,55.7,34934,328e846,lane-route-07 rebuilt from a clean folder; whole sign-off run passes
 signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 27 checks pass incl. ir 1.72%/2.25% and exceptions; setup -4.2 ps on two src_ready endpoints; 9 slew pins open
-top-route-08,top,final,0,0,13.1,,0,11624,,85316,e90c3e7,staging units held in front of their SRAMs in global placement; nets over 120 um buffered by length before the tree; ECO sizes slew-limited drivers where setup allows; slack and electrical pass at sign-off (worst slew 316 ps)
+top-route-08,top,final,0,0,13.1,,0,11621,,85294,1ae7e5b,staging units held in front of their SRAMs in global placement; nets over 120 um buffered by length before the tree; ECO sizes slew-limited drivers and keeps slew buffers only where setup allows; slack and electrical pass at sign-off (worst slew 316 ps)

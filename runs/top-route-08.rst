@@ -4,8 +4,9 @@ top-route-08: staging regions, long nets and a setup-aware slew ECO
 
 These runs take up the two misses of run ``signoff-top-2``: setup at SS on
 lane 3's ``src_ready`` handshake, and nine pins over the slew limit. The
-lane is that of run ``signoff-lane-2``. The final layout was built from a
-clean top folder by the committed flow and judged with
+lane is that of run ``signoff-lane-2``. The final layout was built by the
+committed flow, from a clean top folder up to detailed routing and from the
+routed database for the ECO and the final stage, and judged with
 ``signoff run signoff/gcr_top.toml --only slack,electrical``.
 
 Staging handshakes
@@ -46,14 +47,14 @@ signoff-top-2, 1     79.8          36.5          34.6          109.9         200
 signoff-top-2, 2     15.2          127.9         58.1          92.2          102.7         137.1
 signoff-top-2, 3     -4.8          26.8          45.0          108.8         139.2         120.7
 this run, 0          72.4          87.3          149.0         150.8         244.8         227.0
-this run, 1          71.0          26.4          29.0          100.6         171.2         115.6
-this run, 2          57.7          28.1          23.1          111.6         147.1         123.1
-this run, 3          47.6          66.7          128.1         63.2          216.1         162.8
+this run, 1          71.0          25.9          29.9          100.6         173.9         115.6
+this run, 2          57.9          29.2          26.8          111.0         147.2         124.3
+this run, 3          47.7          66.8          127.6         63.3          216.2         163.2
 ==================== ============= ============= ============= ============= ============= =============
 
-Every handshake meets the same cycle with at least 23 ps, so no placement
-limit was found. The worst register path at SS is now lane 2's
-``res_desc[19]`` into ``u_staging2.result_register[19]`` at +19.4 ps.
+Every handshake meets the same cycle with at least 25 ps, so no placement
+limit was found. The worst register path at SS is now at +23.2 ps, from the
+fabric's read data bridge into ``u_fabric.rd_data[142]``.
 
 Slew
 ====
@@ -79,6 +80,12 @@ wider wire, and global routing dropped the rule on 29 nets. It was taken out.
 On the final layout no pin is over the limit, but the worst one is on the
 same kind of net, lane 2's ``ring_out_data[35]`` at 316 ps against 320.
 
+The ECO's buffering of the nets that the lanes drive had strung ten buffers
+on lane 2's ``res_desc[19]``, which took the first round from -12.1 to
+-47.3 ps and left the repair to the third round. Buffers that bring a
+driver's paths below the slack they had before, or below the margin, are now
+taken out again (21 here), and the first round ends met.
+
 Figures
 =======
 
@@ -95,8 +102,8 @@ Hold, func and shift, TT        +17.7 ps          +22.0 ps
 Hold, func and shift, FF        +9.5 ps           +13.1 ps
 Pins over the slew limit, SS    9                 0
 Worst slew, SS                  357 ps            316 ps
-Cells                           86,461            85,316
-Cell area                       11,688 um2        11,624 um2
+Cells                           86,461            85,294
+Cell area                       11,688 um2        11,621 um2
 Hold buffers                    15,775            14,445
 Hold buffer area                11.1%             10.3%
 =============================== ================= ==================
