@@ -106,6 +106,7 @@ Cells                           86,461            85,294
 Cell area                       11,688 um2        11,621 um2
 Hold buffers                    15,775            14,445
 Hold buffer area                11.1%             10.3%
+Wire length (sign-off)          1.160 m           1.223 m
 =============================== ================= ==================
 
 The placed and routed setup figures are the router's own, with ideal clocks
@@ -115,7 +116,8 @@ figures count standard cells without taps and fill.
 Unchecked
 =========
 
-Only the slack and electrical checks were run. The two open rows of the
+Only the slack, electrical, placement and routing checks were run, and
+the last two pass. The two open rows of the
 pending list for the top's setup and slew now match nothing and fail the
 run until they are removed. The hold buffers stay over the 7% target. The
 lanes' ring outputs have 4 ps of slew in hand at SS, and the lane's new
