@@ -60,7 +60,15 @@ export SCAN_BLOCK_CLOCK  = clk_core
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 # Placement
+# Global placement holds each staging unit in a region in front of its SRAM's
+# pins, STAGING_REGION_REACH um wide and up to its lane, and the regions are
+# released before repair. Nets over MAX_WIRE_LENGTH um are buffered before
+# the tree.
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top/staging_regions.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/top/staging_release.tcl
+export STAGING_REGION_REACH = 30
+export MAX_WIRE_LENGTH = 120
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/release_reserve.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top/place_repair.tcl
 export REPORT_CORNER = WC
@@ -125,14 +133,16 @@ export ECO_HOLD_MARGIN  = 5
 # Setup is mended on the paths that miss it by ECO_SETUP_MARGIN alone
 export ECO_PATH_SETUP_REPAIR = 1
 export ECO_SETUP_MARGIN = 15
-# Slew is still repaired on the nets that the lanes drive and on nets past
-# the kit's 320 ps less a fifth, where setup can pay for a buffer
+# Slew: the drivers of nets past the kit's 320 ps less a fifth, and x1 and x2
+# drivers of nets over ECO_LONG_NET um, are sized where setup allows it. Then
+# buffers go on the nets that the lanes drive and on nets still past the
+# limit, where setup can pay for them.
 export ECO_BLOCK_SLEW_REPAIR = 1
 export ECO_SLEW_BLOCKS  = ^gcr_lane
 export ECO_SLEW_SLACK   = 200
 export ECO_SLEW_LIMIT   = 320
 export ECO_SLEW_MARGIN  = 20
-export ECO_LONG_NET     = 150
+export ECO_LONG_NET     = 100
 
 # Final layout
 # The lanes' GDS is merged in. The SRAM views have no layout, so their cells
