@@ -67,7 +67,7 @@ if {$round eq "setup"} {
 global_route -start_incremental
 # Sign-off's delay calculation read 0.44 ns of slew on a 110 um reset branch
 # driven by an INVx1, where the router's own estimate read 70 ps. Buffers and
-# inverters of size 1 or 2 that drive a net longer than ECO_LONG_NET um are
+# inverters of size 2 or less that drive a net longer than ECO_LONG_NET um are
 # therefore made size 4 before the repair.
 proc long_net_drivers {length} {
     set found {}
@@ -92,7 +92,7 @@ proc long_net_drivers {length} {
         set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
         if {[ord::dbu_to_microns $span] > $length \
-                && [regexp {^(INV|BUF)x[12]_(ASAP7_75t_\w+)$} [[$driver getMaster] getName]]} {
+                && [regexp {^(INV|BUF)x(p\d+|[12])_(ASAP7_75t_\w+)$} [[$driver getMaster] getName]]} {
             lappend found $driver
         }
     }
@@ -103,7 +103,7 @@ proc long_net_drivers {length} {
 set setup_repair [expr {![info exists ::env(ECO_SETUP_REPAIR)] || $::env(ECO_SETUP_REPAIR)}]
 if {$round eq "func" && $setup_repair} {
     foreach driver [long_net_drivers $::env(ECO_LONG_NET)] {
-        regexp {^(INV|BUF)x[12]_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind suffix
+        regexp {^(INV|BUF)x(?:p\d+|[12])_(ASAP7_75t_\w+)$} [[$driver getMaster] getName] -> kind suffix
         $driver swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
         utl::info FLW 602 "[$driver getName] made ${kind}x4 for its long net"
     }
@@ -218,17 +218,22 @@ proc feed_slack {inst} {
     }
     return $worst
 }
+# Drive strengths as numbers: x2 is 2, xp33 is 0.33
+proc drive_size {text} {
+    return [expr {[string index $text 0] eq "p" ? "0.[string range $text 1 end]" : $text}]
+}
 proc larger_masters {master} {
-    set pattern {^([A-Z0-9]+)x(\d+)(f?)_(ASAP7_75t_\w+)$}
+    set pattern {^([A-Z0-9]+)x(p?\d+)(f?)_(ASAP7_75t_\w+)$}
     if {![regexp $pattern [$master getName] -> base size flag suffix]} {
         return {}
     }
+    set size [drive_size $size]
     set found {}
     foreach lib [[ord::get_db] getLibs] {
         foreach other [$lib getMasters] {
             set name [$other getName]
             if {![regexp $pattern $name -> other_base other_size other_flag other_suffix] \
-                    || $other_base ne $base || $other_suffix ne $suffix || $other_size <= $size} {
+                    || $other_base ne $base || $other_suffix ne $suffix || [drive_size $other_size] <= $size} {
                 continue
             }
             set usable 1
@@ -238,11 +243,11 @@ proc larger_masters {master} {
                 }
             }
             if {$usable} {
-                lappend found [list $other_size $other]
+                lappend found [list [drive_size $other_size] $other]
             }
         }
     }
-    return [lmap pair [lsort -integer -index 0 $found] {lindex $pair 1}]
+    return [lmap pair [lsort -real -index 0 $found] {lindex $pair 1}]
 }
 proc size_for_slew {net threshold least} {
     set driver [net_driver $net]
