@@ -52,3 +52,20 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Reset pins are asynchronous also in shift: in scan mode they drive the resets directly, so they stay bounded.
 set_max_delay 5000 -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
+
+# Scan flip-flop data inputs
+# With scan_en held at 1 by the case analysis above, every scan flip-flop loads
+# its SI pin and none its D pin (the flat run of the top shows 1 on every SE
+# pin). The library still checks hold on D through arcs that no condition on
+# SE disables, so hold into D pins is false here, within a clock and between
+# clocks alike. Setup stays as the bound on the crossings.
+set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+set_false_path -hold -to $scan_data
+
+# Synchronizer first stages
+# Every path into a synchronizer's first stage comes from another clock or a
+# pin, and the stage samples it at any time by design, as in the functional
+# mode. No chain passes through these flip-flops, so shift observes none of
+# them, and the skew between the tester's clocks needs no hold padding here.
+set sync_inputs [get_pins -hierarchical {*.stage1$*/D}]
+set_false_path -hold -to $sync_inputs

@@ -88,9 +88,6 @@ export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 export BLOCK_CLOCK_INSERTION  = 260
 export BLOCK_CLOCK_EARLY      = 40
 export BLOCK_CLOCK_REACH      = 100
-# clk_fab at the top: about 130 ps more at its root, which keeps it under its
-# 380 ps insertion limit
-export CLOCK_ROOT_DELAY       = clk_fab BUFx4_ASAP7_75t_L 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \

@@ -1,9 +1,10 @@
 # Layout constraints for the top: the functional SDC with scan_en left free
-# and hold kept between the clocks
-# As in the lane, scan_en is released for hold repair on the shift paths and
-# scan_mode stays at 0 to keep the reset bypass off the data paths. In shift
-# the tester times the three clocks together, so the hold checks between them
-# that the functional SDC waives are kept here.
+# and hold kept between the clocks where shift needs it
+# The layout tools repair one mode, so scan_en is released to give the shift
+# paths their hold repair too. scan_mode stays at 0, because its reset bypass
+# would otherwise put the reset pins on every register's data path. The
+# functional SDC is read as it stands but for the hold waivers between the
+# clocks, since the tester times the three clocks together in shift.
 set constraints [open $::env(PROJECT_ROOT)/constraints/gcr_top.func.sdc]
 set kept {}
 foreach line [split [read $constraints] \n] {
@@ -15,3 +16,20 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 eval [join $kept \n]
 unset_case_analysis [get_ports scan_en]
+
+# Flip-flop data pins between clocks
+# A path from one clock into a flip-flop's D pin is a crossing in func, which
+# waives its hold. In shift a scan flip-flop loads SI instead, and the only
+# plain flip-flops that another clock reaches are synchronizer first stages,
+# whose input is asynchronous by design. Only SI pins, lockup latches and
+# resets keep hold checks between the clocks.
+foreach clock [all_clocks] {
+    set others {}
+    foreach other [all_clocks] {
+        if {[get_name $other] ne [get_name $clock]} {
+            lappend others $other
+        }
+    }
+    set data_pins [get_pins -of_objects [all_registers -clock $clock -cells -edge_triggered] -filter "lib_pin_name == D"]
+    set_false_path -hold -from $others -to $data_pins
+}
