@@ -69,3 +69,17 @@ set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clo
 set_max_delay 740 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# Scan data in functional mode
+# With scan_en held at 0 by the case analysis above, every scan flip-flop loads
+# its D input (the flat run of the top shows 0 on every SE pin), so no register
+# loads an SI pin, and the lockup latches feed only SI pins and scan outputs.
+# Setup into these pins within a clock is false. Their hold checks stay, since
+# shift needs the same ones, and a chain that changes clock keeps the crossing
+# bound above. The top and the flat run of the top with its lanes state this
+# exception in the same words.
+set scan_pins [concat \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] \
+    [get_pins -of_objects [get_cells -hierarchical scan_lockup_*] -filter "lib_pin_name == D"]]
+set_false_path -setup -from [get_clocks clk_core] -through $scan_pins -to [get_clocks clk_core]
+set_false_path -setup -from [get_clocks clk_ring] -through $scan_pins -to [get_clocks clk_ring]

@@ -71,15 +71,19 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Scan data into the lanes in functional mode. With scan_en held at 0 every scan
-# flip-flop loads its D input, so the lockup latches in front of the lanes' scan
-# inputs reach no register through them. The equivalence proof of each level
-# with scan_en at 0 against the RTL, which has no scan path, shows it. Shift
-# mode times these paths at its own period. The paths end at the lanes' pins,
-# so the exception names them as endpoints: given as a point to pass through,
-# the sign-off timer matched no path with it. Chains 0 and 1 enter each lane on
-# a clk_ring flip-flop and keep the crossing bound above instead.
-set_false_path -setup -to [get_pins {u_lane*/scan_in[2] u_lane*/scan_in[3] u_lane*/scan_in[4] u_lane*/scan_in[5] u_lane*/scan_in[6] u_lane*/scan_in[7]}]
-# The same holds for what leaves a lane's scan outputs: it reaches only the
-# lockup latch in front of the next scan input.
-set_false_path -setup -through [get_pins {u_lane*/scan_out[2] u_lane*/scan_out[3] u_lane*/scan_out[4] u_lane*/scan_out[5] u_lane*/scan_out[6] u_lane*/scan_out[7]}]
+# Scan data in functional mode
+# With scan_en held at 0 by the case analysis above, every scan flip-flop loads
+# its D input (the flat run shows 0 on every SE pin), so no register loads an
+# SI pin, and the lockup latches feed only SI pins and scan outputs. Setup into
+# these pins within a clock is false. Their hold checks stay, since shift needs
+# the same ones, and a chain that changes clock keeps the crossing bound above.
+# A lane read from its views shows its SI pins as its scan inputs; read flat
+# with the top, its own SI pins stand in the first list, and its scan inputs
+# are hierarchical pins, which the filter leaves out.
+set scan_pins [concat \
+    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] \
+    [get_pins -of_objects [get_cells -hierarchical scan_lockup_*] -filter "lib_pin_name == D"] \
+    [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]]
+set_false_path -setup -from [get_clocks clk_core] -through $scan_pins -to [get_clocks clk_core]
+set_false_path -setup -from [get_clocks clk_fab] -through $scan_pins -to [get_clocks clk_fab]
+set_false_path -setup -from [get_clocks clk_ring] -through $scan_pins -to [get_clocks clk_ring]
