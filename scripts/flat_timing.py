@@ -9,6 +9,8 @@ from pathlib import Path
 import target_checks
 
 MODES = ("func", "shift")
+# scan_en as each mode's case analysis holds it
+SCAN_ENABLE = {"func": "0", "shift": "1"}
 CORNERS = ("SS", "FF")
 PATHS_SHOWN = 5
 
@@ -18,20 +20,27 @@ def session_name(mode, corner):
 
 
 def read_summary(path):
-    """Slack lines and lane-boundary paths of one session; raises ValueError on anything else."""
+    """Slack, lane-boundary paths and scan lines of one session; raises ValueError on anything else."""
     slack = {}
     paths = {"setup": [], "hold": []}
+    scan = {}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "slack" and len(fields) == 4:
             slack[fields[1]] = (float(fields[2]), float(fields[3]))
         elif fields[0] == "path" and len(fields) == 5:
             paths[fields[1]].append((float(fields[2]), fields[3], fields[4]))
+        elif fields[0] == "enable" and len(fields) == 4:
+            scan["enable"] = (fields[1], int(fields[2]), int(fields[3]))
+        elif fields[0] == "scan_inputs" and len(fields) == 4:
+            scan["inputs"] = tuple(int(field) for field in fields[1:])
         else:
             raise ValueError(f"{path}: unexpected line {line!r}")
     if set(slack) != {"setup", "hold"}:
         raise ValueError(f"{path}: setup or hold slack missing")
-    return slack, paths
+    if set(scan) != {"enable", "inputs"}:
+        raise ValueError(f"{path}: scan enable or scan input counts missing")
+    return slack, paths, scan
 
 
 def main():
@@ -63,7 +72,8 @@ def main():
             return target_checks.run_sta("flat_timing.tcl", files, corner, stem.with_suffix(".log"),
                                          {"STA_OUTPUT": stem.with_suffix(".tsv").resolve(),
                                           "STA_REPORT": stem.with_suffix(".rpt").resolve(),
-                                          "STA_PATHS": args.paths})
+                                          "STA_PATHS": args.paths,
+                                          "STA_SCAN_ENABLE": SCAN_ENABLE[mode]})
 
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             for session, failure in zip(sessions, pool.map(run, sessions)):
@@ -76,10 +86,18 @@ def main():
             report.check("flat_timing", False, f"{label}: cannot run: {failures[(mode, corner)]}")
             continue
         try:
-            slack, paths = read_summary(folder / f"{session_name(mode, corner)}.tsv")
+            slack, paths, scan = read_summary(folder / f"{session_name(mode, corner)}.tsv")
         except (OSError, ValueError) as error:
             report.check("flat_timing", False, f"{label}: cannot run: {error}")
             continue
+
+        # The scan exceptions hold only where case analysis gives every SE pin the mode's scan_en
+        held, pins, matching = scan["enable"]
+        report.check("flat_timing", held == SCAN_ENABLE[mode] and pins > 0 and matching == pins,
+                     f"{label} scan_en {held} on {matching} of {pins} scan flip-flops' SE pins")
+        pin_count, setup_checked, hold_checked = scan["inputs"]
+        print(f"      {label} SI pins {pin_count}: {setup_checked} with a setup check, {hold_checked} with a hold check")
+
         for check in ("setup", "hold"):
             worst, total = slack[check]
             crossing = sorted(paths[check])

@@ -20,5 +20,31 @@ foreach {check min_max} {setup max hold min} {
     report_checks -path_delay $min_max -digits 1 >> [need STA_REPORT]
     report_checks -path_delay $min_max -through $crossing -digits 1 >> [need STA_REPORT]
 }
+
+# Scan flip-flops: the enable that case analysis gives each SE pin, and how
+# many SI pins have a setup and a hold check
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+set held [need STA_SCAN_ENABLE]
+set matching 0
+foreach pin $enables {
+    if {[sta::pin_sim_logic_value $pin] eq $held} {
+        incr matching
+    }
+}
+puts $output [join [list enable $held [llength $enables] $matching] "\t"]
+set setup_count 0
+set hold_count 0
+set scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
+foreach pin $scan_inputs {
+    # an unchecked pin reads as infinite slack
+    if {[get_property $pin slack_max] < 1e20} {
+        incr setup_count
+    }
+    if {[get_property $pin slack_min] < 1e20} {
+        incr hold_count
+    }
+}
+puts $output [join [list scan_inputs [llength $scan_inputs] $setup_count $hold_count] "\t"]
 close $output
 file rename -force [need STA_OUTPUT].part [need STA_OUTPUT]
