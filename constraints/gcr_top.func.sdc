@@ -74,16 +74,22 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Scan data in functional mode
 # With scan_en held at 0 by the case analysis above, every scan flip-flop loads
 # its D input (the flat run shows 0 on every SE pin), so no register loads an
-# SI pin, and the lockup latches feed only SI pins and scan outputs. Setup into
-# these pins within a clock is false. Their hold checks stay, since shift needs
-# the same ones, and a chain that changes clock keeps the crossing bound above.
-# A lane read from its views shows its SI pins as its scan inputs; read flat
-# with the top, its own SI pins stand in the first list, and its scan inputs
-# are hierarchical pins, which the filter leaves out.
-set scan_pins [concat \
-    [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SI"] \
-    [get_pins -of_objects [get_cells -hierarchical scan_lockup_*] -filter "lib_pin_name == D"] \
-    [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]]
-set_false_path -setup -from [get_clocks clk_core] -through $scan_pins -to [get_clocks clk_core]
-set_false_path -setup -from [get_clocks clk_fab] -through $scan_pins -to [get_clocks clk_fab]
-set_false_path -setup -from [get_clocks clk_ring] -through $scan_pins -to [get_clocks clk_ring]
+# SI pin, and the lockup latches, the only latches, feed only SI pins and scan
+# outputs. Setup within a clock into these pins is false. Their hold checks
+# stay, since shift needs the same ones, and a chain that changes clock keeps
+# the crossing bound above.
+proc scan_pins {clock} {
+    set flops [all_registers -clock $clock -cells -edge_triggered]
+    set latches [all_registers -clock $clock -cells -level_sensitive]
+    return [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"] \
+        [get_pins -quiet -of_objects $latches -filter "lib_pin_name == D"]]
+}
+set_false_path -setup -from [get_clocks clk_core] -to [scan_pins clk_core]
+set_false_path -setup -from [get_clocks clk_fab] -to [scan_pins clk_fab]
+set_false_path -setup -from [get_clocks clk_ring] -to [scan_pins clk_ring]
+# A lane read from its views shows its SI pins as its scan inputs, and the
+# lockup latches in front of them are clocked by clk_core. Read flat with the
+# top, a lane's scan inputs are hierarchical pins, which the filter leaves out,
+# and its own SI pins stand in the lines above.
+set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]
+set_false_path -setup -from [get_clocks clk_core] -through $lane_scan_inputs -to [get_clocks clk_core]

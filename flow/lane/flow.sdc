@@ -11,7 +11,7 @@ set constraints [open $::env(PROJECT_ROOT)/constraints/gcr_lane.func.sdc]
 set kept {}
 foreach line [split [read $constraints] \n] {
     if {[regexp {^set_false_path -hold -from \[get_clocks} $line]
-            || [regexp {^set_false_path -setup -from \[get_clocks \w+\] -through \$scan_pins} $line]} {
+            || [regexp {^set_false_path -setup -from \[get_clocks \w+\] -to \[scan_pins} $line]} {
         continue
     }
     lappend kept $line
