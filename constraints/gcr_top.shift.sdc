@@ -69,3 +69,14 @@ set_false_path -hold -to $scan_data
 # them, and the skew between the tester's clocks needs no hold padding here.
 set sync_inputs [get_pins -hierarchical {*.stage1$*/D}]
 set_false_path -hold -to $sync_inputs
+
+# Reset synchronizer stages
+# With scan_mode held at 1 each reset synchronizer passes its reset input
+# straight through, so its second stage reaches no asynchronous reset pin.
+# Synthesis builds that bypass with a consensus term, which case analysis
+# cannot close, so these paths are declared false. The flat run of the top
+# proves it: every such pin follows the reset ports alone, whichever value
+# the stages hold.
+set reset_stages [get_cells -hierarchical -filter "ref_name =~ DFF*" {*.stage2_n$*}]
+set reset_pins [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == RESETN || lib_pin_name == SETN"]
+set_false_path -from $reset_stages -to $reset_pins

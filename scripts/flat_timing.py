@@ -34,11 +34,13 @@ def read_summary(path):
             scan["enable"] = (fields[1], int(fields[2]), int(fields[3]))
         elif fields[0] == "scan_inputs" and len(fields) == 4:
             scan["inputs"] = tuple(int(field) for field in fields[1:])
+        elif fields[0] == "reset_bypass" and len(fields) == 4:
+            scan["bypass"] = tuple(int(field) for field in fields[1:])
         else:
             raise ValueError(f"{path}: unexpected line {line!r}")
     if set(slack) != {"setup", "hold"}:
         raise ValueError(f"{path}: setup or hold slack missing")
-    if set(scan) != {"enable", "inputs"}:
+    if not {"enable", "inputs"} <= set(scan):
         raise ValueError(f"{path}: scan enable or scan input counts missing")
     return slack, paths, scan
 
@@ -95,6 +97,14 @@ def main():
         held, pins, matching = scan["enable"]
         report.check("flat_timing", held == SCAN_ENABLE[mode] and pins > 0 and matching == pins,
                      f"{label} scan_en {held} on {matching} of {pins} scan flip-flops' SE pins")
+        if mode == "shift":
+            if "bypass" not in scan:
+                report.check("flat_timing", False, f"{label}: cannot run: no reset bypass line")
+            else:
+                stages, cases, proved = scan["bypass"]
+                report.check("flat_timing", stages > 0 and cases > 0 and proved == cases,
+                             f"{label} reset bypass: {proved} of {cases} cases of the pins that reset synchronizer stages reach follow the reset ports alone,"
+                             f" whatever {stages} synchronizer stages hold")
         pin_count, setup_checked, hold_checked = scan["inputs"]
         print(f"      {label} SI pins {pin_count}: {setup_checked} with a setup check, {hold_checked} with a hold check")
 

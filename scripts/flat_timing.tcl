@@ -46,5 +46,63 @@ foreach pin $scan_inputs {
     }
 }
 puts $output [join [list scan_inputs [llength $scan_inputs] $setup_count $hold_count] "\t"]
+
+# Reset bypass in shift: with scan_mode at 1 every asynchronous reset pin that
+# the reset synchronizers' second stages reach must follow the reset ports alone,
+# whatever the stages hold. Each pair of port and stage values is set by case
+# analysis and the pins' values compared, which proves the shift mode's false
+# paths from those stages.
+if {$held eq "1"} {
+    set ports [get_ports {rst_*_n}]
+    set stages [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ DFF*" {*.stage2_n$*}] \
+        -filter "direction == output"]
+
+    # asynchronous pins of the registers that the stages reach through logic
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set reached {}
+    set seen {}
+    set queue [get_nets -of_objects $stages]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set name [get_full_name $cell]
+            if {[dict exists $registers $name] || [string match fakeram* [get_property $cell ref_name]]} {
+                if {[get_property $pin lib_pin_name] in {RESETN SETN}} {
+                    lappend reached $pin
+                }
+            } elseif {![dict exists $seen $name]} {
+                dict set seen $name 1
+                lappend queue {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+
+    set values {}
+    foreach port_value {0 1} {
+        foreach stage_value {0 1} {
+            set_case_analysis $port_value $ports
+            set_case_analysis $stage_value $stages
+            dict set values $port_value $stage_value [lmap pin $reached {sta::pin_sim_logic_value $pin}]
+            unset_case_analysis $stages
+            unset_case_analysis $ports
+        }
+    }
+    set proved 0
+    foreach port_value {0 1} {
+        foreach pin $reached low [dict get $values $port_value 0] high [dict get $values $port_value 1] {
+            if {$low eq $high && $low in {0 1}} {
+                incr proved
+            } else {
+                puts "reset bypass: [get_full_name $pin] is $low and $high with the ports at $port_value"
+            }
+        }
+    }
+    puts $output [join [list reset_bypass [llength $stages] [expr {2 * [llength $reached]}] $proved] "\t"]
+}
 close $output
 file rename -force [need STA_OUTPUT].part [need STA_OUTPUT]
