@@ -629,6 +629,38 @@ flip-flops by scan flip-flops and stitches the chains by location. In
 the clock gates are held open by ``scan_en``. No chain ends on a synchronizer's
 first stage.
 
+Scan is timed in both modes on the same netlist, and the exceptions rest on
+the case analysis of ``scan_en``. In ``func`` it is 0, so every scan
+flip-flop loads its D input, no register loads an SI pin, and the lockup
+latches feed only SI pins and scan outputs. Setup within a clock into SI pins
+and lockup latches is false, in the same words at the lane, at the top (where
+a lane's scan inputs stand for its SI pins) and in the flat timing of the top
+with its lanes. A chain that changes clock keeps the 740 ps crossing bound,
+and every hold check stays. In ``shift`` ``scan_en`` is 1 and every scan
+flip-flop loads SI. The library still checks hold on D through arcs that no
+condition on SE disables, so hold into the scan flip-flops' D pins is false.
+Hold into a synchronizer's first stage is false in both modes, because its
+input is asynchronous by design and no chain passes through it. Every SI pin,
+lockup latch and scan output keeps its checks in ``shift``, and so does every
+path within a clock into a plain flip-flop.
+
+In ``shift`` the tester's clocks are timed together, and at the top the
+``clk_fab`` tree ends well before the ``clk_core`` tree (355 against 538 ps
+of insertion in run ``signoff-top-2``). Before the D pins were waived, hold
+repair padded every path from ``clk_fab`` into a ``clk_core`` scan flip-flop
+for that difference (8,070 buffers, 665 um2, half of the top's hold
+buffers), although none of them is loaded in either mode. The layout repairs
+both modes at once with ``scan_en`` free, so its constraints keep hold
+between clocks only into SI pins, lockup latches and resets. Hold buffers
+must stay under 7% of the standard-cell area at each level.
+
+With ``scan_mode`` at 1 a reset synchronizer passes its reset pin straight
+through, so the paths from its second stage to asynchronous reset pins are
+false in ``shift``. Synthesis builds the bypass with a consensus term that
+case analysis cannot close, so the constraints name these paths, and the
+flat timing proves them by setting the reset pins and the stages to every
+pair of values.
+
 RTL freeze
 ==========
 

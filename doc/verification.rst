@@ -339,6 +339,30 @@ to ``build/targets/flat``. On the routed top one session took five to seven
 minutes and 3.7 GB, and ``make flat-timing`` runs two side by side, in 15
 minutes for all four.
 
+The scan exceptions of both modes rest on the case analysis of ``scan_en``, so
+each session also reads the value that the timer gives the SE pin of every
+scan flip-flop, and a session misses unless all of them carry the mode's value
+(0 in ``func``, 1 in ``shift``). It counts the SI pins that keep a setup and a
+hold check, which shows any change of the exceptions. Note that the timer
+passes no rising edge through a clock gate whose test enable is held at 1, so
+in ``shift`` it leaves the registers behind the clock gates untimed (28,886 of
+46,746 SI pins keep a hold check on the top of run ``signoff-top-2``). The
+sign-off command times them. In ``shift`` each session also proves the false
+paths from the reset synchronizers' second stages: it finds the asynchronous
+reset pins that the stages reach through logic, sets the reset ports and the
+stages to each pair of values by case analysis, and misses unless every pin
+follows the ports alone.
+
+``hold_padding.py`` explains a hold-buffer share. It times a final layout with
+the level's layout constraints at FF, assigns each buffer named ``hold<N>`` to
+the worst hold path through it, and groups buffers and area by start clock,
+end clock and the kind of pin at the end (a scan flip-flop's D or SI, a latch,
+a synchronizer's first stage, an SRAM):
+
+.. code-block:: sh
+
+    python3 scripts/hold_padding.py --level top --lane-results LANE --top-results TOP
+
 Inputs that must fail
 ---------------------
 
@@ -378,8 +402,11 @@ Script               Input                                           Misses
 ``ir_split.py``      ``signoff``: reports of 0.42% and 2.7% on VDD   ``top_ir_drop`` 2.7%, ``ir_split`` 3.12%
 ``ir_split.py``      the same reports against the lane's real        ``lane_ir_drop``, the report was not made
                      ``6_final.def``                                 from that layout
-``flat_timing.py``   ``flat``: -3.4 ps of hold in ``func`` at FF, no ``flat_timing`` twice
-                     summary of ``shift`` at FF
+``flat_timing.py``   ``flat``: -3.4 ps of hold in ``func`` at FF,    ``flat_timing`` four times
+                     16 SE pins off 0 in ``func`` at SS, two reset
+                     pin cases that depend on a synchronizer stage
+                     in ``shift`` at SS, no summary of ``shift`` at
+                     FF
 ``flat_timing.py``   ``top_unextracted``: four lanes under a top     ``flat_timing`` in all four sessions, the
                      whose SPEF holds one net                        timer stopping on ``clk_core`` and
                                                                      ``ring_in_valid`` without parasitics
