@@ -57,26 +57,29 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_ring_n}]
 # With scan_en held at 1 by the case analysis above, every scan flip-flop loads
 # its SI pin and none its D pin (the flat run of the top shows 1 on every SE
 # pin). The library still checks hold on D through arcs that no condition on
-# SE disables, so hold into D pins is false here, within a clock and between
-# clocks alike. Setup stays as the bound on the crossings.
+# SE disables, so hold from registers into D pins is false here, within a
+# clock and between clocks alike. Setup stays as the bound on the crossings,
+# and the clocked ports keep their hold checks.
 set scan_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
-set_false_path -hold -to $scan_data
+set_false_path -hold -from [all_registers] -to $scan_data
 
 # Synchronizer first stages
-# Every path into a synchronizer's first stage comes from another clock or a
-# pin, and the stage samples it at any time by design, as in the functional
-# mode. No chain passes through these flip-flops, so shift observes none of
-# them, and the skew between the tester's clocks needs no hold padding here.
+# Every path from a register into a synchronizer's first stage comes from
+# another clock, and the stage samples it at any time by design, as in the
+# functional mode. No chain passes through these flip-flops, so shift
+# observes none of them, and the skew between the tester's clocks needs no
+# hold padding here.
 set sync_inputs [get_pins -hierarchical {*.stage1$*/D}]
-set_false_path -hold -to $sync_inputs
+set_false_path -hold -from [all_registers] -to $sync_inputs
 
 # Reset synchronizer stages
 # With scan_mode held at 1 each reset synchronizer passes its reset input
 # straight through, so its second stage reaches no asynchronous reset pin.
 # Synthesis builds that bypass with a consensus term, which case analysis
-# cannot close, so these paths are declared false. The flat run of the top
-# proves it: every such pin follows the reset ports alone, whichever value
-# the stages hold.
+# cannot close, so removal on these paths is declared false, and recovery
+# stays as the bound on the crossings. The flat run of the top proves it:
+# every such pin follows the reset ports alone, whichever value the stages
+# hold.
 set reset_stages [get_cells -hierarchical -filter "ref_name =~ DFF*" {*.stage2_n$*}]
 set reset_pins [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == RESETN || lib_pin_name == SETN"]
-set_false_path -from $reset_stages -to $reset_pins
+set_false_path -hold -from $reset_stages -to $reset_pins
