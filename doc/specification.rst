@@ -655,11 +655,13 @@ between clocks only into SI pins, lockup latches and resets. Hold buffers
 must stay under 7% of the standard-cell area at each level.
 
 With ``scan_mode`` at 1 a reset synchronizer passes its reset pin straight
-through, so the paths from its second stage to asynchronous reset pins are
-false in ``shift``. Synthesis builds the bypass with a consensus term that
-case analysis cannot close, so the constraints name these paths, and the
-flat timing proves them by setting the reset pins and the stages to every
-pair of values.
+through, so removal on the paths from its second stage to asynchronous reset
+pins is false in ``shift``, while recovery bounds them. Synthesis builds the
+bypass with a consensus term that case analysis cannot close, so the
+constraints name these paths, and the flat timing proves them by setting the
+reset pins and the stages to every pair of values. Hold into scan D pins and
+synchronizer first stages is waived only from registers, so clocked ports
+keep their hold checks.
 
 RTL freeze
 ==========

@@ -34,3 +34,5 @@ lane-route-07,lane,final,21.8,0,14.5,0,0,5848,55.7,34934,328e846,50 fF on ring a
 top-route-07,top,final,-0.5,-0.5,,,0,,,86461,5fae750,2 um M8 and M9 straps at 6.25 um; lane M7 at 2.7 um; scan false paths by endpoint; ECO repairs the failing paths in two rounds; flow's own extraction
 signoff-lane-2,lane,signoff,21.8,0,14.5,0,0,5848,55.7,34934,328e846,lane-route-07 rebuilt from a clean folder; whole sign-off run passes
 signoff-top-2,top,signoff,-4.2,-5.0,9.5,,0,11688,,86461,5fae750,whole top run: 27 checks pass incl. ir 1.72%/2.25% and exceptions; setup -4.2 ps on two src_ready endpoints; 9 slew pins open
+top-route-08,lane,final,43.6,0,14.2,,,5900,,34396,38f1cef,scan exceptions by mode; hold buffers 2293 (3.25%); partial sign-off slack at SS and FF
+top-route-08,top,final,,,,,,11258,,,f70a1a7,shift waives scan D and synchronizer inputs; clk_fab root delay removed; hold buffers 6157 (4.30%); flat timing met in both modes
