@@ -71,15 +71,25 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Scan data into the lanes in functional mode. With scan_en held at 0 every scan
-# flip-flop loads its D input, so the lockup latches in front of the lanes' scan
-# inputs reach no register through them. The equivalence proof of each level
-# with scan_en at 0 against the RTL, which has no scan path, shows it. Shift
-# mode times these paths at its own period. The paths end at the lanes' pins,
-# so the exception names them as endpoints: given as a point to pass through,
-# the sign-off timer matched no path with it. Chains 0 and 1 enter each lane on
-# a clk_ring flip-flop and keep the crossing bound above instead.
-set_false_path -setup -to [get_pins {u_lane*/scan_in[2] u_lane*/scan_in[3] u_lane*/scan_in[4] u_lane*/scan_in[5] u_lane*/scan_in[6] u_lane*/scan_in[7]}]
-# The same holds for what leaves a lane's scan outputs: it reaches only the
-# lockup latch in front of the next scan input.
-set_false_path -setup -through [get_pins {u_lane*/scan_out[2] u_lane*/scan_out[3] u_lane*/scan_out[4] u_lane*/scan_out[5] u_lane*/scan_out[6] u_lane*/scan_out[7]}]
+# Scan data in functional mode
+# With scan_en held at 0 by the case analysis above, every scan flip-flop loads
+# its D input (the flat run shows 0 on every SE pin), so no register loads an
+# SI pin, and the lockup latches, the only latches, feed only SI pins and scan
+# outputs. Setup within a clock into these pins is false. Their hold checks
+# stay, since shift needs the same ones, and a chain that changes clock keeps
+# the crossing bound above.
+proc scan_pins {clock} {
+    set flops [all_registers -clock $clock -cells -edge_triggered]
+    set latches [all_registers -clock $clock -cells -level_sensitive]
+    return [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"] \
+        [get_pins -quiet -of_objects $latches -filter "lib_pin_name == D"]]
+}
+set_false_path -setup -from [get_clocks clk_core] -to [scan_pins clk_core]
+set_false_path -setup -from [get_clocks clk_fab] -to [scan_pins clk_fab]
+set_false_path -setup -from [get_clocks clk_ring] -to [scan_pins clk_ring]
+# A lane read from its views shows its SI pins as its scan inputs, and the
+# lockup latches in front of them are clocked by clk_core. Read flat with the
+# top, a lane's scan inputs are hierarchical pins, which the filter leaves out,
+# and its own SI pins stand in the lines above.
+set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]
+set_false_path -setup -from [get_clocks clk_core] -through $lane_scan_inputs -to [get_clocks clk_core]

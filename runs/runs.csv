@@ -40,3 +40,5 @@ signoff-lane-3,lane,signoff,40.6,0,14.3,0,0,5840,66.1,34944,ddcb8ce,lane-route-0
 lane-cts-02,lane,final,19.9,0,13.6,,,,,,0f94b0c,SRAM clock chains hung by arrival; undeclared SRAMs within 9.4 ps of the mean register; head banks -44.7/-46.0 ps; sign-off slack and electrical only
 top-cts-02,top,final,0,0,4.6,,,,,85109,0f94b0c,SRAM chains by arrival; lane clk_ring pins 50-67 ps after clk_core; flat shift hold +4.4 ps; two SRAMs at +17.7/+21.7 ps; m_axi_arready port buffer lost; sign-off slack and electrical only
 top-route-08,top,final,0,0,13.1,,0,11621,,85294,1ae7e5b,staging units held in front of their SRAMs in global placement; nets over 120 um buffered by length before the tree; ECO sizes slew-limited drivers and keeps slew buffers only where setup allows; slack and electrical pass at sign-off (worst slew 316 ps)
+top-route-09,lane,final,43.6,0,14.2,,,5900,,34396,38f1cef,scan exceptions by mode; hold buffers 2293 (3.25%); partial sign-off slack at SS and FF
+top-route-09,top,final,,,,,,11258,,,f70a1a7,shift waives scan D and synchronizer inputs; clk_fab root delay removed; hold buffers 6157 (4.30%); flat timing met in both modes

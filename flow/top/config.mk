@@ -107,9 +107,6 @@ export BLOCK_CLOCK_REACH      = 140
 # Each lane's clk_ring pin is aimed BLOCK_PAIRED_LAG ps after its clk_core pin
 export BLOCK_PAIRED_CLOCKS    = clk_ring
 export BLOCK_PAIRED_LAG       = 10
-# clk_fab at the top: about 130 ps more at its root, which keeps it under its
-# 380 ps insertion limit
-export CLOCK_ROOT_DELAY       = clk_fab BUFx4_ASAP7_75t_L 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
