@@ -74,15 +74,19 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # With scan_en held at 0 by the case analysis above, every scan flip-flop loads
 # its D input (the flat run of the top shows 0 on every SE pin), so no register
 # loads an SI pin, and the lockup latches, the only latches, feed only SI pins
-# and scan outputs. Setup within a clock into these pins is false. Their hold
-# checks stay, since shift needs the same ones, and a chain that changes clock
-# keeps the crossing bound above. The top and the flat run of the top with its
-# lanes state this exception in the same words.
+# and scan outputs. Setup from the registers of a clock into these pins of
+# the same clock is false. The paths start at the registers rather than at the
+# clock, so that the scan ports keep their budgets, and because the sign-off
+# timer's pulse-width search slowed tenfold on exceptions that start from a
+# clock and end at every SI pin. Their hold checks stay, since shift needs the
+# same ones, and a chain that changes clock keeps the crossing bound above.
+# The top and the flat run of the top with its lanes state this exception in
+# the same words.
 proc scan_pins {clock} {
     set flops [all_registers -clock $clock -cells -edge_triggered]
     set latches [all_registers -clock $clock -cells -level_sensitive]
     return [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"] \
         [get_pins -quiet -of_objects $latches -filter "lib_pin_name == D"]]
 }
-set_false_path -setup -from [get_clocks clk_core] -to [scan_pins clk_core]
-set_false_path -setup -from [get_clocks clk_ring] -to [scan_pins clk_ring]
+set_false_path -setup -from [all_registers -clock clk_core -cells] -to [scan_pins clk_core]
+set_false_path -setup -from [all_registers -clock clk_ring -cells] -to [scan_pins clk_ring]

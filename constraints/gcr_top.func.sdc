@@ -75,21 +75,29 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # With scan_en held at 0 by the case analysis above, every scan flip-flop loads
 # its D input (the flat run shows 0 on every SE pin), so no register loads an
 # SI pin, and the lockup latches, the only latches, feed only SI pins and scan
-# outputs. Setup within a clock into these pins is false. Their hold checks
-# stay, since shift needs the same ones, and a chain that changes clock keeps
-# the crossing bound above.
+# outputs. Setup from the registers of a clock into these pins of the same
+# clock is false. The paths start at the registers rather than at the clock,
+# so that the scan ports keep their budgets, and because the sign-off timer's
+# pulse-width search slowed tenfold on exceptions that start from a clock and
+# end at every SI pin. Their hold checks stay, since shift needs the same
+# ones, and a chain that changes clock keeps the crossing bound above.
 proc scan_pins {clock} {
     set flops [all_registers -clock $clock -cells -edge_triggered]
     set latches [all_registers -clock $clock -cells -level_sensitive]
     return [concat [get_pins -quiet -of_objects $flops -filter "lib_pin_name == SI"] \
         [get_pins -quiet -of_objects $latches -filter "lib_pin_name == D"]]
 }
-set_false_path -setup -from [get_clocks clk_core] -to [scan_pins clk_core]
-set_false_path -setup -from [get_clocks clk_fab] -to [scan_pins clk_fab]
-set_false_path -setup -from [get_clocks clk_ring] -to [scan_pins clk_ring]
-# A lane read from its views shows its SI pins as its scan inputs, and the
-# lockup latches in front of them are clocked by clk_core. Read flat with the
-# top, a lane's scan inputs are hierarchical pins, which the filter leaves out,
-# and its own SI pins stand in the lines above.
-set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]
-set_false_path -setup -from [get_clocks clk_core] -through $lane_scan_inputs -to [get_clocks clk_core]
+set_false_path -setup -from [all_registers -clock clk_core -cells] -to [scan_pins clk_core]
+set_false_path -setup -from [all_registers -clock clk_fab -cells] -to [scan_pins clk_fab]
+set_false_path -setup -from [all_registers -clock clk_ring -cells] -to [scan_pins clk_ring]
+# A lane read from its views shows its SI pins as its scan inputs, which are
+# then the paths' endpoints, and the lockup latches in front of them are
+# clocked by clk_core. Chains 2 to 7 enter a lane on clk_core flip-flops, and
+# chains 0 and 1 on clk_ring ones, whose inputs keep the crossing bound. Read
+# flat with the top, a lane's scan inputs are hierarchical pins, which the
+# filter leaves out, and its own SI pins stand in the lines above.
+set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" \
+    [lmap chain {2 3 4 5 6 7} {string cat "u_lane*/scan_in\[" $chain "\]"}]]
+if {[llength $lane_scan_inputs] > 0} {
+    set_false_path -setup -from [all_registers -clock clk_core -cells] -to $lane_scan_inputs
+}
