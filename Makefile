@@ -57,15 +57,17 @@ ci-function:
 ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract
 ci-flow: top-place top-cts top-route top-eco top-final
 
+# Each level's last netlist is written once, before the checks that share it
+# start side by side.
 ci-levels:
-	$(MAKE) lane-place lane-cts lane-route lane-eco lane-final lane-abstract
+	$(MAKE) lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-netlist
 	$(SIDE_BY_SIDE) ci-lane-checks ci-top
 
 ci-lane-checks:
 	$(SIDE_BY_SIDE) ci-lane-early ci-layout ci-lane-equiv ci-lane-scan ci-lane-reset
 
 ci-top:
-	$(MAKE) top-place top-cts top-route top-eco top-final
+	$(MAKE) top-place top-cts top-route top-eco top-final top-netlist
 	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset
 
 ci-early: ci-lane-early ci-top-early
@@ -107,12 +109,15 @@ ci-top-reset:
 # each level (lane first), then the project's own checks. Every step runs;
 # the target fails at the end if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
+# SIGNOFF_FLAGS="--release --record" makes it a release run, which also
+# writes the figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) lane-clean top-clean
 	$(MAKE) ci-flow
 	status=0; \
-	signoff run signoff/gcr_lane.toml --out $(SIGNOFF_OUT)/gcr_lane || status=1; \
-	signoff run signoff/gcr_top.toml --out $(SIGNOFF_OUT)/gcr_top || status=1; \
+	signoff run signoff/gcr_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_lane || status=1; \
+	signoff run signoff/gcr_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_top || status=1; \
 	$(MAKE) -k check-floorplan ci-checks own-targets || status=1; \
 	exit $$status
 
