@@ -58,16 +58,19 @@ ci-flow: lane-place lane-cts lane-route lane-eco lane-final lane-abstract
 ci-flow: top-place top-cts top-route top-eco top-final
 
 # Each level's last netlist is written once, before the checks that share it
-# start side by side.
+# start side by side, by a make of its own, which finds the databases that
+# the flow has just written.
 ci-levels:
-	$(MAKE) lane-place lane-cts lane-route lane-eco lane-final lane-abstract lane-netlist
+	$(MAKE) lane-place lane-cts lane-route lane-eco lane-final lane-abstract
+	$(MAKE) lane-netlist
 	$(SIDE_BY_SIDE) ci-lane-checks ci-top
 
 ci-lane-checks:
 	$(SIDE_BY_SIDE) ci-lane-early ci-layout ci-lane-equiv ci-lane-scan ci-lane-reset
 
 ci-top:
-	$(MAKE) top-place top-cts top-route top-eco top-final top-netlist
+	$(MAKE) top-place top-cts top-route top-eco top-final
+	$(MAKE) top-netlist
 	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset
 
 ci-early: ci-lane-early ci-top-early
@@ -109,8 +112,8 @@ ci-top-reset:
 # each level (lane first), then the project's own checks. Every step runs;
 # the target fails at the end if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-# SIGNOFF_FLAGS="--release --record" makes it a release run, which also
-# writes the figures into runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv, which a
+# release run (signoff run --release) then compares with.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) lane-clean top-clean
