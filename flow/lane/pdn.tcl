@@ -10,12 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M6
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps stand at half the M6 pitch, because the thin M1 and M2 rails
-# carry current only a few um. At 5.4 um a strap fell into the keep-out beside
-# the west pair's back edge, and the rows that start there dropped 0.62% at a
-# clock buffer. The offset keeps every strap 0.07 um or more from the SRAM
-# grids' straps over the columns.
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.81
+# The M5 straps stand at a quarter of the M6 pitch, because the thin M1 and
+# M2 rails carry current only a few um. At 2.7 um the 66% lane dropped 0.514%
+# on VSS at a clock buffer in the west channel (0.5% allowed); at 1.35 um the
+# worst drop is 0.34%, at a history bank. At 5.4 um a strap fell into the
+# keep-out beside the west pair's back edge. The offset keeps the straps of
+# the 2.7 um grid where they were, 0.07 um or more from the SRAM grids' straps.
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.46
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
