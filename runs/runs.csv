@@ -42,3 +42,5 @@ top-cts-02,top,final,0,0,4.6,,,,,85109,0f94b0c,SRAM chains by arrival; lane clk_
 top-route-08,top,final,0,0,13.1,,0,11621,,85294,1ae7e5b,staging units held in front of their SRAMs in global placement; nets over 120 um buffered by length before the tree; ECO sizes slew-limited drivers and keeps slew buffers only where setup allows; slack and electrical pass at sign-off (worst slew 316 ps)
 top-route-09,lane,final,43.6,0,14.2,,,5900,,34396,38f1cef,scan exceptions by mode; hold buffers 2293 (3.25%); partial sign-off slack at SS and FF
 top-route-09,top,final,,,,,,11258,,,f70a1a7,shift waives scan D and synchronizer inputs; clk_fab root delay removed; hold buffers 6157 (4.30%); flat timing met in both modes
+signoff-lane-4,lane,signoff,22.9,0,10.5,0,0,5762,66.1,34030,1b1b45a,clean checkout with make signoff: every check passes; M5 straps at 1.35 um (ir 0.32%/0.34%; 0.514% on VSS at 2.7 um); die 23097 of 23400 um2
+signoff-top-3,top,signoff,34.5,0,11.7,,0,11430,,,1b1b45a,clean checkout with make signoff: setup and hold met; electrical fails on 14 slew pins at SS and the m_axi_arready port buffer; ir 2.11%/1.89%; report.json lost to a full disk, drc not reported
