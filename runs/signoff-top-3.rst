@@ -46,8 +46,11 @@ Own checks on this layout: hold buffers 3.37% of the top's cell area (10.74%
 in run ``signoff-top-2``), SLVT 12.8%, insertion clk_core 513.6 ps, clk_fab
 214.1 ps, clk_ring 378.4 ps, skew across the hierarchy 56.9 ps (clk_core) and
 43.7 ps (clk_ring), every top SRAM within 15 ps of its registers, eight chains
-of 1,663 to 1,664 flops. The IR split check could not run without the run's
-report.
+of 1,663 to 1,664 flops. Flat timing of the top with its lanes passes in
+both modes (functional setup met at SS, worst path +17.8 ps, hold +10.3 ps at
+FF; shift hold +12.6 ps at FF), with ``scan_en`` at the mode's value on all
+46,746 SE pins and 29,006 SI pins checked for hold in shift. The IR split
+check could not run without the run's report.
 
 =============================== ============== ==============
 Figure                          signoff-top-2  signoff-top-3
