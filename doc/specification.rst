@@ -648,6 +648,17 @@ column, and the decode table and histogram stacked under the other, at the
 west side of that column facing the east channel, next to the decoder,
 expander, encoder and the lane's pins.
 
+The ring and scan outputs leave the lane on its east edge in the lowest 20 um
+above the encode table (89.4 to 108.2 um from the south edge), and the ring
+and scan inputs enter on the west edge between 3.4 and 8.9 um. At the top
+each such net runs down the 8.64 um channel between two lanes, which has no
+rows for a buffer, so the lane's port buffers of those outputs stand beside
+their pins as BUFx6f and drive the channel on their own. With the buffers
+beside the ring registers near the south edge, each ring output first ran
+135 um inside the lane, and the top read up to 425 ps of slew at the lane
+pins against 320 (run ``signoff-top-3``). The longest channel net, about
+110 um, stays under the top's 120 um limit for buffering by length.
+
 Lanes route signals on M1 to M6 and the top on M1 to M7; M8 and M9 carry power.
 The static drop limit of 3% of the supply is split into 0.5% inside the lane
 and 2.5% at the top. For the drop analysis each 128x64, 256x32 or 256x64 macro

@@ -2,25 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Driver of a net, or NULL
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# Net on the single input of a buffer, or NULL
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
+source $::env(FLOW_DIR)/common/net_helpers.tcl
 
 # New placed buffer from a clock net onto a new clock net, which it returns
 proc clock_buffer {master inst_name net_name x y feed} {

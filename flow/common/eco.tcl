@@ -7,6 +7,7 @@
 # A third round, where a level asks for it, mends functional setup on the
 # paths that the shift round's hold buffers made too slow, on those paths alone.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/common/net_helpers.tcl
 set round $::env(ECO_ROUND)
 if {$round eq "func"} {
     load_design 5_2_route.odb 5_1_grt.sdc
@@ -65,6 +66,13 @@ if {$round eq "setup"} {
     remove_fillers
 }
 global_route -start_incremental
+
+# SRAM clock pins against the extracted tree, before any repair reads them
+if {$round eq "func" && [info exists ::env(ECO_SRAM_CLOCK_WINDOW)]} {
+    source $::env(FLOW_DIR)/common/sram_clock_trim.tcl
+    trim_sram_clocks $::env(ECO_SRAM_CLOCK_WINDOW)
+}
+
 # Sign-off's delay calculation read 0.44 ns of slew on a 110 um reset branch
 # driven by an INVx1, where the router's own estimate read 70 ps. Buffers and
 # inverters of size 2 or less that drive a net longer than ECO_LONG_NET um are
@@ -186,14 +194,6 @@ proc worst_slew {net} {
     }
     return $worst
 }
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
 proc pin_slack {pin} {
     set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} {
@@ -283,6 +283,15 @@ proc size_for_slew {net threshold least} {
 # same repair on the lanes' core outputs cost 80 ps of setup, and on the
 # SRAMs' outputs 45 ps. Every other net is held, so that the rest of the
 # routing stays as it is.
+# The slew repair runs in the functional round, and in the rounds named in
+# ECO_SLEW_ROUNDS as well: routing laid one repair buffer's 77 um net round
+# the middle page buffers in 236 um, and its load read 354 ps, which only a
+# later round reads from the routed wires (run top-route-10).
+set slew_rounds func
+set detoured {}
+if {[info exists ::env(ECO_SLEW_ROUNDS)]} {
+    set slew_rounds $::env(ECO_SLEW_ROUNDS)
+}
 proc slew_candidate {net threshold} {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [set pin [pin_of $driver]] eq ""} {
@@ -296,23 +305,36 @@ proc slew_candidate {net threshold} {
     }
     return [expr {[worst_slew $net] > $threshold}]
 }
-if {$round eq "func" && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPAIR)] \
+if {$round in $slew_rounds && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPAIR)] \
         && $::env(ECO_BLOCK_SLEW_REPAIR)} {
     set threshold [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
-    # Loads are read only where the driver's own slew is past half the limit
+    # Loads are read only where the driver's own slew is past half the limit,
+    # or where the routed wire is longer than ECO_LONG_NET um: a BUFx12f read
+    # 37 ps at its pin and 381 ps at the end of its 236 um wire.
     set over {}
+    set read_slews {}
+    set long_wire [ord::microns_to_dbu $::env(ECO_LONG_NET)]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
             continue
         }
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [set pin [pin_of $driver]] eq ""
-                || [get_property $pin slew_max] < $threshold / 2} {
+        if {$driver eq "NULL" || [set pin [pin_of $driver]] eq ""} {
             continue
         }
-        if {[worst_slew $net] > $threshold} {
+        set wire [$net getWire]
+        if {[get_property $pin slew_max] < $threshold / 2
+                && ($wire eq "NULL" || [$wire getLength] < $long_wire)} {
+            continue
+        }
+        set slew [worst_slew $net]
+        lappend read_slews [list $slew [$net getName]]
+        if {$slew > $threshold} {
             lappend over $net
         }
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $read_slews] 0 4] {
+        utl::info FLW 608 [format "slew %.1f ps on %s" {*}$entry]
     }
     set sized 0
     foreach net $over {
@@ -330,6 +352,31 @@ if {$round eq "func" && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPA
         incr sized [size_for_slew $net $threshold 4]
     }
     utl::info FLW 606 "[llength $over] nets over [format %.0f $threshold] ps of slew and [llength $long] long nets with weak drivers, $sized sized"
+
+    # A net over the limit whose routed wire is more than twice the half
+    # perimeter of its pins took a detour, and is routed again at the end of
+    # the round: a repair buffer's net of 77 um between two SRAMs was routed
+    # in 236 um round the middle page buffers.
+    foreach net $over {
+        set wire [$net getWire]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {$wire eq "NULL" || [llength $xs] < 2} {
+            continue
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[$wire getLength] > 2 * max($span, 1)} {
+            lappend detoured [$net getName]
+            utl::info FLW 609 [format "%s: %.1f um routed over pins %.1f um apart, routed again" \
+                [$net getName] [ord::dbu_to_microns [$wire getLength]] [ord::dbu_to_microns $span]]
+        }
+    }
 
     set held {}
     set drivers {}
@@ -391,6 +438,10 @@ if {$round ne "setup"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
+# Every signal port keeps a buffer of its own through the repairs
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+mend_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_CONSTANTS)
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
@@ -410,6 +461,9 @@ foreach inst $locked {
 
 # Wires of nets whose pins changed or moved are routed again
 set touched {}
+foreach name $detoured {
+    dict set touched $name 1
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne \

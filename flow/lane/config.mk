@@ -67,6 +67,15 @@ export SCAN_LOCKUP_CELL  = DLLx1_ASAP7_75t_L
 export SCAN_EXCLUDE      = \.stage[12]\$$
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
+# Port buffers: a port that loses its own buffer in a repair gets one again
+# (after placement and in each ECO round); scan_mode is held constant.
+export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_SL
+export PORT_BUFFER_CONSTANTS = scan_mode
+# The ring and scan outputs' buffers stand beside their east pins, sized to
+# drive the top's channel to the next lane on their own.
+export PORT_BUFFERS_AT_PINS    = ring_out_valid ring_out_data* scan_out*
+export PORT_BUFFER_AT_PIN_CELL = BUFx6f_ASAP7_75t_R
+
 # Placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lane/place_resets.tcl
@@ -128,6 +137,11 @@ export ECO_HOLD_MARGIN  = 5
 export ECO_SETUP_MARGIN = 40
 export ECO_SLEW_MARGIN  = 30
 export ECO_LONG_NET     = 80
+# SRAM clock pins more than ECO_SRAM_CLOCK_WINDOW ps off their aim in the
+# extracted tree are trimmed by resizing their own chain's buffers
+export ECO_SRAM_CLOCK_WINDOW  = 5
+export ECO_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Final layout
 # The SRAM views have no layout, so their cells stay empty in the GDS.

@@ -19,10 +19,14 @@ place_edge_pins {clk_ring rst_ring_n ring_in_valid ring_in_data* scan_en scan_mo
 
 set history_height [ord::dbu_to_microns [[[macro_matching fakeram7_128x64 {history_h1_b0}] getMaster] getHeight]]
 set encode_height [ord::dbu_to_microns [[[macro_matching fakeram_256x128 {.}] getMaster] getHeight]]
+# At the top each of these nets runs down the channel between two lanes to
+# the next lane's west pins near its south edge, and the channel has no rows
+# for a buffer. The pins keep to the lowest 20 um above the encode table, so
+# that the longest of those nets stays under the top's 120 um wire limit.
 set east_from [expr {$core_bottom + $encode_height + $keepout_y + 2}]
 set east_to [expr {$core_top - 4 * $history_height - $keepout_y - 2}]
 place_edge_pins {ring_out_valid ring_out_data* scan_out*} east $::env(PIN_LAYER_HORIZONTAL) \
-    $east_from [expr {min($east_to, $east_from + 40)}]
+    $east_from [expr {min($east_to, $east_from + 20)}]
 
 # South: results, clock and reset, source words, destination words, from west to
 # east, ending short of the decode table column

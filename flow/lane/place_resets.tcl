@@ -64,5 +64,11 @@ foreach port $::env(RESET_PORTS) {
         ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
 
+# Port buffers: any lost in timing-driven placement put back, and the ring
+# and scan outputs' buffers beside their east pins
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+mend_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_CONSTANTS)
+buffers_at_pins $::env(PORT_BUFFERS_AT_PINS) $::env(PORT_BUFFER_AT_PIN_CELL)
+
 # Loop gates to their SRAM pin edges
 source $::env(FLOW_DIR)/lane/place_loops.tcl

@@ -59,6 +59,11 @@ export SCAN_BLOCKS       = u_lane0 u_lane1 u_lane2 u_lane3
 export SCAN_BLOCK_CLOCK  = clk_core
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
+# Port buffers: a port that loses its own buffer in a repair gets one again
+# (after placement and in each ECO round); scan_mode is held constant.
+export PORT_BUFFER_CELL      = BUFx3_ASAP7_75t_SL
+export PORT_BUFFER_CONSTANTS = scan_mode
+
 # Placement
 # Global placement holds each staging unit in a region in front of its SRAM's
 # pins, STAGING_REGION_REACH um wide and up to its lane, and the regions are
@@ -140,6 +145,13 @@ export ECO_SLEW_SLACK   = 200
 export ECO_SLEW_LIMIT   = 320
 export ECO_SLEW_MARGIN  = 20
 export ECO_LONG_NET     = 100
+# The third round repairs slew again from the wires that the first two routed
+export ECO_SLEW_ROUNDS  = func setup
+# SRAM clock pins more than ECO_SRAM_CLOCK_WINDOW ps off their aim in the
+# extracted tree are trimmed by resizing their own chain's buffers
+export ECO_SRAM_CLOCK_WINDOW  = 5
+export ECO_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # Final layout
 # The lanes' GDS is merged in. The SRAM views have no layout, so their cells

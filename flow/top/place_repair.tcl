@@ -5,6 +5,10 @@
 # Port buffers stay
 # Later repairs took out the buffer behind m_axi_awready, whose net then met
 # logic straight from the port. Every buffer on a port net is kept as it is.
+# Timing-driven global placement had already taken out the one behind
+# m_axi_arready (run signoff-top-3): such buffers are put back first.
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+mend_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_CONSTANTS)
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
