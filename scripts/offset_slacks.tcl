@@ -44,12 +44,19 @@ foreach cell [all_registers -cells] {
 
     foreach {side search} [list in [list -to $data_pins] out [list -from $clock_pins]] {
         set worst [worst_path {*}$search]
-        if {$worst eq ""} {
+        if {$worst eq "" && $side eq "out" && [info exists ::env(STA_OUT_MAY_BE_UNCONSTRAINED)]
+                && $::env(STA_OUT_MAY_BE_UNCONSTRAINED) eq "1"} {
+            # Shift waives hold into scan D pins, where SRAM read data end
+            set worst {none - -}
+        } elseif {$worst eq ""} {
             puts stderr "ERROR: no constrained $path_delay path $side of $name"
             exit 1
         }
         lassign $worst slack startpoint endpoint
-        puts $slack_file [join [list $name $master $clock_pin $side [format %.2f $slack] $startpoint $endpoint] "\t"]
+        if {$slack ne "none"} {
+            set slack [format %.2f $slack]
+        }
+        puts $slack_file [join [list $name $master $clock_pin $side $slack $startpoint $endpoint] "\t"]
     }
     incr macro_count
 }

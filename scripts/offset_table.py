@@ -21,6 +21,9 @@ LEVELS = {
 }
 # Mode, corner and path delay of each session; the first also writes the clock arrivals
 SESSIONS = [("func", "SS", "max"), ("func", "FF", "min"), ("shift", "FF", "min")]
+# Shift waives hold into scan D pins, and an SRAM's read data end only on such pins, so a shift session may
+# find no constrained path out of an SRAM; the path into it is always timed
+UNCONSTRAINED_OUT = {("shift", "FF")}
 # The sign-off figure that each session's worst slack must equal
 SIGNOFF_FIGURES = {("func", "SS"): "setup_slack_func_SS_ns", ("func", "FF"): "hold_slack_func_FF_ns",
                    ("shift", "FF"): "hold_slack_shift_FF_ns"}
@@ -133,6 +136,8 @@ def run_sessions(level, args, folder):
                  "STA_SRAM_PATTERN": SRAM_PATTERN}
         if session == SESSIONS[0]:
             extra["STA_OUTPUT"] = (folder / "arrivals.tsv").resolve()
+        if (mode, corner) in UNCONSTRAINED_OUT:
+            extra["STA_OUT_MAY_BE_UNCONSTRAINED"] = "1"
         if level == "top":
             files["STA_NETLISTS"] = files["STA_NETLISTS"][:1]
             del files["STA_BLOCK_SPEF"]
@@ -150,8 +155,9 @@ def run_sessions(level, args, folder):
         raise TableError("; ".join(failures))
 
 
-def read_slacks(path):
-    """Parasitics file, worst slack of the design, and worst slack of each macro and side."""
+def read_slacks(path, unconstrained_out=False):
+    """Parasitics file, worst slack of the design, and worst slack of each macro and side (None for a side
+    with no constrained path, which only the out side of a session that allows it may have)."""
     lines = Path(path).read_text().splitlines()
     if (len(lines) < 3 or not lines[0].startswith("parasitics\t") or not lines[1].startswith("worst\t")
             or lines[2].split("\t") != COLUMNS):
@@ -168,7 +174,10 @@ def read_slacks(path):
             raise TableError(f"{path} line {number}: cannot parse {line!r}")
         row = dict(zip(COLUMNS, fields))
         try:
-            row["slack"] = float(row["slack_ps"])
+            if row["slack_ps"] == "none" and unconstrained_out and row["side"] == "out":
+                row["slack"] = None
+            else:
+                row["slack"] = float(row["slack_ps"])
         except ValueError:
             raise TableError(f"{path} line {number}: slack {row['slack_ps']!r} is not a number") from None
         key = (row["macro"], row["side"])
@@ -265,7 +274,8 @@ def judge(row, tolerance, limit):
 def render_table(rows):
     cells = [[f"``{row['name']}``", row["declared"], f"{row['offset']:.1f}", row["role"],
               f"{row['setup_in']:.1f}", f"{row['setup_out']:.1f}", f"{row['hold_in']:.1f}",
-              f"{row['hold_out']:.1f}", f"{row['shift_hold']:.1f}", row["result"]] for row in rows]
+              f"{row['hold_out']:.1f}", f"{row['shift_hold']:.1f}" + ("*" if row["shift_in_only"] else ""),
+              row["result"]] for row in rows]
     widths = [max(len(line[column]) for line in HEADER + cells) for column in range(len(HEADER[0]))]
     border = " ".join("=" * width for width in widths)
 
@@ -305,6 +315,12 @@ def render_level(level, rows, parasitics, worst, run, tolerance, limit):
     if level == "top":
         text += " The lanes are read by their SS and FF views, as the sign-off command reads them."
     lines += wrap(text) + [""]
+    in_only = [row for row in rows if row["shift_in_only"]]
+    if in_only:
+        text = (f"A shift hold marked * is that of the paths into the SRAM alone: shift constrains no hold path"
+                f" out of {len(in_only)} of the {len(rows)} SRAMs, because their read data end only on scan"
+                f" D pins, whose hold the shift mode waives (scan_en holds them on SI); SI pins keep their checks.")
+        lines += wrap(text) + [""]
     if declared:
         names = ", ".join(f"``{row['name']}`` ({row['offset']:.1f} ps)" for row in declared)
         text = f"The flow schedules the offsets at {names}."
@@ -343,7 +359,8 @@ def level_rows(level, args, folder):
     parasitics, worst, slacks = {}, {}, {}
     for mode, corner, _ in SESSIONS:
         key = (mode, corner)
-        parasitics[key], worst[key], slacks[key] = read_slacks(folder / f"{session_stem(mode, corner)}.tsv")
+        parasitics[key], worst[key], slacks[key] = read_slacks(folder / f"{session_stem(mode, corner)}.tsv",
+                                                               key in UNCONSTRAINED_OUT)
         figure = report.get("figures", {}).get(SIGNOFF_FIGURES[key])
         if figure is None:
             raise TableError(f"the {level} sign-off report has no {SIGNOFF_FIGURES[key]}")
@@ -372,7 +389,9 @@ def level_rows(level, args, folder):
                "registers": clock["registers"],
                "setup_in": setup[(instance, "in")]["slack"], "setup_out": setup[(instance, "out")]["slack"],
                "hold_in": hold[(instance, "in")]["slack"], "hold_out": hold[(instance, "out")]["slack"],
-               "shift_hold": min(shift[(instance, "in")]["slack"], shift[(instance, "out")]["slack"])}
+               "shift_hold": min(slack for slack in (shift[(instance, "in")]["slack"], shift[(instance, "out")]["slack"])
+                                 if slack is not None),
+               "shift_in_only": shift[(instance, "out")]["slack"] is None}
         row["result"] = judge(row, tolerance, limit)
         rows.append(row)
     loops = patterns["LOOP_MACROS"]
