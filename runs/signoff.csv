@@ -1,31 +1,31 @@
 name,figure,value
 gcr_lane,bench_lane_bytes_per_cycle,0.2536
 gcr_lane,bench_stored_lane_bytes_per_cycle,0.2854
-gcr_lane,cell_area_um2,5762.34
+gcr_lane,cell_area_um2,5768.71
 gcr_lane,core_area_um2,22384.8
 gcr_lane,die_area_um2,23097.2
 gcr_lane,excepted_endpoints,45589
 gcr_lane,exceptions,19
-gcr_lane,hold_slack_ns,0.010547
+gcr_lane,hold_slack_ns,0.01364
 gcr_lane,max_delays_ns,8.54
 gcr_lane,period_ns,0.7407
-gcr_lane,power_mw,133.092
-gcr_lane,setup_slack_ns,0.022862
+gcr_lane,power_mw,133.33
+gcr_lane,setup_slack_ns,0.021945
 gcr_lane,synth_cells,28201
 gcr_lane,timed_endpoints,28735
-gcr_lane,wire_length_um,319379
+gcr_lane,wire_length_um,324078
 gcr_top,bench_input_bytes_per_cycle,1.0128
 gcr_top,bench_lane_bytes_per_cycle,0.252
-gcr_top,cell_area_um2,11429.5
+gcr_top,cell_area_um2,11352.6
 gcr_top,core_area_um2,198990
 gcr_top,die_area_um2,209066
 gcr_top,excepted_endpoints,46407
 gcr_top,exceptions,24
-gcr_top,hold_slack_ns,0.011695
+gcr_top,hold_slack_ns,0.012263
 gcr_top,max_delays_ns,5.74
 gcr_top,period_ns,0.7407
-gcr_top,power_mw,651.197
+gcr_top,power_mw,651.905
 gcr_top,setup_slack_ns,0
-gcr_top,synth_cells,49964
+gcr_top,synth_cells,50285
 gcr_top,timed_endpoints,46590
-gcr_top,wire_length_um,1.18341e+06
+gcr_top,wire_length_um,1.18965e+06
