@@ -2,8 +2,9 @@
 lane-route-10: ring port buffers at the pins, SRAM clock trim
 ============================================================
 
-Two changes to the lane, built as a working tree on commit ``f6f266b`` and
-judged by a whole sign-off run of the lane (``SIGNOFF PASS``, 29 checks):
+Two changes to the lane, built as a working tree on commit ``f6f266b`` (then
+committed unchanged as ``d0483e8``) and judged by a whole sign-off run of the
+lane (``SIGNOFF PASS``, 29 checks):
 
 * The port buffers of the ring and scan outputs stand beside their east pins
   as BUFx6f and are held (see ``top-route-10`` for the cause at the top), and

@@ -44,6 +44,11 @@ top-route-09,lane,final,43.6,0,14.2,,,5900,,34396,38f1cef,scan exceptions by mod
 top-route-09,top,final,,,,,,11258,,,f70a1a7,shift waives scan D and synchronizer inputs; clk_fab root delay removed; hold buffers 6157 (4.30%); flat timing met in both modes
 signoff-lane-4,lane,signoff,22.9,0,10.5,0,0,5762,66.1,34030,1b1b45a,clean checkout with make signoff: every check passes; M5 straps at 1.35 um (ir 0.32%/0.34%; 0.514% on VSS at 2.7 um); die 23097 of 23400 um2
 signoff-top-3,top,signoff,34.5,0,11.7,,0,11430,,,1b1b45a,clean checkout with make signoff: setup and hold met; electrical fails on 14 slew pins at SS and the m_axi_arready port buffer; ir 2.11%/1.89%; report.json lost to a full disk, drc not reported
-lane-route-10,lane,signoff,21.9,0,13.6,0,0,5868.6,,34020,f6f266b+,working tree: ring and scan output buffers beside the east pins (BUFx6f; east pins in the lowest 20 um); SRAM clock pins trimmed in the ECO from extracted wires (worst undeclared offset +6.6 ps); whole sign-off run passes
+lane-route-10,lane,signoff,21.9,0,13.6,0,0,5868.6,,34020,d0483e8,ring and scan output buffers beside the east pins (BUFx6f; east pins in the lowest 20 um); SRAM clock pins trimmed in the ECO from extracted wires (worst undeclared offset +6.6 ps); whole sign-off run passes
 top-route-10,top,final,0,0,12.3,,,,,,f6f266b+,working tree on the lane of lane-route-10: lane ring nets no longer over the slew limit; lost port buffers put back (m_axi_arready); slew 1 pin over at SS (354 ps on a 236 um detour); slack and electrical only
-top-route-11,top,final,0,0,12.3,,,,,,f6f266b+,ECO reads long routed wires for slew and routes detoured nets again (five nets of 211-301 um back to 88-95 um); slew repair in the third round; slack and electrical pass
+top-route-11,top,final,0,0,12.3,,,,,,d0483e8,ECO reads long routed wires for slew and routes detoured nets again (five nets of 211-301 um back to 88-95 um); slew repair in the third round; slack and electrical pass
+signoff-lane-5,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,3228ab1,clean checkout with make signoff --record: SIGNOFF PASS; own checks met (SRAM offsets within 6.6 ps or declared; hold buffers 2.43%)
+signoff-top-4,top,signoff,0,0,12.3,0,0,11352.6,,80561,3228ab1,clean checkout with make signoff --record: SIGNOFF PASS (setup 0 where lockup latches behind scan_in borrow; +34.6 ps without); own checks met but clk_ring skew across the hierarchy 141.8 ps (120)
+release-lane-1,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,9ccb157,signoff run --release on the build of signoff-lane-5: SIGNOFF PASS, record compared
+release-top-1,top,release,0,0,12.3,0,0,11352.6,,80561,3507fb0,signoff run --release on the build of signoff-top-4: SIGNOFF PASS, record compared
+top-cts-03,top,final,0,0,12.6,,,,,,dfbefa2,three BUFx4 at the clk_ring port: clk_ring skew across the hierarchy 88.7 ps; every clock check met; trial from the placement of release 1.0

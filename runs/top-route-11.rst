@@ -8,7 +8,7 @@ either side of the middle page buffers, and detailed routing laid it in
 236 um. Four more nets across the same page buffers had taken the same kind
 of detour (211 to 301 um over pins 76 to 81 um apart) and read 264 to 286 ps.
 
-Changes to the routed-layout ECO:
+Changes to the routed-layout ECO (commit ``d0483e8``):
 
 * The slew repair reads the loads of every net whose routed wire is longer
   than ECO_LONG_NET (100 um at the top) as well as of nets whose driver's own

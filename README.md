@@ -11,25 +11,26 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
-The figures below come from one build of commit `1b1b45a` from a clean
-checkout by `make signoff SIGNOFF_FLAGS="--record -j 10"` (runs
-`signoff-lane-4` and `signoff-top-3`, 2026-12-25). The **lane is signed
-off**: its whole sign-off run gives `SIGNOFF PASS`. The **top is not signed
-off**: its run meets setup and hold in both modes at every corner, the static
-drop, LVS, equivalence, crossings, exceptions and the rest, but fails the
-electrical check on 14 slew pins at SS and one port without a buffer. Release
-1.0 is therefore not cut: the sign-off command's release run
-(`signoff run --release`) was not made at either level, and it would fail at
-the top.
+**Release 1.0** (2026-12-25) is commit `3507fb0` (tag `release-1.0`). Its
+design is that of commit `3228ab1`, built from a clean checkout by `make
+signoff SIGNOFF_FLAGS="--record -j 10"` (runs `signoff-lane-5` and
+`signoff-top-4`), and the sign-off command's release runs (`signoff run
+--release`) were made on that build: **both levels are signed off**, each with `SIGNOFF PASS` in
+its whole run and in its release run (runs `release-lane-1` and
+`release-top-1`). Two of the project's own checks miss in release 1.0: the
+`clk_ring` skew across the hierarchy, 141.8 ps against 120, and one of the
+24 figures of the hand-off check, where the timer that it uses leaves the
+registers behind clock gates untimed in shift (see Status). The commits after
+the release carry a fix for the skew, judged by a trial build (run
+`top-cts-03`) but not yet by a whole sign-off run.
 
 ## Targets and results
 
-Figures are from the lane of run `signoff-lane-4` and the top of run
-`signoff-top-3`, both built from commit `1b1b45a` (whose flow and
-constraints the later commits keep; they add records, CI steps and the list
-of open items), and from the project's own checks on them (`make
-own-targets`, `make check-floorplan`). Runs and their commits are listed in
-`runs/runs.csv`.
+Figures are from the lane of run `signoff-lane-5` and the top of run
+`signoff-top-4` (release 1.0, built from commit `3228ab1`), and from the
+project's own checks on them (`make own-targets`, `make check-floorplan`).
+Runs and their commits are listed in `runs/runs.csv`; `runs/release-1.0.rst`
+holds the sign-off verdicts and the own checks' results.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -37,70 +38,75 @@ own-targets`, `make check-floorplan`). Runs and their commits are listed in
 | Throughput per lane | at least 0.25 bytes a cycle | 0.2536 (lane bench), 0.252 (top bench), 0.2854 stored units | met |
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
-| Lane utilization | 66% | 66.1% (5,538 of 8,380 um2 of rows, placed) | met |
-| Setup, both modes, SS | slack at least 0 | lane +22.9 ps; top +34.5 ps | met |
-| Hold, both modes, FF | slack at least 0 | lane +10.5 ps; top +11.7 ps | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS (worst path +17.8 ps), hold +22.9 ps at SS and +10.3 ps at FF; shift: setup met, hold +30.3 ps at SS and +12.6 ps at FF; `scan_en` checked on all 46,746 SE pins | met |
+| Lane utilization | 66% | 66.0% (5,530 of 8,380 um2 of rows, placed) | met |
+| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +34.6 ps on every path that borrows nothing | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +12.3 ps | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +16.8 ps at SS), hold +31.9 ps at SS and +12.6 ps at FF; shift: setup met, hold +31.9 ps at SS and +12.7 ps at FF; `scan_en` checked on all 46,746 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
-| SLVT share | at most 32% of cells | lane 15.1%, top 12.8% | met |
-| clk_core insertion from the pin | at most 650 ps | lane 294.2 ps, top 513.6 ps | met |
-| clk_ring insertion | at most 650 ps | lane 108.3 ps, top 378.4 ps | met |
-| clk_fab insertion | at most 380 ps | 214.1 ps | met |
-| Skew within a lane | at most 60 ps | 39.3 ps (clk_core), 4.4 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 56.9 ps (clk_core), 43.7 ps (clk_ring) | met |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks at their declared offsets; `u_link_h1_w2` +15.7 ps undeclared (window 15 ps); top SRAMs within 15 ps | lane open |
-| Hold buffers | under 7% of cell area | lane 3.15%, top 3.37% | met |
+| SLVT share | at most 32% of cells | lane 16.9%, top 13.9% | met |
+| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 517.8 ps | met |
+| clk_ring insertion | at most 650 ps | lane 103.0 ps, top 400.4 ps | met |
+| clk_fab insertion | at most 380 ps | 177.9 ps | met |
+| Skew within a lane | at most 60 ps | 33.1 ps (clk_core), 2.1 ps (clk_ring) | met |
+| Skew across the hierarchy | at most 120 ps | 72.6 ps (clk_core); 141.8 ps (clk_ring) | clk_ring open |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.7 ps (top) of its registers | met |
+| Hold buffers | under 7% of cell area | lane 2.43%, top 3.07% | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 1663-1664 own flops | met |
-| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.23% | met |
-| Slew, capacitance, fanout | the kit's limits | lane met; top 14 pins over slew at SS | top open |
-| Port buffers | every port buffered | lane met; top `m_axi_arready` | top open |
-| DRC and LVS | no class beyond a stock block's | lane pass; top LVS pass, DRC not reported in this run | top open |
+| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
+| Slew, capacitance, fanout | the kit's limits | met at both levels (worst slew 217 ps lane, 244 ps top, at SS) | met |
+| Port buffers | every port buffered | met at both levels | met |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | met |
+| Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
 
-The flow's own reports of the same build: both one-cycle loops of the lane
-after the final extraction keep 85.0 ps (decode, its farthest gate 14.6 um
-from the table's pin edge) and 107.7 ps or more (links); the routed
-lane and top have no router violation.
+The flow's own reports of the same build: after the final extraction the
+lane's decode loop keeps 41.2 ps at SS with its farthest gate 16.7 um from
+the table's pin edge, and the eight link loops 75.2 to 141.3 ps within 18 to
+40 um of their banks (`6_final_loops.rpt`); the routed lane and top have no
+router violation.
 
 ## Status
 
-Closed: specification, model and vectors; the lane and top RTL at full
-size with both benches, mutants and coverage (lane 99.3% of lines and 97.4% of
-branches); the lane's layout at 66% utilization inside its outline goal and
-its whole sign-off run; the top routed to GDS with setup and hold met in both
-modes, its hold buffers down from 10.74% to 3.37% of its cell area, its SRAM
-clocks with its registers and its static drop within its share; equivalence
-of both levels' final netlists to the RTL in the sign-off runs and in the
-project's own runs (the top's now in under a minute); scan shift through every
-chain of both levels; the four-state reset check; the hand-off view scripts
-(`make handoff`) and the integration notes.
+Closed: specification, model and vectors; the lane and top RTL at full size
+with both benches, mutants and coverage (lane 99.3% of lines and 97.4% of
+branches, top 97.8% and 95.9%); both layouts inside their outline goals and
+signed off by the sign-off command, in the whole runs and in the release runs;
+equivalence of both levels' final netlists to the RTL in the sign-off runs and
+in the project's own runs; scan shift through every chain of both levels; the
+four-state reset check; flat timing of the top with its lanes in both modes;
+the hand-off views (`make handoff`), the offset table (`runs/offsets.rst`,
+30 rows, every one passing) and the integration notes (`doc/integration.rst`),
+generated from the release runs.
 
-Open, each listed in `signoff/pending` with its figure:
+Open in release 1.0:
 
-- Slew at the top: 14 pins over 320 ps at SS. Six are the lanes' ring pins,
-  whose nets run about 90 um down a channel between two lanes, where no row
-  stands, to their first buffer in the strip. Rows at the channels' mouths,
-  or the lanes' ring pins lower on their edges, would let a buffer meet them.
-  Rows inside the channels were tried and cost 150 ps of setup.
-- The top's input `m_axi_arready` lost its port buffer in the routed-layout
-  ECO.
-- The top's DRC was not reported in run `signoff-top-3`, whose report was
-  lost when the disk filled, and a DRC run of its own on the same layout had
-  not finished when these figures were written. The project's IR split check
-  needs that report and did not run; the split above is added up by hand from
-  the two runs' drop reports.
-- One lane link bank (`u_link_h1_w2`) is clocked 15.7 ps after its
-  registers, 0.7 ps outside the 15 ps window, without a declared offset.
-- `runs/offsets.rst` still shows the earlier layouts (runs `signoff-lane-2`
-  and `signoff-top-2`). Its generator stops on this layout, because shift mode
-  no longer checks hold into the scan flip-flops' D pins and some SRAM outputs
-  then have no constrained hold path in shift, and because the top's report
-  was lost.
-- The generated tables of `doc/integration.rst` and the hand-off views were
-  made from the layouts of runs `signoff-lane-2` and `signoff-top-2`;
-  `make handoff` and `make integration-doc` have not yet been run on this
-  build.
-- Release 1.0 (`signoff run --release` at each level) is not cut while the
-  top fails.
+- `clk_ring` skew across the hierarchy: 141.8 ps against 120. Lane 3's
+  `clk_ring` pin lies about 400 um from the `clk_ring` port and hangs on the
+  port's own net, arriving 306 ps after routing, while the top's own ring
+  registers by the west pins arrive at 244 to 266 ps. `clk_ring` runs at
+  200 MHz and every ring path meets setup and hold at sign-off, in the lanes'
+  views and in flat timing. Listed in the release's `signoff/pending`.
+- `make handoff-check` matches 23 of its 24 figures. The lane's shift hold at
+  SS reads 38.0 ps from the hand-off views against 34.2 ps at sign-off: the
+  sign-off's worst path there ends behind a clock gate whose test enable
+  `scan_en` holds at 1 in shift, and OpenROAD's timer, which the check uses,
+  passes no clock edge through a gate so held and leaves that register
+  untimed. The views are the ones signed off; `doc/integration.rst` tells the
+  integrator what this means. Found on the release's views after its release
+  runs, and listed in `signoff/pending` since.
+
+After the release (on the branch head, not in release 1.0): three BUFx4 at
+the `clk_ring` port now clock the top's own ring registers about 120 ps
+later, while the lanes' ring pins still hang from any net up to the port. A
+trial on the release's placement (run `top-cts-03`) gave 88.7 ps of
+`clk_ring` skew across the hierarchy with every other clock check met, and
+the sign-off command's slack and electrical checks passed on it; the change
+has not yet been through a whole sign-off run. The row is taken out of
+`signoff/pending` with that change, since the project's checks fail on a row
+that matches no miss; the next whole run must confirm it.
+
+Also not done: capture is not timed and no test patterns have been generated;
+the SRAMs are the kit's `fakeram` stand-ins with typical-only timing views, so
+every figure through an SRAM is an estimate (`runs/offsets.rst` marks them).
 
 **RTL freeze** stands (specification, "RTL freeze"): none of the open items
 above calls for an RTL change. The outlines are the lane's 102.2 x 226 um and
@@ -142,9 +148,13 @@ files run side by side at fixed thread counts, each with its own log in
 it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
-command at the lane and then at the top, and runs the project's own checks.
-After it, `make handoff handoff-check` writes and checks the hand-off views of
-both levels in `build/handoff/`, `make offset-table` and `make
-integration-doc` regenerate `runs/offsets.rst` and the generated tables of
-`doc/integration.rst` from the sign-off runs, and `make pictures` draws the
-layouts in `runs/`.
+command at the lane and then at the top, and runs the project's own checks
+(`SIGNOFF_FLAGS="--record -j 10"` writes the figures into
+`runs/signoff.csv`). A release then runs `signoff run signoff/gcr_lane.toml
+--release --out build/release/gcr_lane` and the same for `gcr_top`, which
+compare with those figures. After that, `make handoff handoff-check`
+writes and checks the hand-off views of both levels in `build/handoff/`,
+`make offset-table` and `make integration-doc` regenerate `runs/offsets.rst`
+and the generated tables of `doc/integration.rst` from the runs (each with
+`SIGNOFF_DIR=build/release` and the runs' names, see `doc/integration.rst`),
+and `make pictures` draws the layouts in `runs/`.
