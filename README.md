@@ -144,7 +144,8 @@ detailed routing, ECO and GDS at both levels, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. Dry runs in a fresh clone with an empty HOME took 21 minutes for the function checks and the lane (commit `faafe60`, which then stopped on a netlist step since fixed) and 18 minutes for both levels with their checks (commit `e0b3ead`), so a whole run takes about 25 minutes. A miss fails CI unless `signoff/pending` lists
+`build/ci/logs`. A dry run in a fresh clone with an empty HOME took 20.5
+minutes and passed (commit `4d81a02`). A miss fails CI unless `signoff/pending` lists
 it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
