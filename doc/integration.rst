@@ -392,8 +392,9 @@ the sign-off command passes at both levels.
   by the west pins arrive at 244 to 266 ps. The ring runs at 200 MHz and every
   ring path meets setup and hold, in the lanes' views and in flat timing. The
   commits after the release clock the top's own ring tree later at its port,
-  which gave 88.7 ps in a trial (run ``top-cts-03``); that layout is not part
-  of release 1.0.
+  which gave 88.7 ps on a layout that passes its whole sign-off run (runs
+  ``top-cts-03`` and ``signoff-top-5``); that layout is not part of release
+  1.0.
 
 ``make handoff-check`` misses on one of its 24 figures, the lane's shift
 hold at SS, for the reason given under `Hand-off views`_; it stands in

@@ -52,3 +52,4 @@ signoff-top-4,top,signoff,0,0,12.3,0,0,11352.6,,80561,3228ab1,clean checkout wit
 release-lane-1,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,9ccb157,signoff run --release on the build of signoff-lane-5: SIGNOFF PASS, record compared
 release-top-1,top,release,0,0,12.3,0,0,11352.6,,80561,3507fb0,signoff run --release on the build of signoff-top-4: SIGNOFF PASS, record compared
 top-cts-03,top,final,0,0,12.6,,,,,,dfbefa2,three BUFx4 at the clk_ring port: clk_ring skew across the hierarchy 88.7 ps; every clock check met; trial from the placement of release 1.0
+signoff-top-5,top,signoff,0,0,10.8,0,0,11356.3,,80583,94a0e2f,whole sign-off of the top-cts-03 layout (clk_ring root delay): SIGNOFF PASS with record compared; own clock checks met (clk_ring across the hierarchy 88.7 ps); flat timing met

@@ -45,3 +45,6 @@ The lanes' ring pins came to +87.6, +63.2, +10.4 and +112.8 ps after their
 signed off with all its clock pins switching together, and flat timing of
 the top with its lanes, which times the lanes' own crossings with these
 arrivals, is the check on them.
+
+The layout then passed its whole sign-off run, with flat timing and the rest
+of the project's checks (run ``signoff-top-5``).

@@ -21,8 +21,10 @@ its whole run and in its release run (runs `release-lane-1` and
 `clk_ring` skew across the hierarchy, 141.8 ps against 120, and one of the
 24 figures of the hand-off check, where the timer that it uses leaves the
 registers behind clock gates untimed in shift (see Status). The commits after
-the release carry a fix for the skew, judged by a trial build (run
-`top-cts-03`) but not yet by a whole sign-off run.
+the release carry a fix for the skew: the top built with it from the
+release's placement passes its whole sign-off run and the own checks (run
+`signoff-top-5`), but no clean-checkout build of the head has been signed
+off yet.
 
 ## Targets and results
 
@@ -48,7 +50,7 @@ holds the sign-off verdicts and the own checks' results.
 | clk_ring insertion | at most 650 ps | lane 103.0 ps, top 400.4 ps | met |
 | clk_fab insertion | at most 380 ps | 177.9 ps | met |
 | Skew within a lane | at most 60 ps | 33.1 ps (clk_core), 2.1 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 72.6 ps (clk_core); 141.8 ps (clk_ring) | clk_ring open |
+| Skew across the hierarchy | at most 120 ps | 72.6 ps (clk_core); 141.8 ps (clk_ring; 88.7 ps at the head, run `signoff-top-5`) | clk_ring open in release 1.0 |
 | Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.7 ps (top) of its registers | met |
 | Hold buffers | under 7% of cell area | lane 2.43%, top 3.07% | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 1663-1664 own flops | met |
@@ -96,13 +98,14 @@ Open in release 1.0:
 
 After the release (on the branch head, not in release 1.0): three BUFx4 at
 the `clk_ring` port now clock the top's own ring registers about 120 ps
-later, while the lanes' ring pins still hang from any net up to the port. A
-trial on the release's placement (run `top-cts-03`) gave 88.7 ps of
-`clk_ring` skew across the hierarchy with every other clock check met, and
-the sign-off command's slack and electrical checks passed on it; the change
-has not yet been through a whole sign-off run. The row is taken out of
-`signoff/pending` with that change, since the project's checks fail on a row
-that matches no miss; the next whole run must confirm it.
+later, while the lanes' ring pins still hang from any net up to the port.
+Built from the release's placement (run `top-cts-03`), the top gave 88.7 ps
+of `clk_ring` skew across the hierarchy with every other clock check met,
+and its whole sign-off run passed (`signoff-top-5`: `SIGNOFF PASS`, hold
++10.8 ps at FF, record compared with release 1.0), as did flat timing in both
+modes. The row is therefore out of `signoff/pending` at the head. A
+clean-checkout `make signoff` and release runs of the head are still to be
+made.
 
 Also not done: capture is not timed and no test patterns have been generated;
 the SRAMs are the kit's `fakeram` stand-ins with typical-only timing views, so
