@@ -55,6 +55,9 @@ def run(level, mode, corner, args):
     text = out.with_suffix(".log").read_text(errors="replace")
     if result.returncode != 0 or any(line.startswith(("Error", "ERROR")) for line in text.splitlines()):
         return f"the timer failed, see {out.with_suffix('.log')}"
+    for line in text.splitlines():
+        if line.startswith("held_gates\t"):
+            print(f"note  {level} {mode} {corner}: case analysis on {' '.join(line.split(chr(9))[1:])}")
     try:
         values = dict(line.split("\t") for line in out.with_suffix(".tsv").read_text().splitlines())
         return float(values["setup"]), float(values["hold"])

@@ -87,14 +87,15 @@ Open in release 1.0:
   registers by the west pins arrive at 244 to 266 ps. `clk_ring` runs at
   200 MHz and every ring path meets setup and hold at sign-off, in the lanes'
   views and in flat timing. Listed in the release's `signoff/pending`.
-- `make handoff-check` matches 23 of its 24 figures. The lane's shift hold at
-  SS reads 38.0 ps from the hand-off views against 34.2 ps at sign-off: the
-  sign-off's worst path there ends behind a clock gate whose test enable
-  `scan_en` holds at 1 in shift, and OpenROAD's timer, which the check uses,
-  passes no clock edge through a gate so held and leaves that register
-  untimed. The views are the ones signed off; `doc/integration.rst` tells the
-  integrator what this means. Found on the release's views after its release
-  runs, and listed in `signoff/pending` since.
+- `make handoff-check` matched 23 of its 24 figures in release 1.0. The
+  lane's shift hold at SS read 38.0 ps from the hand-off views against 34.2 ps
+  at sign-off: the sign-off's worst path there ends behind a clock gate whose
+  test enable `scan_en` holds at 1 in shift, and OpenROAD's timer, which the
+  check uses, passes no rising clock edge through a gate so held. At the head
+  the check's timer session frees the gates' test enables and holds the
+  other leaves of `scan_en` instead (see `doc/integration.rst`); on the
+  release 1.0 views all 24 figures are then equal, and the row is out of
+  `signoff/pending`.
 
 After the release (on the branch head, not in release 1.0): three BUFx4 at
 the `clk_ring` port now clock the top's own ring registers about 120 ps
