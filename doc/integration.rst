@@ -63,21 +63,21 @@ written as delays against the register clock pin nearest that mean
 corner has its own file, written by the sign-off's timer (OpenROAD) from the
 final layout. ``make handoff-check`` times each level from its own netlist,
 SPEF and SDC in both modes at every corner, and compares the worst setup and
-hold with the level's sign-off run. OpenROAD's timer passes no rising clock
-edge through a clock gate whose test enable is held at 1 by a case analysis:
-the library gives the gate's rising CLK to GCLK arc no condition and its
-falling arc a condition that the held pin makes true, and the timer then drops
-the unconditioned arc. With ``scan_en`` held at 1 by the shift constraints,
-it would leave the registers behind the lane's 65 clock gates untimed in
-shift, where the sign-off's worst shift hold path at SS ends (behind
-``u_output_fifo.g_entry[43].u_entry_gate``). The check's session
-(``scripts/handoff_check.tcl``) therefore moves the case analysis of
-``scan_en`` from the port to the 8,360 leaf pins that its buffer and inverter
-tree reaches, leaves the gates' SE pins free, and drops their clock-gating
-checks against the port's input delay, which a held pin does not have at
-sign-off. A chip timed in OpenROAD needs the same step, or it does not see
-shift hold behind those gates. With it, every one of the 24 figures is equal
-to the sign-off's on the release 1.0 views. The times are in ps
+hold with the level's sign-off run. The check runs the standalone OpenSTA
+(3.1.0), which passes no rising clock edge through a clock gate whose test
+enable is held at 1 by a case analysis: the library gives the gate's rising
+CLK to GCLK arc no condition and its falling arc a condition that the held pin
+makes true, and the timer then drops the unconditioned arc. With ``scan_en``
+held at 1 by the shift constraints, it would leave the registers behind the
+lane's 65 clock gates untimed in shift, where the sign-off's worst shift hold
+path at SS ends (behind ``u_output_fifo.g_entry[43].u_entry_gate``). The
+project's timing sessions (``scripts/held_gates.tcl``) therefore mark each
+gate pin so held as unknown (``set_logic_dc``), so that the clock passes, and
+drop the gate's clock-gating check on it, which a held pin does not have at
+sign-off. A chip timed in that timer needs the same step, or it does not see
+shift hold behind those gates; the layout flow's timer and the sign-off
+command time them unaided. With it, every one of the 24 figures is equal to
+the sign-off's on the release 1.0 views. The times are in ps
 and the loads in fF.
 
 The kit's extraction rules hold one process corner, so the three SPEF files

@@ -57,7 +57,9 @@ def run(level, mode, corner, args):
         return f"the timer failed, see {out.with_suffix('.log')}"
     for line in text.splitlines():
         if line.startswith("held_gates\t"):
-            print(f"note  {level} {mode} {corner}: case analysis on {' '.join(line.split(chr(9))[1:])}")
+            count = line.split("\t")[1]
+            if count != "0":
+                print(f"note  {level} {mode} {corner}: {count} clock-gate enables held at 1 freed for the timer")
     try:
         values = dict(line.split("\t") for line in out.with_suffix(".tsv").read_text().splitlines())
         return float(values["setup"]), float(values["hold"])

@@ -84,3 +84,8 @@ if {[llength $bare]} {
 set ::clock_tree_built 1
 read_sdc [need_file [need STA_SDC]]
 set_propagated_clock [all_clocks]
+
+# Registers behind clock gates held open in shift are timed, as at sign-off
+source [file join [file dirname [info script]] held_gates.tcl]
+puts "held_gates\t[free_held_clock_gates]"
+

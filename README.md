@@ -91,11 +91,12 @@ Open in release 1.0:
   lane's shift hold at SS read 38.0 ps from the hand-off views against 34.2 ps
   at sign-off: the sign-off's worst path there ends behind a clock gate whose
   test enable `scan_en` holds at 1 in shift, and OpenROAD's timer, which the
-  check uses, passes no rising clock edge through a gate so held. At the head
-  the check's timer session frees the gates' test enables and holds the
-  other leaves of `scan_en` instead (see `doc/integration.rst`); on the
-  release 1.0 views all 24 figures are then equal, and the row is out of
-  `signoff/pending`.
+  check uses (the standalone OpenSTA), passes no rising clock edge through a
+  gate so held. At the head the project's timing sessions mark such held
+  enables as unknown (see `doc/integration.rst`); on the release 1.0 views
+  all 24 figures are then equal, and the row is out of `signoff/pending`.
+  The same sessions serve the flat timing check, whose shift mode had left
+  those registers untimed as well.
 
 After the release (on the branch head, not in release 1.0): three BUFx4 at
 the `clk_ring` port now clock the top's own ring registers about 120 ps
