@@ -16,16 +16,16 @@ gcr_lane,timed_endpoints,28735
 gcr_lane,wire_length_um,324078
 gcr_top,bench_input_bytes_per_cycle,1.0128
 gcr_top,bench_lane_bytes_per_cycle,0.252
-gcr_top,cell_area_um2,11352.6
+gcr_top,cell_area_um2,11356.3
 gcr_top,core_area_um2,198990
 gcr_top,die_area_um2,209066
 gcr_top,excepted_endpoints,46407
 gcr_top,exceptions,24
-gcr_top,hold_slack_ns,0.012263
+gcr_top,hold_slack_ns,0.010832
 gcr_top,max_delays_ns,5.74
 gcr_top,period_ns,0.7407
-gcr_top,power_mw,651.905
+gcr_top,power_mw,651.917
 gcr_top,setup_slack_ns,0
 gcr_top,synth_cells,50285
 gcr_top,timed_endpoints,46590
-gcr_top,wire_length_um,1.18965e+06
+gcr_top,wire_length_um,1.1857e+06
