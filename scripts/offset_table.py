@@ -131,6 +131,11 @@ def run_sessions(level, args, folder):
         mode, corner, path_delay = session
         files = target_checks.level_files(level, args.lane_results, args.top_results, mode)
         files["STA_SPEF"] = parasitics / f"{corner}.spef"
+        # The project's constraints name the register nearest the mean clock arrival as the port budgets'
+        # reference, and the timer at hand picks it: this timer chose one 1 ps from the sign-off's at the
+        # top (run release-top-2). The hand-off's constraints of the corner hold the sign-off timer's picks.
+        design = LEVELS[level]["design"]
+        files["STA_SDC"] = Path(args.handoff) / design / f"{design}_{corner}.{mode}.sdc"
         stem = folder / session_stem(mode, corner)
         extra = {"STA_SLACKS": stem.with_suffix(".tsv").resolve(), "STA_PATH_DELAY": path_delay,
                  "STA_SRAM_PATTERN": SRAM_PATTERN}
@@ -309,7 +314,9 @@ def render_level(level, rows, parasitics, worst, run, tolerance, limit):
             f" the functional mode at SS, hold in the functional and the shift mode at FF, where shift hold is"
             f" the worse of the paths into and out of the SRAM. The sessions read the extraction in"
             f" ``{shown_path(parasitics[('func', 'SS')])}`` and ``{shown_path(parasitics[('func', 'FF')])}`` of"
-            f" sign-off run ``{run}``, and their worst slacks equal that run's:"
+            f" sign-off run ``{run}`` with the hand-off's constraints of each mode and corner, whose port budgets"
+            f" name the reference registers that the sign-off's timer picked, and their worst slacks equal that"
+            f" run's:"
             f" {worst[('func', 'SS')]:.1f} ps of setup, {worst[('func', 'FF')]:.1f} ps of functional hold"
             f" and {worst[('shift', 'FF')]:.1f} ps of shift hold.")
     if level == "top":
@@ -409,6 +416,8 @@ def main():
                         help="folder with each level's sign-off run (gcr_lane, gcr_top), whose extraction is timed")
     parser.add_argument("--lane-run", required=True, help="name of the lane's sign-off run in runs/")
     parser.add_argument("--top-run", required=True, help="name of the top's sign-off run in runs/")
+    parser.add_argument("--handoff", default="build/handoff",
+                        help="hand-off views of the same layouts (make handoff), whose constraints are read")
     parser.add_argument("--out", default="build/targets/offsets", help="folder for the timer's files and logs")
     parser.add_argument("--sessions", action="store_true", help="reuse the timer files in --out instead of running it")
     parser.add_argument("--offsets", default=str(target_checks.ROOT / "runs" / "offsets.rst"))

@@ -41,4 +41,5 @@ LANE_RUN ?= signoff-lane-2
 TOP_RUN  ?= signoff-top-2
 offset-table:
 	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
-	    --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --out $(TARGETS_OUT)/offsets
+	    --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --out $(TARGETS_OUT)/offsets \
+	    --handoff $(BUILD_DIR)/handoff
