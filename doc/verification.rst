@@ -363,11 +363,19 @@ The scan exceptions of both modes rest on the case analysis of ``scan_en``, so
 each session also reads the value that the timer gives the SE pin of every
 scan flip-flop, and a session misses unless all of them carry the mode's value
 (0 in ``func``, 1 in ``shift``). It counts the SI pins that keep a setup and a
-hold check, which shows any change of the exceptions. Note that the timer
+hold check, which shows any change of the exceptions. The standalone timer
 passes no rising edge through a clock gate whose test enable is held at 1, so
-in ``shift`` it leaves the registers behind the clock gates untimed (28,886 of
-46,746 SI pins keep a hold check on the top of run ``signoff-top-2``). The
-sign-off command times them. In ``shift`` each session also proves the false
+in ``shift`` it left the registers behind the lanes' 260 clock gates untimed
+(28,886 of 46,746 SI pins kept a hold check on the top of run
+``signoff-top-2``, 28,990 on release 1.0's). The sign-off command times them.
+Every session of the project's checks now marks such held enables as unknown
+(``scripts/held_gates.tcl``, sourced by ``scripts/sta_read.tcl`` and the
+hand-off check), so that the clock passes, and drops the gates' clock-gating
+checks on those pins, which a held pin does not have; all 46,746 SI pins then
+keep both checks (release 1.1). The hand-off check showed the fault and its
+cure: on release 1.0's views it read the lane's shift hold at SS as 38.0 ps
+against the sign-off's 34.2 ps, and 34.2 ps once the gates were freed. In
+``shift`` each session also proves the false
 paths from the reset synchronizers' second stages: it finds the asynchronous
 reset pins that the stages reach through logic, sets the reset ports and the
 stages to each pair of values by case analysis, and misses unless every pin
@@ -435,7 +443,9 @@ Script               Input                                           Misses
 Results
 -------
 
-The lane was checked at its final stage (run ``lane-route-05``'s layout) and
+These are the checks' first results; the figures of the current release are
+in ``runs/release-1.1.rst``. The lane was checked at its final stage (run
+``lane-route-05``'s layout) and
 the top at the final stage of its first routed build, with the lanes read flat
 into it.
 

@@ -50,8 +50,11 @@ Top, run ``release-top-1`` (48 minutes)::
    ir drop/VSS 1.8878 % (at most 2.5), 11.9 mV at u_lane0 (113.676, 253.797)
 
 The top's setup figure is 0 because the lockup latches behind the
-``scan_in`` ports borrow time; every path that borrows nothing keeps
-+34.6 ps or more.
+``scan_in`` ports borrow time. Correction, read later from the run's own
+slack table (``timing/func/SS/sta.tsv``): the worst path that borrows nothing
+keeps +21.0 ps (``u_lane0/res_valid`` to
+``u_staging0.result_register[10]``), not the +34.6 ps first given here, which
+was the worst of the scan paths bounded by ``set_max_delay`` alone.
 
 The whole runs of the same build (``signoff-lane-5``, ``signoff-top-4``)
 gave the same verdicts with ``record`` not applicable, since they wrote it.

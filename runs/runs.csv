@@ -53,3 +53,7 @@ release-lane-1,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,9ccb157,signoff ru
 release-top-1,top,release,0,0,12.3,0,0,11352.6,,80561,3507fb0,signoff run --release on the build of signoff-top-4: SIGNOFF PASS, record compared
 top-cts-03,top,final,0,0,12.6,,,,,,dfbefa2,three BUFx4 at the clk_ring port: clk_ring skew across the hierarchy 88.7 ps; every clock check met; trial from the placement of release 1.0
 signoff-top-5,top,signoff,0,0,10.8,0,0,11356.3,,80583,94a0e2f,whole sign-off of the top-cts-03 layout (clk_ring root delay): SIGNOFF PASS with record compared; own clock checks met (clk_ring across the hierarchy 88.7 ps); flat timing met
+signoff-lane-6,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,a7bface,clean checkout with make signoff --record: SIGNOFF PASS; the same lane as signoff-lane-5 (the flow repeats exactly); own checks met
+signoff-top-6,top,signoff,0,0,10.8,0,0,11356.3,,80583,a7bface,clean checkout with make signoff --record: SIGNOFF PASS (setup 0 where lockup latches behind scan_in borrow; +20.4 ps without); every own check met (clk_ring across the hierarchy 88.7 ps; flat shift hold with all 46746 SI pins checked)
+release-lane-2,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,77a6ca8,signoff run --release on the build of signoff-lane-6: SIGNOFF PASS, record compared
+release-top-2,top,release,0,0,10.8,0,0,11356.3,,80583,77a6ca8,signoff run --release on the build of signoff-top-6: SIGNOFF PASS, record compared; worst path touching no lockup latch +20.4 ps

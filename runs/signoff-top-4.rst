@@ -29,7 +29,11 @@ check::
 
 The setup figure is 0 because the eight lockup latches behind the
 ``scan_in`` ports borrow time (up to 248 ps of the 370 ps for which they
-stand open); every path that borrows nothing keeps +34.6 ps or more at SS.
+stand open). Correction, read later from the run's own slack table
+(``timing/func/SS/sta.tsv``): the worst path that borrows nothing keeps
++21.0 ps at SS (``u_lane0/res_valid`` to ``u_staging0.result_register[10]``);
+the +34.6 ps first given here and in the table below was the worst of the scan
+paths bounded by ``set_max_delay`` alone.
 ``record`` wrote the figures into ``runs/signoff.csv``.
 
 =============================== ============== ==============

@@ -11,27 +11,24 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
-**Release 1.0** (2026-12-25) is commit `3507fb0` (tag `release-1.0`). Its
-design is that of commit `3228ab1`, built from a clean checkout by `make
-signoff SIGNOFF_FLAGS="--record -j 10"` (runs `signoff-lane-5` and
-`signoff-top-4`), and the sign-off command's release runs (`signoff run
---release`) were made on that build: **both levels are signed off**, each with `SIGNOFF PASS` in
-its whole run and in its release run (runs `release-lane-1` and
-`release-top-1`). Two of the project's own checks miss in release 1.0: the
-`clk_ring` skew across the hierarchy, 141.8 ps against 120, and one of the
-24 figures of the hand-off check, where the timer that it uses leaves the
-registers behind clock gates untimed in shift (see Status). The commits after
-the release carry a fix for the skew: the top built with it from the
-release's placement passes its whole sign-off run and the own checks (run
-`signoff-top-5`), but no clean-checkout build of the head has been signed
-off yet.
+**Release 1.1** (2026-12-25) is tagged `release-1.1`. Its design, flow and
+checks are those of commit `a7bface`, built from a clean checkout by `make
+signoff SIGNOFF_FLAGS="--record -j 10"` (runs `signoff-lane-6` and
+`signoff-top-6`); the sign-off command's release runs (`signoff run
+--release`, runs `release-lane-2` and `release-top-2`) were made on that
+build at commit `77a6ca8`, which adds only the recorded figures. **Both
+levels are signed off**, each with `SIGNOFF PASS` in its whole run and in its
+release run, and every one of the project's own checks passes;
+`signoff/pending` is empty. Release 1.0 (tag `release-1.0`, commit `3507fb0`)
+had the same lane and left the `clk_ring` skew across the hierarchy open at
+141.8 ps; `runs/release-1.0.rst` keeps its record.
 
 ## Targets and results
 
-Figures are from the lane of run `signoff-lane-5` and the top of run
-`signoff-top-4` (release 1.0, built from commit `3228ab1`), and from the
+Figures are from the lane of run `signoff-lane-6` and the top of run
+`signoff-top-6` (release 1.1, built from commit `a7bface`), and from the
 project's own checks on them (`make own-targets`, `make check-floorplan`).
-Runs and their commits are listed in `runs/runs.csv`; `runs/release-1.0.rst`
+Runs and their commits are listed in `runs/runs.csv`; `runs/release-1.1.rst`
 holds the sign-off verdicts and the own checks' results.
 
 | Target | Specification | Measured | Status |
@@ -41,21 +38,21 @@ holds the sign-off verdicts and the own checks' results.
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
 | Lane utilization | 66% | 66.0% (5,530 of 8,380 um2 of rows, placed) | met |
-| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +34.6 ps on every path that borrows nothing | met |
-| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +12.3 ps | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +16.8 ps at SS), hold +31.9 ps at SS and +12.6 ps at FF; shift: setup met, hold +31.9 ps at SS and +12.7 ps at FF; `scan_en` checked on all 46,746 SE pins | met |
+| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +20.4 ps on the worst path that touches no lockup latch | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +10.8 ps | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +20.0 ps at SS), hold +20.1 ps at SS and +13.2 ps at FF; shift: setup met, hold +20.1 ps at SS and +13.2 ps at FF with all 46,746 SI pins checked; `scan_en` at its value on all 46,746 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
-| SLVT share | at most 32% of cells | lane 16.9%, top 13.9% | met |
-| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 517.8 ps | met |
-| clk_ring insertion | at most 650 ps | lane 103.0 ps, top 400.4 ps | met |
-| clk_fab insertion | at most 380 ps | 177.9 ps | met |
+| SLVT share | at most 32% of cells | lane 16.9%, top 13.6% | met |
+| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 514.6 ps | met |
+| clk_ring insertion | at most 650 ps | lane 103.0 ps, top 407.4 ps | met |
+| clk_fab insertion | at most 380 ps | 177.6 ps | met |
 | Skew within a lane | at most 60 ps | 33.1 ps (clk_core), 2.1 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 72.6 ps (clk_core); 141.8 ps (clk_ring; 88.7 ps at the head, run `signoff-top-5`) | clk_ring open in release 1.0 |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.7 ps (top) of its registers | met |
+| Skew across the hierarchy | at most 120 ps | 70.3 ps (clk_core), 88.7 ps (clk_ring) | met |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.9 ps (top) of its registers | met |
 | Hold buffers | under 7% of cell area | lane 2.43%, top 3.07% | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 1663-1664 own flops | met |
 | Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
-| Slew, capacitance, fanout | the kit's limits | met at both levels (worst slew 217 ps lane, 244 ps top, at SS) | met |
+| Slew, capacitance, fanout | the kit's limits | met at both levels (worst slew 217 ps lane, 210 ps top, at SS) | met |
 | Port buffers | every port buffered | met at both levels | met |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
 | Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
@@ -75,47 +72,46 @@ signed off by the sign-off command, in the whole runs and in the release runs;
 equivalence of both levels' final netlists to the RTL in the sign-off runs and
 in the project's own runs; scan shift through every chain of both levels; the
 four-state reset check; flat timing of the top with its lanes in both modes;
-the hand-off views (`make handoff`), the offset table (`runs/offsets.rst`,
-30 rows, every one passing) and the integration notes (`doc/integration.rst`),
-generated from the release runs.
+every clock target, the SRAM offsets, the hold-buffer and SLVT shares and the
+drop split; the hand-off views (`make handoff`, all 24 figures of `make
+handoff-check` equal to the sign-off's), the offset table
+(`runs/offsets.rst`, every row passing) and the integration notes
+(`doc/integration.rst`), generated from the release runs.
 
-Open in release 1.0:
+What changed since release 1.0:
 
-- `clk_ring` skew across the hierarchy: 141.8 ps against 120. Lane 3's
-  `clk_ring` pin lies about 400 um from the `clk_ring` port and hangs on the
-  port's own net, arriving 306 ps after routing, while the top's own ring
-  registers by the west pins arrive at 244 to 266 ps. `clk_ring` runs at
-  200 MHz and every ring path meets setup and hold at sign-off, in the lanes'
-  views and in flat timing. Listed in the release's `signoff/pending`.
-- `make handoff-check` matched 23 of its 24 figures in release 1.0. The
-  lane's shift hold at SS read 38.0 ps from the hand-off views against 34.2 ps
-  at sign-off: the sign-off's worst path there ends behind a clock gate whose
-  test enable `scan_en` holds at 1 in shift, and OpenROAD's timer, which the
-  check uses (the standalone OpenSTA), passes no rising clock edge through a
-  gate so held. At the head the project's timing sessions mark such held
-  enables as unknown (see `doc/integration.rst`); on the release 1.0 views
-  all 24 figures are then equal, and the row is out of `signoff/pending`.
-  The same sessions serve the flat timing check, whose shift mode had left
-  those registers untimed as well.
+- `clk_ring` skew across the hierarchy: 141.8 ps in release 1.0, 88.7 ps now.
+  Lane 3's `clk_ring` pin lies about 400 um from the port and arrives 314 ps
+  after it; three BUFx4 at the `clk_ring` port now clock the top's own ring
+  registers about 120 ps later, so that they sit among the lanes' ring pins
+  (runs `top-cts-03`, `signoff-top-5`, `signoff-top-6`).
+- The project's timing sessions (`scripts/held_gates.tcl`) mark clock-gate
+  enables that a case analysis holds at 1 as unknown. The standalone OpenSTA
+  that they run passes no rising clock edge through a gate so held, so with
+  `scan_en` at 1 in shift it had left the registers behind the lane's 65
+  clock gates untimed: the hand-off check then read the lane's shift hold at
+  SS as 38.0 ps from the views against 34.2 ps at sign-off (23 of 24 figures
+  equal in release 1.0), and flat timing in shift checked 28,990 of the
+  46,746 SI pins. Both now see every one. The layout flow's timer and the
+  sign-off command time those registers unaided (the flow's shift ECO reads
+  34.1 ps on the same path with and without the step).
+- The offset table's sessions read the hand-off's constraints of each mode
+  and corner, in which the port budgets' reference registers are those that
+  the sign-off's timer picked; with the project's own constraints the
+  standalone timer picked another register 1 ps away at the top, and the
+  table's check against the sign-off run stopped it (`runs/release-1.1.rst`).
+- A figure in release 1.0's records was wrong: the top's worst path that
+  borrows nothing was given as +34.6 ps, which was the worst of the scan
+  paths bounded by `set_max_delay` alone; the run's own slack table gives
+  +21.0 ps (`u_lane0/res_valid` to `u_staging0.result_register[10]`). The
+  records of release 1.0 carry the correction.
 
-After the release (on the branch head, not in release 1.0): three BUFx4 at
-the `clk_ring` port now clock the top's own ring registers about 120 ps
-later, while the lanes' ring pins still hang from any net up to the port.
-Built from the release's placement (run `top-cts-03`), the top gave 88.7 ps
-of `clk_ring` skew across the hierarchy with every other clock check met,
-and its whole sign-off run passed (`signoff-top-5`: `SIGNOFF PASS`, hold
-+10.8 ps at FF, record compared with release 1.0), as did flat timing in both
-modes. The row is therefore out of `signoff/pending` at the head. A
-clean-checkout `make signoff` and release runs of the head are still to be
-made.
-
-Also not done: capture is not timed and no test patterns have been generated;
+Not done: capture is not timed and no test patterns have been generated;
 the SRAMs are the kit's `fakeram` stand-ins with typical-only timing views, so
 every figure through an SRAM is an estimate (`runs/offsets.rst` marks them).
 
-**RTL freeze** stands (specification, "RTL freeze"): none of the open items
-above calls for an RTL change. The outlines are the lane's 102.2 x 226 um and
-the top's 560 x 373.3 um.
+**RTL freeze** stands (specification, "RTL freeze"). The outlines are the
+lane's 102.2 x 226 um and the top's 560 x 373.3 um.
 
 ## Layout of the repository
 
@@ -149,9 +145,10 @@ detailed routing, ECO and GDS at both levels, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run in a fresh clone with an empty HOME took 20.5
-minutes and passed (commit `4d81a02`). A miss fails CI unless `signoff/pending` lists
-it.
+`build/ci/logs`. A dry run of commit `77a6ca8` in a fresh clone with an
+empty HOME passed in 31.3 minutes while the release sign-off runs shared the
+machine; alone, a dry run of commit `4d81a02` took 20.5 minutes. A miss fails
+CI unless `signoff/pending` lists it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
 command at the lane and then at the top, and runs the project's own checks
