@@ -145,10 +145,10 @@ detailed routing, ECO and GDS at both levels, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run of commit `77a6ca8` in a fresh clone with an
-empty HOME passed in 31.3 minutes while the release sign-off runs shared the
-machine; alone, a dry run of commit `4d81a02` took 20.5 minutes. A miss fails
-CI unless `signoff/pending` lists it.
+`build/ci/logs`. A dry run of commit `f5c94d1` in a fresh clone with an
+empty HOME passed in 18.5 minutes with the machine to itself (one of
+`77a6ca8` took 31.3 minutes while the release sign-off runs shared it). A
+miss fails CI unless `signoff/pending` lists it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
 command at the lane and then at the top, and runs the project's own checks
