@@ -70,3 +70,45 @@ F4        The README and the sign-off record still gave the     minor     Both a
           109.2 um lane (24,679 um2, over the 23,400 um2                                                                                  ``record``
           goal).
 ========= ===================================================== ========= ============================================================== ==============================================
+
+Functional ECO 1
+================
+
+The tag in unit header bytes 12 and 13 (release 1.2) was reviewed before the
+patch was laid out, by working the packer's pipeline through the cases below
+on the patched RTL and on release 1.1's, with a probe copy of the top bench
+that read back every header in DRAM and watched the packer's header against a
+copy of the command queue. The probe found no header with a wrong tag on the
+patched RTL and 65 of 66 wrong on release 1.1's. Rows E1 to E10 give the
+outcome and the run of the top bench that now covers each case.
+
+========= ===================================================== ========= ============================================================== ==============================================
+Case      Failing case                                          Severity  Fix, or reason for none                                        Covered by
+========= ===================================================== ========= ============================================================== ==============================================
+E1        The last unit of one command and the first of the     serious   None needed. The pop is in DECIDE on the end entry; the packer  top bench ``top_switch`` (the least gap of 2
+          next in flight together: a header could take the                then spends a cycle in NEXT, where ``command_head`` still       cycles is reached three times, counted by
+          old tag, or the new one too early.                              shows the old command but is not used, and loads the new one    ``make switch-gap`` in the patched copy)
+                                                                          at the next DECIDE, two or more cycles before HEADER.
+E2        A command ended by a list error on a later list       minor     None needed. Units taken before the error are placed under the  top bench ``top_list_error`` with
+          read places some units first.                                   same queue head, and the end entry pops it.                    ``+list_beat=2`` (four units placed)
+E3        A core reset in mid-command could leave a page of     serious   None needed. Queues, ``command_head``, packer and page buffers  top bench ``resets`` run (the end-of-run
+          the dead command in DRAM with a stale tag.                      reset in the same cycle; a page already in DRAM holds its own   header walk reads the cut page of command 98)
+                                                                          command's tag and its units get no mapping update.
+E4        A fabric reset in mid-command drops the page being    minor     None needed. The core side and ``command_head`` are untouched,  top bench ``resets`` and fabric-reset runs
+          written; later pages could take a stale tag.                    and later pages carry their own tag.
+E5        A unit failed after its header slot was counted (a    minor     None needed. The header in DRAM carries the right tag and the   top bench ``top_basic`` with ``axi_errors``
+          write error on its page).                                       unit is reported failed, as in release 1.1. A lane fault
+                                                                          cannot arrive after the result.
+E6        A page buffer sent again after a reset or drain       minor     None needed. The writer reads only rows that the packer wrote   top bench ``resets`` run
+          could carry an older page's headers.                            for the page and sends the rest as zeros.
+E7        Tag 0 cannot be told from a release 1.1 header, and   minor     The engine writes the tag as given. The specification leaves    none (a rule for firmware)
+          the 16-bit tag wraps.                                           tag 0 and ordering across the wrap to firmware.
+E8        The ordering rule seemed to cover a victim copy in    minor     The specification now says that it orders copies in pages that  none (wording)
+          a page that the host path wrote, whose host header              the engine wrote.
+          has no tag.
+E9        The first patch changed the RTL alone: the model,     serious   The model writes the tag, the cases were regenerated with tags  top bench, all seven runs, on the patched RTL
+          cases and bench still expected zeros, so the bench              of two distinct non-zero bytes, and the bench compares bytes    (passes) and on release 1.1's (every run
+          failed 5 of 5 runs.                                             12 to 15 of every header in DRAM with the issued tag.           fails on byte 12 or 13)
+E10       Records, counts, page layout and throughput could     serious   None needed. Records and pages match exactly apart from the     top bench ``workload`` run (1.0128 and 0.252
+          move with the header.                                           tag bytes, and throughput is unchanged.                         bytes a cycle, as in release 1.1)
+========= ===================================================== ========= ============================================================== ==============================================

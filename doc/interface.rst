@@ -72,6 +72,13 @@ A command with ``unit_count`` 0 completes at once with all counts 0. Commands
 are executed one after another in the order accepted; their completions come
 in the same order.
 
+From release 1.2 the ``tag`` is also written, little endian, into bytes 12 and
+13 of the header of every unit that the command places, whether its body is
+coded or stored, and bytes 14 and 15 stay 0 (*GC recompression engine: design
+specification*, section Page). In releases 1.0 and 1.1 bytes 12 to 15 are 0.
+The completion records, mapping updates, counts and page layout are the same
+in every release.
+
 AXI4 manager
 ------------
 

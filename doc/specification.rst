@@ -164,8 +164,21 @@ Bytes    Unit header field
 6        bits 1:0 code number *k*, bit 7 set for a stored body, others 0
 7        0
 8 .. 11  CRC-32 of the 4096 uncompressed bytes, little endian
-12 .. 15 0
+12 .. 13 command ``tag`` (descriptor bits 111:96), little endian
+14 .. 15 0
 ======== ======================================================================
+
+Bytes 12 and 13 carry the tag from release 1.2 on, and are 0 in releases 1.0
+and 1.1. Every placed unit carries the tag of the command that placed it,
+coded and stored bodies alike, and a header that reaches DRAM on a page cut
+by a reset carries it too. The engine writes the tag as it is given and
+neither checks nor compares tags. Firmware issues relocation tags in
+increasing order, so of two copies of a unit in pages that the engine wrote,
+the one with the later tag is the newer. Note that the tag wraps after 65,536
+commands, and that a copy with tag 0 cannot be told from one written by
+release 1.1, so ordering across the wrap and the use of tag 0 are left to
+firmware. A page written by the host path holds host units, whose 8-byte host
+header has no tag.
 
 Before a unit is taken, the current page is closed when 128 units, placed or
 failed, have been taken since its first placed unit, and before a unit is
