@@ -15,7 +15,7 @@ equiv_macro_libs = $(foreach m,$(1),$(EQUIV_LIB_DIR)/$(m).lib)
 # The latest stage whose database exists gives a level's last netlist. The
 # order of the stages decides, not the files' dates.
 EQUIV_STAGES = 6_final 5_3_eco 5_route 4_cts 3_place
-equiv_results = $(abspath $(BUILD))/$(1)/results/asap7/gcr_$(1)/base
+equiv_results = $(abspath $(BUILD))/$(1)/results/asap7/gcr_$(1)/$(or $(2),base)
 equiv_last_db = $(firstword $(wildcard $(foreach stage,$(EQUIV_STAGES),$(call equiv_results,$(1))/$(stage).odb)))
 
 # $(call equiv_netlist,LEVEL,DATABASE): the router writes the database's netlist
@@ -37,9 +37,18 @@ $(EQUIV_BUILD)/netlists/gcr_lane.v: $(EQUIV_LANE_DB)
 $(EQUIV_BUILD)/netlists/gcr_top.v: $(EQUIV_TOP_DB)
 	$(call equiv_netlist,top,$(EQUIV_TOP_DB))
 
+# The ECO top is read from its final database alone: a database of an
+# earlier stage holds the ECO without its fill. ECO1_RESULTS on the command
+# line points it at another copy of the ECO's results.
+EQUIV_TOP_ECO1_DB := $(or $(ECO1_RESULTS),$(call equiv_results,top,eco1))/6_final.odb
+$(EQUIV_BUILD)/netlists/gcr_top_eco1.v: $(EQUIV_TOP_ECO1_DB)
+	$(call equiv_netlist,top_eco1,$(EQUIV_TOP_ECO1_DB))
+
 .PHONY: lane-netlist top-netlist lane-equiv top-equiv lane-equiv-synth top-equiv-synth
+.PHONY: top-eco1-netlist top-eco1-equiv top-eco1-equiv-fault
 lane-netlist: $(EQUIV_BUILD)/netlists/gcr_lane.v
 top-netlist: $(EQUIV_BUILD)/netlists/gcr_top.v
+top-eco1-netlist: $(EQUIV_BUILD)/netlists/gcr_top_eco1.v
 
 # Both sides hold the scan outputs off, scan_en and scan_mode are held at 0,
 # and at the top the lanes' scan pins are left out of the comparison.
@@ -53,14 +62,18 @@ EQUIV_LANE = --top gcr_lane --rtl $(LANE_RTL) --clocks clk_core clk_ring \
 # no partner for the registers that synthesis removes as unread, the four low
 # bits of the sequencer's list address among them, and the top's final
 # netlist ended without an answer after 1,323 s of its 30 minutes.
-EQUIV_TOP = --top gcr_top --rtl $(TOP_RTL) --clocks clk_core clk_fab clk_ring \
+EQUIV_TOP_RTL    = $(TOP_RTL)
+EQUIV_TOP_STAGES = $(abspath $(BUILD))/top/synth/stages
+EQUIV_TOP = --top gcr_top --rtl $(EQUIV_TOP_RTL) --clocks clk_core clk_fab clk_ring \
     --macro-libs $(call equiv_macro_libs,fakeram7_256x256 fakeram_256x64) --blackbox gcr_lane \
-    --stages $(abspath $(BUILD))/top/synth/stages
+    --stages $(EQUIV_TOP_STAGES)
 # The top's registers are paired only from a common reset: without one the
 # checker found no relation between them and ended without an answer.
-EQUIV_TOP_LAYOUT = --threads 4 --scan --box-pins scan_in scan_out \
+EQUIV_TOP_NETLIST = $(EQUIV_BUILD)/netlists/gcr_top.v
+EQUIV_TOP_THREADS ?= 4
+EQUIV_TOP_LAYOUT = --threads $(EQUIV_TOP_THREADS) --scan --box-pins scan_in scan_out \
     --reset rst_core_n=0 rst_fab_n=0 rst_ring_n=0 --reset-cycles 8 \
-    --netlist $(EQUIV_BUILD)/netlists/gcr_top.v
+    --netlist $(EQUIV_TOP_NETLIST)
 
 lane-equiv: lane-netlist
 	$(EQUIV_RUN) $(EQUIV_LANE) --scan --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane
@@ -77,6 +90,17 @@ lane-equiv-fault: lane-netlist
 	    --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane_fault
 top-equiv-fault: top-netlist
 	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --bad-input '$(EQUIV_TOP_FAULT)' --work $(EQUIV_BUILD)/top_fault
+
+# ECO 1: the ECO top's final netlist against the patched RTL, with the patched
+# synthesis' stages as hints, the lanes boxed as at the release top. The
+# fault run inverts the same register as the release's.
+top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_RTL = $(ECO1_TOP_RTL)
+top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_STAGES = $(ECO1_SYNTH)/stages
+top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_NETLIST = $(EQUIV_BUILD)/netlists/gcr_top_eco1.v
+top-eco1-equiv: top-eco1-netlist
+	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --work $(EQUIV_BUILD)/top_eco1
+top-eco1-equiv-fault: top-eco1-netlist
+	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --bad-input '$(EQUIV_TOP_FAULT)' --work $(EQUIV_BUILD)/top_eco1_fault
 
 lane-equiv-synth: lane-synth
 	$(EQUIV_RUN) $(EQUIV_LANE) --netlist $(abspath $(BUILD))/lane/synth/gcr_lane.v --work $(EQUIV_BUILD)/lane_synth
