@@ -3,7 +3,8 @@
 # make lint          RTL lint of both levels
 # make model         regenerate the test vectors from the reference model
 # make ci            what CI runs on every landing
-# make signoff       every level from a clean checkout to GDS, then the sign-off command
+# make signoff       every level from a clean checkout to GDS, functional ECO 1 on the
+#                    routed top, then the sign-off command on the lane and the ECO top
 # make handoff       hand-off views of both levels from their final databases
 
 SHELL := /bin/bash
@@ -16,7 +17,7 @@ SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
 .PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
 .PHONY: ci-levels ci-lane-checks ci-top ci-lane-early ci-top-early ci-layout ci-lane-equiv ci-top-equiv
-.PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset
+.PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset ci-eco1
 
 all: lint
 
@@ -71,7 +72,16 @@ ci-lane-checks:
 ci-top:
 	$(MAKE) top-place top-cts top-route top-eco top-final
 	$(MAKE) top-netlist
-	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset
+	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset ci-eco1
+
+# Functional ECO 1 on the routed top: the ECO itself, the bench of the patched
+# design, the frozen layout's comparison with the release top, and the ECO
+# netlist's equivalence to the patched RTL. Its whole sign-off run, mutants and
+# the remaining own checks run in make signoff.
+ci-eco1:
+	$(MAKE) eco1
+	signoff run signoff/gcr_top_eco1.toml --only lock,design,bench,frozen -j 4 --out $(CI_OUT)/eco1_function
+	$(GATE) top_eco1_equivalence -- $(MAKE) top-eco1-equiv
 
 ci-early: ci-lane-early ci-top-early
 
@@ -115,14 +125,23 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv, which a
 # release run (signoff run --release) then compares with.
 SIGNOFF_FLAGS ?=
+#
+# The top of release 1.1 is frozen: it is built again only as the start of
+# functional ECO 1, whose top is the one signed off, beside the lane.
 signoff:
-	$(MAKE) lane-clean top-clean
+	$(MAKE) lane-clean top-clean eco1-clean
 	$(MAKE) ci-flow
+	$(MAKE) eco1
 	status=0; \
 	signoff run signoff/gcr_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_lane || status=1; \
-	signoff run signoff/gcr_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_top || status=1; \
-	$(MAKE) -k check-floorplan ci-checks own-targets || status=1; \
+	signoff run signoff/gcr_top_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_top_eco1 || status=1; \
+	$(MAKE) -k check-floorplan lane-own-checks eco1-checks || status=1; \
 	exit $$status
+
+# The lane's own checks: equivalence, scan shift, the four-state reset check
+# and the targets that the sign-off command does not measure
+.PHONY: lane-own-checks
+lane-own-checks: ci-lane-equiv ci-lane-scan ci-lane-reset lane-targets
 
 # Pictures of the final layouts for runs/, drawn offscreen by OpenROAD
 PICTURE_LEF_DIR = /opt/orfs/flow/platforms/asap7/lef

@@ -148,3 +148,52 @@ check-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level top \
 	    --def $(TOP_RESULTS)/3_place.def --config $(PROJECT_ROOT)/flow/top/config.mk \
 	    --lef $(LANE_RESULTS)/gcr_lane.lef
+
+# Functional ECO 1 on the routed top of release 1.1
+# The patch under eco/ is applied to a copy of the checkout's files, whose RTL
+# is synthesized as the top was. The changed registers' fan-in cones go into
+# the routed top, which is written as its own flow variant beside the frozen
+# one. The lanes are not touched.
+ECO1_DIR     = $(BUILD_DIR)/eco1
+ECO1_TREE    = $(ECO1_DIR)/tree
+ECO1_PATCH   = $(PROJECT_ROOT)/eco/eco1.patch
+ECO1_SYNTH   = $(ECO1_DIR)/synth
+ECO1_RESULTS = $(BUILD_DIR)/top/results/asap7/gcr_top/eco1
+ECO1_TOP_RTL = $(addprefix $(ECO1_TREE)/,$(TOP_RTL))
+ECO1_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT, \
+                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+
+.PHONY: eco1 eco1-tree eco1-synth eco1-cones top-eco1 eco1-clean
+
+eco1:
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-cones
+	$(MAKE) top-eco1
+
+# The checkout's files as they stand, with the patch on top
+eco1-tree:
+	rm -rf $(ECO1_TREE) && mkdir -p $(ECO1_TREE)
+	git -C $(PROJECT_ROOT) ls-files -z | tar -C $(PROJECT_ROOT) --null -T - -cf - | tar -C $(ECO1_TREE) -xf -
+	patch -p1 -s -d $(ECO1_TREE) < $(ECO1_PATCH)
+
+eco1-synth: eco1-tree
+	rm -rf $(ECO1_SYNTH) && mkdir -p $(ECO1_SYNTH)
+	$(call synthesize,gcr_top,$(ECO1_TOP_RTL),$(ECO1_TREE)/constraints/gcr_top.func.sdc,$(call macro_libs,$(TOP_SRAMS)) $(LANE_RESULTS)/gcr_lane_WC.lib,$(call macro_lefs,$(TOP_SRAMS)) $(LANE_RESULTS)/gcr_lane.lef,gcr_lane,$(ECO1_SYNTH))
+
+eco1-cones:
+	mkdir -p $(ECO1_DIR)/cones
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/eco_cones.py --old $(TOP_SYNTH)/gcr_top.v --new $(ECO1_SYNTH)/gcr_top.v \
+	    --routed $(TOP_RESULTS)/6_final.v --routed-def $(TOP_RESULTS)/6_final.def --lef $(SYNTH_CELL_LEFS) $(call macro_lefs,$(TOP_SRAMS)) \
+	    $(LANE_RESULTS)/gcr_lane.lef --liberty $(ECO1_LIBERTY) --prefix eco1_ --side-terms \
+	    --tcl $(ECO1_DIR)/cones/edits.tcl --summary $(ECO1_DIR)/cones/summary.json
+
+ECO1_RUN = FLOW_VARIANT=eco1 run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/functional_eco.tcl \
+    RUN_LOG_NAME_STEM=5_4_functional_eco ECO_START_ODB=$(TOP_RESULTS)/6_final.odb \
+    ECO_START_SDC=$(TOP_RESULTS)/6_final.sdc ECO_EDITS=$(ECO1_DIR)/cones/edits.tcl ECO_FILL_PREFIX=ECO1_FILL_
+top-eco1:
+	mkdir -p $(ECO1_RESULTS)
+	$(call layout,top,$(TOP_NETLIST),$(ECO1_RUN))
+	$(call layout,top,$(TOP_NETLIST),FLOW_VARIANT=eco1 $(LANE_FINAL))
+
+eco1-clean:
+	rm -rf $(ECO1_DIR) $(ECO1_RESULTS) $(foreach kind,logs reports objects,$(BUILD_DIR)/top/$(kind)/asap7/gcr_top/eco1)

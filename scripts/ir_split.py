@@ -57,6 +57,7 @@ def read_drops(report_path, layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff-dir", default="build/signoff", help="the sign-off runs, one folder a level")
+    parser.add_argument("--top-signoff", help="the top's run, when it is not SIGNOFF_DIR/gcr_top (an ECO's top)")
     parser.add_argument("--lane-def", default="build/lane/results/asap7/gcr_lane/base/6_final.def")
     parser.add_argument("--top-def", default="build/top/results/asap7/gcr_top/base/6_final.def")
     parser.add_argument("--lane-share", type=float, default=LANE_SHARE)
@@ -68,10 +69,14 @@ def main():
     report = target_checks.Report(args.pending)
     limits = {"lane": args.lane_share, "top": args.top_share}
     layouts = {"lane": args.lane_def, "top": args.top_def}
+    runs = {level: Path(args.signoff_dir) / name for level, name in LEVELS.items()}
+    if args.top_signoff:
+        runs["top"] = Path(args.top_signoff)
     drops = {}
-    for level, name in LEVELS.items():
+    for level in LEVELS:
+        name = runs[level].name
         try:
-            drops[level] = read_drops(Path(args.signoff_dir) / name / "report.json", layouts[level])
+            drops[level] = read_drops(runs[level] / "report.json", layouts[level])
         except (ValueError, OSError, KeyError, TypeError) as error:
             report.check(f"{level}_ir_drop", False, f"cannot run: {error}")
             continue
