@@ -399,32 +399,24 @@ def main():
         return found
 
     def side_term(point, old_net):
-        """Nets s and t with new = old | (s & t), if there are any, t perhaps
-        inverted. The old logic then stays as it is and one AO21 joins the
-        new term in front of the register, so that the old paths gain one
-        gate and not the depth of a new cone. s may be any routed net near the
-        registers, t a net of the new cone."""
+        """Nets s and t with new = old | (s & t), if there are any, either
+        perhaps inverted. The old logic then stays as it is and one AO21 joins
+        the new term in front of the register, so that the old paths gain one
+        gate and not the depth of a new cone. Each factor is a routed net
+        near the registers or a net of the new cone, the cheapest pair first."""
         new_value = new_signatures.of(new_points[point])
         old_value = routed_signatures.of(old_net)
         if old_value & ~new_value & MASK:
             return None
         extra = new_value & ~old_value & MASK
         cone = sorted(cone_nets(new_points[point], set()))
-        seconds = []
-        for net in cone:
-            value = new_signatures.of(net)
-            for inverted in (False, True):
-                if inverted:
-                    value = ~value & MASK
-                if value & extra == extra:
-                    seconds.append((cost(net) + inverted, net, inverted, value))
-        firsts = [(cost(net), ("new", net), False, new_signatures.of(net)) for net in cone]
-        firsts += [(0, ("routed", net), False, value) for net, value in nearby_routed.items()]
-        firsts += [(entry[0] + 1, entry[1], True, ~entry[3] & MASK) for entry in firsts]
-        firsts = sorted(entry for entry in firsts if entry[3] & extra == extra)
+        factors = [(cost(net), ("new", net), False, new_signatures.of(net)) for net in cone]
+        factors += [(0, ("routed", net), False, value) for net, value in nearby_routed.items()]
+        factors += [(entry[0] + 1, entry[1], True, ~entry[3] & MASK) for entry in factors]
+        factors = sorted(entry for entry in factors if entry[3] & extra == extra)
         best = None
-        for second_cost, second, inverted, second_value in sorted(seconds):
-            for first_cost, first, first_inverted, first_value in firsts:
+        for second_cost, second, inverted, second_value in factors:
+            for first_cost, first, first_inverted, first_value in factors:
                 if best is not None and first_cost + second_cost >= best[0]:
                     break
                 if (old_value | (first_value & second_value)) == new_value \
@@ -447,7 +439,8 @@ def main():
         for new_check, routed_check in checks:
             kind, net = first
             first_value = new_check.of(net) if kind == "new" else routed_check.of(net)
-            second_value = new_check.of(second)
+            kind, net = second
+            second_value = new_check.of(net) if kind == "new" else routed_check.of(net)
             if first_inverted:
                 first_value = ~first_value & MASK
             if inverted:
@@ -506,11 +499,30 @@ def main():
             (kind, first), first_inverted, second, second_inverted = term
             first = routed_net(first) if kind == "new" else ("net", first)
             edits.append(("connect", cell, "A1", factor(first, first_inverted)))
-            second = factor(routed_net(second), second_inverted)
+            kind, second = second
+            second = factor(routed_net(second) if kind == "new" else ("net", second), second_inverted)
             edits.append(("connect", cell, "A2", second))
             edits.append(("connect", cell, "B", ("net", old_net)))
             target = ("net", output)
         rewired.append((name, pin, old_net, target))
+
+    # Cells of the new cones go in one size up where the library has it:
+    # synthesis sized them for wires that the routed layout makes longer
+    masters = {master for master, _ in directions}
+    for index, edit in enumerate(edits):
+        if edit[0] == "cell" and "x1_" in edit[2]:
+            larger = edit[2].replace("x1_", "x2_", 1)
+            if larger in masters and not edit[1].startswith(args.prefix + "inverter_"):
+                edits[index] = ("cell", edit[1], larger)
+                created[edit[1]] = larger
+
+    # The new cells are SLVT: they stand on paths that were closed without them
+    for index, edit in enumerate(edits):
+        if edit[0] == "cell" and edit[2].endswith(("_ASAP7_75t_R", "_ASAP7_75t_L")):
+            faster = edit[2].rsplit("_", 1)[0] + "_SL"
+            if faster in masters:
+                edits[index] = ("cell", edit[1], faster)
+                created[edit[1]] = faster
 
     # Inverters are sized for the loads they drive
     inverter_loads = defaultdict(int)
@@ -520,7 +532,7 @@ def main():
     for index, edit in enumerate(edits):
         if edit[0] == "cell" and edit[2].startswith("INVx1_") and edit[1].startswith(args.prefix + "inverter_"):
             loads = inverter_loads[edit[1].replace("inverter_", "net_inverter_", 1)]
-            master = "INVx1_ASAP7_75t_R" if loads <= 4 else "INVx3_ASAP7_75t_R" if loads <= 12 else "INVx5_ASAP7_75t_R"
+            master = "INVx1_ASAP7_75t_SL" if loads <= 4 else "INVx3_ASAP7_75t_SL" if loads <= 12 else "INVx5_ASAP7_75t_SL"
             edits[index] = ("cell", edit[1], master)
             created[edit[1]] = master
 
@@ -545,8 +557,8 @@ def main():
             continue
         buffer = f"{args.prefix}buffer_{len(buffered)}"
         output = f"{args.prefix}net_buffer_{len(buffered)}"
-        master = "BUFx2_ASAP7_75t_R" if len(indices) < 4 else \
-            "BUFx4_ASAP7_75t_R" if len(indices) <= 16 else "BUFx8_ASAP7_75t_R"
+        master = "BUFx2_ASAP7_75t_SL" if len(indices) < 4 else \
+            "BUFx4_ASAP7_75t_SL" if len(indices) <= 16 else "BUFx8_ASAP7_75t_SL"
         for index in indices:
             _, cell, pin, _ = edits[index]
             edits[index] = ("connect", cell, pin, ("net", output))

@@ -146,8 +146,9 @@ foreach net [$block getNets] {
     }
 }
 
-# New cells start at the middle of their drivers and loads, the loads counted
-# twice so that the last gate of a cone lies near its register, pass by pass
+# New cells start at the middle of their drivers and loads, pass by pass. The
+# loads weigh twice as much as all drivers together, so that a weak new gate
+# drives a short wire and its strong drivers the long ones.
 # from the cells already placed. A last pass counts the new cells' first
 # places too, which draws each chain of new cells together.
 set added {}
@@ -160,6 +161,12 @@ foreach inst [$block getInsts] {
 proc pin_centre {inst} {
     set xs {}
     set ys {}
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            incr inputs
+        }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -172,7 +179,7 @@ proc pin_centre {inst} {
             }
             if {$other_inst ne $inst && [$other_inst isPlaced]} {
                 lassign [$other_inst getLocation] x y
-                set weight [expr {[$iterm isOutputSignal] ? 2 : 1}]
+                set weight [expr {[$iterm isOutputSignal] ? 2 * max($inputs, 1) : 1}]
                 for {set copy 0} {$copy < $weight} {incr copy} {
                     lappend xs $x
                     lappend ys $y
