@@ -143,7 +143,8 @@ signoff:
 .PHONY: lane-own-checks
 lane-own-checks: ci-lane-equiv ci-lane-scan ci-lane-reset lane-targets
 
-# Pictures of the final layouts for runs/, drawn offscreen by OpenROAD
+# Pictures of the final layouts for runs/, drawn offscreen by OpenROAD; the top
+# is the layout of functional ECO 1
 PICTURE_LEF_DIR = /opt/orfs/flow/platforms/asap7/lef
 PICTURE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -152,9 +153,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_
     PICTURE_RESOLUTION=$(4) openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 pictures:
 	$(call picture,$(LANE_RESULTS)/6_final.def,runs/lane_routed.png,,0.25)
-	$(call picture,$(TOP_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
+	$(call picture,$(ECO1_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
 	PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9" PICTURE_SIGNALS=0 PICTURE_FILL=0 \
-	    $(call picture,$(TOP_RESULTS)/6_final.def,$(BUILD)/top_cells.png,$(LANE_RESULTS)/gcr_lane.lef,0.25)
+	    $(call picture,$(ECO1_RESULTS)/6_final.def,$(BUILD)/top_cells.png,$(LANE_RESULTS)/gcr_lane.lef,0.25)
 	convert $(BUILD)/top_cells.png -resize 800x runs/top_cells.png
 
 include tools/tools.mk

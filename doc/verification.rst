@@ -232,6 +232,49 @@ Icarus simulates the same netlist correctly. The expander now writes the
 assembly register through a loop over its eight bytes with constant selects,
 which has the same function and no such select.
 
+Functional ECO 1
+================
+
+From release 1.2 the top is the layout of functional ECO 1, whose RTL, model,
+cases and bench stand as ``eco/eco1.patch`` on release 1.1's. ``make
+eco1-tree`` applies it to a copy of the checkout in ``build/eco1/tree``, from
+which the ECO's sign-off configuration takes the design and the bench.
+
+The top bench checks bytes 12 to 15 of every unit header that reaches DRAM,
+in every run: at the end of a run it walks each written page from slot 0 and
+compares the header's tag bytes with the tag of the command whose pages hold
+it, so that headers on pages cut by a reset or answered with an error are
+checked too. A run that finds no header fails. Every command of the cases
+carries a tag whose two bytes are non-zero, different from each other and
+from every other command's, and the bench's reissued copies change both
+bytes, so that a swapped, dropped or stale byte fails. Two runs were added:
+
+==================================================== ==================================================
+Run                                                  What it covers
+==================================================== ==================================================
+``+case=top_switch +test=case +seed=4``              slow and fast single-unit commands in turn: the
+                                                     next command's first header two cycles after the
+                                                     previous command ends, three times a run
+``+case=top_list_error +test=axi_errors              a list error on the third list beat, after four
++list_beat=2 +seed=6``                               units were placed
+==================================================== ==================================================
+
+In the patched copy ``make switch-gap`` counts the cycles from each command's
+end to the next command's first placed unit with a monitor bound into the
+packer, and fails unless some switch takes two cycles; on ``top_basic`` it
+fails (least gap 3,471 cycles). On release 1.1's packer every one of the seven
+runs fails on the new bytes, for example::
+
+   ERROR: unit 000003e8, header at e000000000 (command 0, tag 9c11): byte 12 reads 00, expected 11
+   ERROR: unit 00030001, header at e000100000 (command 1, tag 3c26): byte 12 reads 00, expected 26
+
+The ECO top's own checks are those of the release top, run on the ECO's
+layout with the release lanes by ``make eco1-checks``: the floorplan check
+on its final DEF, the four-state reset check of the patched RTL, the targets
+of the next section, scan shift, flat timing, and equivalence of its final
+netlist to the patched RTL. ``make top-eco1-paths`` reports the worst setup
+and hold paths through the ECO's new cells, flat with the lanes.
+
 Targets outside the sign-off command
 ====================================
 

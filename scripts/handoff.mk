@@ -1,6 +1,10 @@
 # Hand-off views of both levels from their final databases, included by the top Makefile
 
 HANDOFF      = $(BUILD_DIR)/handoff
+# From release 1.2 the top handed off is the layout of functional ECO 1, with
+# the sign-off run of its own configuration
+HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top_eco1
 HANDOFF_LOGS = $(HANDOFF)/logs
 VIEW_CORNERS = SS TT FF
 
@@ -57,7 +61,7 @@ endef
 # The top's Liberty model of one corner, and more views: $(call view_model,CORNER,MORE)
 define view_model
 	$(call view_session,$(VIEWS_RUN),gcr_top_model_$(1),VIEW_LIBS='$(call view_cells,$(1)) $(TOP_VIEW_LIBS) $(call lane_view,$(1))' \
-	    VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/gcr_top/gcr_top_$(1).spef \
+	    VIEW_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/gcr_top/gcr_top_$(1).spef \
 	    VIEW_SDC=$(HANDOFF_LOGS)/gcr_top_models.sdc VIEW_DESIGN=gcr_top VIEW_LIBRARY_NAME=gcr_top_$(1) \
 	    VIEW_LIBERTY=$(HANDOFF)/gcr_top/gcr_top_$(1).lib $(2))
 endef
@@ -87,19 +91,19 @@ handoff-lane:
 handoff-top:
 	rm -rf $(HANDOFF)/gcr_top $(HANDOFF_LOGS)/gcr_top_*
 	mkdir -p $(HANDOFF)/gcr_top $(HANDOFF_LOGS)
-	$(call view_extract,top,$(TOP_RESULTS),$(TOP_VIEW_LEFS))
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF_LOGS)/gcr_top_models.sdc
+	$(call view_extract,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LEFS))
+	grep -v '^set_driving_cell' $(HANDOFF_TOP_RESULTS)/6_final.sdc > $(HANDOFF_LOGS)/gcr_top_models.sdc
 	$(call view_model,SS,VIEW_LEF=$(HANDOFF)/gcr_top/gcr_top.lef)
 	$(call view_model,TT)
 	$(call view_model,FF)
-	$(call view_netlist,top,$(TOP_RESULTS))
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),func,SS)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),func,TT)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),func,FF)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),shift,SS)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),shift,TT)
-	$(call view_constraints,top,$(TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),shift,FF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gcr_top/gcr_top.gds
+	$(call view_netlist,top,$(HANDOFF_TOP_RESULTS))
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),func,SS)
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),func,TT)
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),func,FF)
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,SS),$(TOP_VIEW_LEFS),shift,SS)
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,TT),$(TOP_VIEW_LEFS),shift,TT)
+	$(call view_constraints,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LIBS) $(call lane_view,FF),$(TOP_VIEW_LEFS),shift,FF)
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/gcr_top/gcr_top.gds
 
 handoff: handoff-lane handoff-top
 	cd $(HANDOFF) && sha256sum gcr_lane/* gcr_top/* > SHA256SUMS
@@ -108,13 +112,14 @@ handoff: handoff-lane handoff-top
 # blockages, from the final top, its hand-off views and both sign-off runs
 .PHONY: integration-doc
 integration-doc:
-	$(PYTHON) $(PROJECT_ROOT)/scripts/integration_tables.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/integration_tables.py --lane-results $(LANE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
 	    --lane-reports $(BUILD_DIR)/lane/reports/asap7/gcr_lane/base --top-reports $(BUILD_DIR)/top/reports/asap7/gcr_top/base \
-	    --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN)
+	    --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	    --lane-run $(LANE_RUN) --top-run $(TOP_RUN)
 
 # Each level timed from its own hand-off netlist, SPEF and SDC at every mode and
 # corner, against the worst setup and hold of its sign-off run
 .PHONY: handoff-check
 handoff-check:
 	$(PYTHON) $(PROJECT_ROOT)/scripts/handoff_check.py --handoff $(HANDOFF) --signoff-dir $(SIGNOFF_DIR) \
-	    --out $(HANDOFF)/check
+	    --top-signoff $(HANDOFF_TOP_SIGNOFF) --out $(HANDOFF)/check

@@ -71,6 +71,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder; default SIGNOFF_DIR/gcr_top")
     parser.add_argument("--out", default="build/handoff/check", help="folder for the timer's files and logs")
     parser.add_argument("--jobs", type=int, default=3)
     args = parser.parse_args()
@@ -90,7 +91,9 @@ def main():
             continue
         if level not in reports:
             try:
-                reports[level] = json.loads((Path(args.signoff_dir) / LEVELS[level] / "report.json").read_text())
+                folder = Path(args.top_signoff) if level == "top" and args.top_signoff \
+                    else Path(args.signoff_dir) / LEVELS[level]
+                reports[level] = json.loads((folder / "report.json").read_text())
             except (OSError, ValueError) as error:
                 print(f"FAIL  {label}: no sign-off report: {error}")
                 failed += 1

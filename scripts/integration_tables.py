@@ -332,6 +332,7 @@ def main():
     parser.add_argument("--top-reports", default="build/top/reports/asap7/gcr_top/base")
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder; default SIGNOFF_DIR/gcr_top")
     parser.add_argument("--lane-run", required=True)
     parser.add_argument("--top-run", required=True)
     parser.add_argument("--document", default=str(ROOT / "doc" / "integration.rst"))
@@ -339,7 +340,7 @@ def main():
 
     try:
         lane_report = read_report(Path(args.signoff_dir) / "gcr_lane")
-        top_report = read_report(Path(args.signoff_dir) / "gcr_top")
+        top_report = read_report(Path(args.top_signoff or Path(args.signoff_dir) / "gcr_top"))
         def_path = Path(args.top_results) / "6_final.def"
         check_layout(top_report, def_path, "top")
         check_layout(lane_report, Path(args.lane_results) / "6_final.def", "lane")

@@ -120,10 +120,16 @@ def session_stem(mode, corner):
     return f"{mode}_{corner}"
 
 
+def signoff_folder(level, args):
+    if level == "top" and args.top_signoff:
+        return Path(args.top_signoff)
+    return Path(args.signoff_dir) / LEVELS[level]["design"]
+
+
 def run_sessions(level, args, folder):
     """The three timer sessions of a level, read as the sign-off command reads it (the top with lane views)."""
     folder.mkdir(parents=True, exist_ok=True)
-    parasitics = Path(args.signoff_dir) / LEVELS[level]["design"] / "parasitics"
+    parasitics = signoff_folder(level, args) / "parasitics"
     libraries = {corner: library_folder(folder, corner, args.lane_results)
                  for corner in {corner for _, corner, _ in SESSIONS}} if level == "top" else {}
 
@@ -352,7 +358,7 @@ def replace_section(text, section):
 
 def level_rows(level, args, folder):
     settings = LEVELS[level]
-    report = signoff_report(Path(args.signoff_dir) / settings["design"])
+    report = signoff_report(signoff_folder(level, args))
     results = Path(args.lane_results if level == "lane" else args.top_results)
     inputs = [results / "6_final.def"] + [target_checks.ROOT / "constraints" / f"{settings['design']}.{mode}.sdc"
                                           for mode in ("func", "shift")]
@@ -414,6 +420,7 @@ def main():
     parser.add_argument("--top-results", default="build/top/results/asap7/gcr_top/base")
     parser.add_argument("--signoff-dir", default="build/signoff",
                         help="folder with each level's sign-off run (gcr_lane, gcr_top), whose extraction is timed")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder; default SIGNOFF_DIR/gcr_top")
     parser.add_argument("--lane-run", required=True, help="name of the lane's sign-off run in runs/")
     parser.add_argument("--top-run", required=True, help="name of the top's sign-off run in runs/")
     parser.add_argument("--handoff", default="build/handoff",

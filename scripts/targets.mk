@@ -36,14 +36,14 @@ flat-timing top-eco1-flat-timing:
 
 own-targets: lane-targets top-targets flat-timing
 
-# runs/offsets.rst from three timer sessions a level on the final layouts, with
+# runs/offsets.rst from three timer sessions a level on the handed-off layouts, with
 # the extraction of each level's sign-off run, whose record names the run
 LANE_RUN ?= signoff-lane-2
 TOP_RUN  ?= signoff-top-2
 offset-table:
-	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
-	    --signoff-dir $(SIGNOFF_DIR) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) --out $(TARGETS_OUT)/offsets \
-	    --handoff $(BUILD_DIR)/handoff
+	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
+	    --signoff-dir $(SIGNOFF_DIR) --top-signoff $(HANDOFF_TOP_SIGNOFF) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) \
+	    --out $(TARGETS_OUT)/offsets --handoff $(BUILD_DIR)/handoff
 
 # Functional ECO 1: the same checks on the ECO top, with the release lanes.
 # flow/flow.mk names the ECO's folders where it builds the ECO; these defaults
@@ -56,7 +56,7 @@ ECO1_TOP_RTL ?= $(addprefix $(ECO1_TREE)/,$(TOP_RTL))
 ECO1_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top_eco1
 ECO1_TARGETS := $(TARGETS_OUT)/eco1
 
-.PHONY: top-eco1-targets top-eco1-flat-timing top-eco1-floorplan eco1-checks
+.PHONY: top-eco1-targets top-eco1-flat-timing top-eco1-floorplan top-eco1-paths eco1-checks
 
 top-eco1-targets top-eco1-flat-timing: TOP_RESULTS = $(ECO1_RESULTS)
 top-eco1-targets top-eco1-flat-timing: TARGETS_OUT = $(ECO1_TARGETS)
@@ -68,6 +68,11 @@ top-eco1-targets: TOP_SIGNOFF = $(ECO1_SIGNOFF)
 top-eco1-floorplan:
 	$(PYTHON) $(TARGET_SCRIPTS)check_floorplan.py --level top --def $(ECO1_RESULTS)/6_final.def \
 	    --config flow/top/config.mk --lef $(LANE_RESULTS)/gcr_lane.lef
+
+# Worst paths through the ECO's new cells, flat with the release lanes
+top-eco1-paths:
+	$(PYTHON) $(TARGET_SCRIPTS)eco_paths.py --lane-results $(LANE_RESULTS) --top-results $(ECO1_RESULTS) \
+	    --cells 'eco1_*' --out $(ECO1_TARGETS)/paths
 
 # Every check runs even when one before it failed, and the target fails at
 # the end. The quick checks come first, the equivalence run last.
