@@ -93,13 +93,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=top_basic +test=axi_errors +stall=20 +seed=1",
-      "+case=top_errors +test=ring_reset +stall=20 +seed=3",
-      "+case=top_zero +test=completion_hold +seed=2",
-      "+case=top_workload +test=workload",
-      "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+case=top_switch +test=case +seed=4",
-      "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6"
+      "+case=top_basic +test=axi_errors +stall=20 +seed=1 +cases=build/eco1/tree/tests/cases",
+      "+case=top_errors +test=ring_reset +stall=20 +seed=3 +cases=build/eco1/tree/tests/cases",
+      "+case=top_zero +test=completion_hold +seed=2 +cases=build/eco1/tree/tests/cases",
+      "+case=top_workload +test=workload +cases=build/eco1/tree/tests/cases",
+      "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +cases=build/eco1/tree/tests/cases",
+      "+case=top_switch +test=case +seed=4 +cases=build/eco1/tree/tests/cases",
+      "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6 +cases=build/eco1/tree/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",
