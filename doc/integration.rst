@@ -8,6 +8,15 @@ and its own logic and SRAMs in a strip along the south edge. The chip places
 and times only the top. The lane's views come with it because the top's
 netlist and GDS instantiate the lane.
 
+Release 1.2 changes one function of the top: bytes 12 and 13 of every unit
+header carry the command's tag (*GC recompression engine: interface*, section
+Command descriptor). It is made as functional ECO 1 on the routed top of
+release 1.1, which adds 95 cells and moves none, so the top's outline, pins,
+pin order, clock tree and placement are those of release 1.1, and so is the
+lane. ``make handoff`` writes the top's views from the ECO's layout. Until the
+views and the tables below are written again from the release runs of 1.2,
+they are those of release 1.1.
+
 The figures below come from the layouts of release 1.1, signed off by the
 release runs ``release-lane-2`` and ``release-top-2`` (``SIGNOFF PASS`` at
 both levels), on which every one of the project's own checks passes (see

@@ -57,3 +57,7 @@ signoff-lane-6,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,a7bface,clean chec
 signoff-top-6,top,signoff,0,0,10.8,0,0,11356.3,,80583,a7bface,clean checkout with make signoff --record: SIGNOFF PASS (setup 0 where lockup latches behind scan_in borrow; +20.4 ps without); every own check met (clk_ring across the hierarchy 88.7 ps; flat shift hold with all 46746 SI pins checked)
 release-lane-2,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,77a6ca8,signoff run --release on the build of signoff-lane-6: SIGNOFF PASS, record compared
 release-top-2,top,release,0,0,10.8,0,0,11356.3,,80583,77a6ca8,signoff run --release on the build of signoff-top-6: SIGNOFF PASS, record compared; worst path touching no lockup latch +20.4 ps
+eco1-top-01,top,eco,-589.6,,,,0,,,,7b41c75,functional ECO 1 trials 1 to 7: new cones copied whole (89 cells; 69 removed); setup -589.6 to -72.3 ps at SS through reused weak drivers and four-gate cones; 3342 nets rerouted in trial 1
+eco1-top-02,top,eco,-50.3,,,,0,,,,7b41c75,trials 8 to 11: old logic kept and the tag joined by one AO21 a register; equivalence refused 20 registers until matches were checked on two more vector sets; setup -248.7 to -50.3 ps at SS
+eco1-top-03,top,eco,0,0,10.8,,0,11364.8,,80678,90122d7,trial 12: new cells SLVT; 95 cells added and none moved resized or removed; sign-off slack electrical equiv and frozen pass; 1527 nets rerouted against the goal of 300
+signoff-lane-7,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,90122d7,clean checkout with make signoff --record (release 1.2 build): SIGNOFF PASS; the lane of release 1.1 figure for figure; run again in a fresh folder after a leftover run of an earlier start wrote into its own
