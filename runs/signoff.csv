@@ -29,3 +29,18 @@ gcr_top,setup_slack_ns,0
 gcr_top,synth_cells,50285
 gcr_top,timed_endpoints,46590
 gcr_top,wire_length_um,1.1857e+06
+gcr_top-eco1,bench_input_bytes_per_cycle,1.0128
+gcr_top-eco1,bench_lane_bytes_per_cycle,0.252
+gcr_top-eco1,cell_area_um2,11364.8
+gcr_top-eco1,core_area_um2,198990
+gcr_top-eco1,die_area_um2,209066
+gcr_top-eco1,excepted_endpoints,46407
+gcr_top-eco1,exceptions,24
+gcr_top-eco1,hold_slack_ns,0.010832
+gcr_top-eco1,max_delays_ns,5.74
+gcr_top-eco1,period_ns,0.7407
+gcr_top-eco1,power_mw,651.926
+gcr_top-eco1,setup_slack_ns,0
+gcr_top-eco1,synth_cells,50284
+gcr_top-eco1,timed_endpoints,46590
+gcr_top-eco1,wire_length_um,1.18965e+06
