@@ -5,8 +5,8 @@ eco1-top-03: the ECO top of release 1.2
 Trial 11 of ``eco1-top-02`` still missed setup by 50.3 ps on eight
 ``pending_low`` bits, through a short new cone (OR2, OA332, inverter) ahead
 of their AO21. The new cells are now SLVT. They stand on paths that were
-closed without them, and 95 SLVT cells hardly move the share (13.6% of the
-top's cells). With that every timing and layout check passed, and the same
+closed without them, and 95 SLVT cells hardly move the share (13.6% to 13.7% of
+the top's cells). With that every timing and layout check passed, and the same
 layout came out of the clean-checkout build of commit ``90122d7``
 (``make signoff``), from which the figures below are taken.
 
