@@ -59,6 +59,11 @@ and insertion with them). Three attempts at the goal of 300 missed it:
   691 nets had wires over the new cells' pins and had to be freed first
   (together 854 nets), and detailed routing then stopped with 3,799
   violations, since the fixed wires left it no room around the new cells.
+  A probe of the same scratch layout with OpenROAD's own detailed router,
+  which goes on past the first pass, did not converge either: 16,540
+  violations after the first pass, 15,840 after the second and 15,853 after
+  the third, most of them shorts and spacing faults on M2 to M4 (probe
+  stopped, not part of the flow).
 
 The goal stays missed, and ``signoff/pending`` lists it. A fourth attempt
 would place the new cells where no wire of another net crosses the pin
