@@ -93,6 +93,13 @@ def check_inputs(report, level, files):
         wanted = [key for key in inputs if key.endswith("/" + path.name) or key == path.name]
         if path.parent.name == "constraints":
             wanted = [key for key in wanted if key.endswith("constraints/" + path.name)]
+        # An ECO run reads its start layout too, under the same file name: the
+        # folders above the name tell them apart
+        depth = 2
+        while len(wanted) > 1 and depth <= len(path.parts):
+            tail = "/".join(path.parts[-depth:])
+            wanted = [key for key in wanted if key == tail or key.endswith("/" + tail)]
+            depth += 1
         if len(wanted) != 1:
             raise TableError(f"the {level} sign-off run lists {len(wanted)} inputs named {path.name}")
         if digest(path) != inputs[wanted[0]]:
