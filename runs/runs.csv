@@ -62,3 +62,7 @@ eco1-top-02,top,eco,-50.3,,,,0,,,,7b41c75,trials 8 to 11: old logic kept and the
 eco1-top-03,top,eco,0,0,10.8,,0,11364.8,,80678,90122d7,trial 12: new cells SLVT; 95 cells added and none moved resized or removed; sign-off slack electrical equiv and frozen pass; 1527 nets rerouted against the goal of 300
 signoff-lane-7,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,90122d7,clean checkout with make signoff --record (release 1.2 build): SIGNOFF PASS; the lane of release 1.1 figure for figure; run again in a fresh folder after a leftover run of an earlier start wrote into its own
 signoff-top-eco1-1,top,signoff,0,0,10.8,0,0,11364.8,,80678,90122d7,clean checkout with make signoff --record (release 1.2 build) after signoff-lane-7: SIGNOFF OPEN with every check passing and the ECO goal nets_rerouted (1527 against 300) pending; +20.4 ps on the worst path touching no lockup latch; every own check met (drop split 2.43%/2.22%)
+signoff-lane-8,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,257b596,release 1.2 build: clean checkout with make signoff --record: SIGNOFF PASS; figures and DEF equal to signoff-lane-7 and to release 1.1's lane
+signoff-top-eco1-2,top,signoff,0,0,10.8,0,0,11364.8,,80678,257b596,release 1.2 build after signoff-lane-8: SIGNOFF OPEN with every check passing and the ECO goal nets_rerouted (1527 against 300) pending; ECO top DEF and netlist equal to those of signoff-top-eco1-1; every own check met
+release-lane-3,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,cbeeec7,signoff run --release on the build of signoff-lane-8: SIGNOFF PASS, record compared
+release-top-eco1-1,top,release,0,0,10.8,0,0,11364.8,,80678,cbeeec7,signoff run --release on the build of signoff-top-eco1-2: SIGNOFF FAIL on the ECO goal nets_rerouted alone (1527 against 300; open in signoff/pending); record compared; the other 30 checks pass

@@ -11,29 +11,42 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
-**Release 1.2 is not cut yet.** Its change is functional ECO 1: unit header
-bytes 12 and 13 now carry the command's tag, made on the routed top of
-release 1.1 (`eco/eco1.patch`, `flow/common/eco_cones.py`,
-`flow/common/functional_eco.tcl`, configuration `signoff/gcr_top_eco1.toml`).
-A clean checkout of commit `90122d7` was built with `make signoff
-SIGNOFF_FLAGS="--record -j 10"` (lane run `signoff-lane-7`, ECO top run
-`signoff-top-eco1-1`): the lane gives `SIGNOFF PASS`, and the ECO top passes
-every check of the sign-off command but one goal of its own, which
-`signoff/pending` lists, so its verdict is `SIGNOFF OPEN`: the router
-rerouted 1,527 nets against the goal of 300 (`runs/eco1-top-03.rst`). The
-release runs (`signoff run --release`), the hand-off views, the offset table
-and the integration tables of release 1.2 have not been made, and the tag
-`release-1.2` does not exist. The last release is **release 1.1** (tag
-`release-1.1`, 2026-12-25), signed off at both levels
-(`runs/release-1.1.rst`).
+**Release 1.2** (tag `release-1.2`, 2026-12-26) is functional ECO 1: unit
+header bytes 12 and 13 now carry the command's 16-bit tag, little endian, for
+every placed unit, and bytes 14 and 15 stay 0. The change was made on the
+routed, signed-off top of release 1.1 as an ECO (`eco/eco1.patch`,
+`flow/common/eco_cones.py`, `flow/common/functional_eco.tcl`, configuration
+`signoff/gcr_top_eco1.toml`): 95 cells added, none moved, resized or
+removed, the lanes untouched. One `make signoff SIGNOFF_FLAGS="--record -j
+10"` from a clean checkout of commit `257b596` built it (whole runs
+`signoff-lane-8` and `signoff-top-eco1-2`), and the release runs followed on
+that build (`runs/release-1.2.rst`):
+
+- lane, run `release-lane-3`: `SIGNOFF PASS`, record compared;
+- ECO top, run `release-top-eco1-1`: `SIGNOFF FAIL`, record compared.
+  Every check of the sign-off command passes but the ECO's own goal of at
+  most 300 rerouted nets, missed at 1,527, which `signoff/pending` lists;
+  the whole run's verdict is `SIGNOFF OPEN`. The ECO top is therefore **not signed
+  off**. Three attempts at the goal missed (`runs/eco1-top-03.rst`), and the
+  release went on with it open.
+
+Release 1.1 (tag `release-1.1`, 2026-12-25) is the last release with both
+levels signed off (`runs/release-1.1.rst`). Changed since then: the header
+field above, in the specification, `doc/interface.rst` and
+`doc/integration.rst`; the patched RTL, model, cases and top bench (with two
+new runs) in `eco/eco1.patch`; the ECO top's layout, configuration, hand-off
+views, offset table and integration tables. The lane, its views and the
+frozen top of release 1.1 are unchanged.
 
 ## Targets and results
 
-Figures are from the lane of run `signoff-lane-7` and the ECO top of run
-`signoff-top-eco1-1` (both from the clean-checkout build of commit
-`90122d7`), and from the project's own checks on them (`make
-lane-own-checks eco1-checks check-floorplan`). Where the top of release 1.1
-(run `signoff-top-6`) differs, its figure follows in brackets. The lane is the
+Figures are from the release runs `release-lane-3` and
+`release-top-eco1-1` of release 1.2 (the clean-checkout build of commit
+`257b596`, whose whole runs `signoff-lane-8` and `signoff-top-eco1-2` gave
+the same figures), and from the project's own checks on that build (`make
+lane-own-checks eco1-checks check-floorplan`, `make top-eco1-paths`). Where
+the top of release 1.1 (run `signoff-top-6`) differs, its figure follows in
+brackets. The lane is the
 lane of release 1.1, figure for figure. Runs and their commits are listed in
 `runs/runs.csv`.
 
@@ -93,24 +106,26 @@ Functional ECO 1 (release 1.2):
   every cell of release 1.1 keeps its place and size, and only nets whose
   pins changed are routed again by the ECO (`runs/eco1-top-01.rst` to
   `eco1-top-03.rst`). The lanes are not touched.
-- The ECO top passes every check of the sign-off command in its whole run,
-  `frozen` (ports, pins, pin order, outline, clock tree, placement) and
-  equivalence to the patched RTL included, and every one of the project's
-  own checks: flat timing, scan shift, the four-state reset check, the
-  hold-buffer share, skew, SRAM offsets, the floorplan check, equivalence
-  (19 s) and the drop split.
+- The ECO top passes every check of the sign-off command but the ECO's
+  rerouting goal, in its whole run and in its release run: `frozen` (ports,
+  pins, pin order, outline, clock tree, placement) and equivalence to the
+  patched RTL included. It passes every one of the project's own checks:
+  flat timing, scan shift, the four-state reset check, the hold-buffer
+  share, skew, SRAM offsets, the floorplan check, equivalence (17 s) and the
+  drop split.
+- The hand-off views are written from the ECO top (`make handoff`), and the
+  offset table and the integration tables are generated from the release
+  runs of 1.2.
 
 Open:
 
 - The ECO's goal of at most 300 rerouted nets is missed at 1,527
   (`signoff/pending`): the detailed router rips up and routes again the
-  neighbours of the new wires, and three attempts to hold them failed
-  (`runs/eco1-top-03.rst`). Because of it the release runs cannot pass, and
-  release 1.2 is not cut.
-- The release runs, the hand-off views of the ECO top (`make handoff` now
-  writes them from the ECO's layout), the offset table and the integration
-  tables of release 1.2 are still to be made; `doc/integration.rst` and
-  `runs/offsets.rst` still give release 1.1's.
+  neighbours of the new wires, and three attempts to hold them failed, as
+  did a probe with OpenROAD's own detailed router (`runs/eco1-top-03.rst`).
+  Because of it the ECO top's release run does not pass, and release 1.2's
+  top is not signed off. A next attempt would place the new cells where no
+  other net's wire crosses the pin layers, so that fewer neighbours move.
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
@@ -150,8 +165,8 @@ equivalence of its netlist to the patched RTL, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run of commit `90122d7` in a fresh clone with an
-empty HOME passed in 21.7 minutes while the clean-checkout build shared the
+`build/ci/logs`. A dry run of commit `cbeeec7` in a fresh clone with an
+empty HOME passed in 29.8 minutes while the release build shared the
 machine. The ECO's whole sign-off run, its mutants and its remaining own
 checks run in `make signoff`. A miss fails CI unless `signoff/pending` lists
 it.
