@@ -3,7 +3,8 @@
 # register pins that move to them. Every cell of the start stays where it is
 # and keeps its master. The new cells are legalized with all others locked,
 # fill cells give way only where a new cell lands, and only nets whose pins
-# changed are routed again.
+# changed, or whose wires lie over a new cell's pins, are routed again: in a
+# session of their own, with every other net's wires held as fixed shapes.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/common/net_helpers.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -40,10 +41,6 @@ foreach net [$block getNets] {
         dict set nets_before [$net getName] [net_pins $net]
     }
 }
-
-# Global routing follows the edits from here on
-source $::env(FLOW_DIR)/top/global_route.tcl
-global_route -start_incremental
 
 # Edits
 proc find_net {kind name} {
@@ -277,6 +274,46 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Each new cell then moves to the free place nearby over which the fewest
+# other nets have wires on M1 and M2, so that its pins can be reached without
+# routing those nets again (flow/common/eco_sites.py).
+proc changed_nets {before} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+            lappend names $name
+        }
+    }
+    return [lsort $names]
+}
+set scratch $::env(RESULTS_DIR)/5_4_scratch
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set file [open $scratch.nets w]
+puts $file [join [changed_nets $nets_before] "\n"]
+close $file
+set file [open $scratch.new w]
+foreach inst $added {
+    puts $file [$inst getName]
+}
+close $file
+write_def $scratch.placed.def
+exec $python $::env(FLOW_DIR)/common/eco_sites.py --def-in $scratch.placed.def \
+    --lefs $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS) --tech-lef $::env(TECH_LEF) --cells $scratch.new \
+    --touched $scratch.nets --out $scratch.sites >@ stdout 2>@ stderr
+set file [open $scratch.sites]
+foreach line [split [string trim [read $file]] "\n"] {
+    lassign $line name x y orient
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+close $file
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -393,8 +430,44 @@ foreach net [$block getNets] {
 }
 utl::info FLW 710 "functional ECO: [llength $added] cells added, [llength $removed] removed,\
  [llength $fillers_removed] fill cells removed, [dict size $touched] nets to route"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_functional_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_functional_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The changed nets are routed in a session of their own, in which every other
+# net's wires are fixed shapes, and their wires are spliced into this
+# session's DEF. Routed here, the router also routed again about 1,360
+# neighbours of the new wires (run eco1-top-03).
+set file [open $scratch.nets w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+set file [open $scratch.cells w]
+foreach inst $added {
+    set box [$inst getBBox]
+    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+close $file
+write_def $scratch.def
+exec $python $::env(FLOW_DIR)/common/hold_wires.py hold --def-in $scratch.def --touched $scratch.nets \
+    --cells $scratch.cells --tech-lef $::env(TECH_LEF) --released $scratch.released \
+    --def-out $scratch.held.def >@ stdout 2>@ stderr
+
+# Nets whose wires lie over a new cell on M1 or M2 are routed again too
+set file [open $scratch.released]
+foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    dict set touched $name 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+close $file
+set file [open $scratch.nets w]
+puts $file [join [lsort [dict keys $touched]] "\n"]
+close $file
+write_def $scratch.def
+exec env ECO_SCRATCH_DEF=$scratch.held.def ECO_SCRATCH_ROUTED=$scratch.routed.def \
+    $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/common/functional_eco_route.tcl \
+    > $::env(LOG_DIR)/5_4_functional_eco_route.log 2>@ stderr
+exec $python $::env(FLOW_DIR)/common/hold_wires.py splice --routed $scratch.routed.def \
+    --touched $scratch.nets --def-in $scratch.def --def-out $scratch.final.def >@ stdout 2>@ stderr
 
 # Report
 puts $report "cells_added [llength $added]"
@@ -418,5 +491,8 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $report
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+# The database of the ECO is read from the spliced DEF, in a session of its own
+exec env ECO_DEF=$scratch.final.def ECO_ODB=$::env(RESULTS_DIR)/5_route.odb \
+    $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/common/functional_eco_load.tcl \
+    > $::env(LOG_DIR)/5_4_functional_eco_load.log 2>@ stderr
 file copy -force $::env(ECO_START_SDC) $::env(RESULTS_DIR)/5_route.sdc

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Places for a functional ECO's new cells where no other net's wire lies
+over them on the pin layers.
+
+The routed start has wires over most free sites. A new cell put under one
+shuts in its pins, so the net of that wire has to be routed again, and so
+do its neighbours once the router clears the violations. This takes the
+ECO's DEF after the new cells were first legalized (fill taken out), and
+for each new cell, in name order, picks the free place within the radius
+around it over which the fewest other nets have shapes on the given layers
+(the nets that the ECO routes again anyway do not count), and the nearest of
+those. Places taken by one new cell are not given to another. It writes one
+line a cell: name, x, y and the orientation of the row, as the database
+names it.
+"""
+
+import argparse
+import collections
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import hold_wires  # noqa: E402
+
+BUCKET = 2000
+COMPONENT = re.compile(r"\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
+# Row orientations of the DEF as the database names them
+ODB_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+ROW = re.compile(r"ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0")
+
+
+def lef_sizes(paths, units):
+    sizes, name = {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (round(float(words[1]) * units), round(float(words[3]) * units))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def-in", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cells", required=True, help="file of the new cells' names")
+    parser.add_argument("--touched", required=True, help="file of the nets that the ECO routes again")
+    parser.add_argument("--radius", type=float, default=6.0, help="um around the first place")
+    parser.add_argument("--layers", nargs="+", default=["M1", "M2"])
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    lines, marks = hold_wires.read_sections(args.def_in)
+    units = next((int(line.split()[3]) for line in lines if line.startswith("UNITS DISTANCE MICRONS")), None)
+    if units is None:
+        sys.exit(f"{args.def_in}: no UNITS line")
+    sizes = lef_sizes(args.lefs, units)
+    new = set(open(args.cells).read().split())
+    touched = set(open(args.touched).read().split())
+
+    rows = {}
+    for line in lines:
+        match = ROW.match(line)
+        if match:
+            x, y, orient, count, step = match.groups()
+            rows[int(y)] = (int(x), int(x) + int(count) * int(step), orient, int(step))
+    if not rows:
+        sys.exit(f"{args.def_in}: no rows")
+    steps = {row[3] for row in rows.values()}
+    heights = sorted(set(b - a for a, b in zip(sorted(rows), sorted(rows)[1:])))
+    if len(steps) != 1 or not heights:
+        sys.exit("rows of more than one site")
+    step, height = steps.pop(), heights[0]
+
+    # Occupied spans of each row, from every placed component but the new cells
+    occupied = collections.defaultdict(list)
+    places = {}
+    in_components = False
+    for line in lines:
+        if line.startswith("COMPONENTS"):
+            in_components = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        match = COMPONENT.match(line) if in_components else None
+        if not match:
+            continue
+        name, master, x, y, orient = match.groups()
+        if master not in sizes:
+            sys.exit(f"no LEF size for {master}")
+        width, tall = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, tall = tall, width
+        x, y = int(x), int(y)
+        if name in new:
+            places[name] = (master, x, y)
+            continue
+        for row_y in rows:
+            if row_y < y + tall and y < row_y + height:
+                occupied[row_y].append((x, x + width))
+    if set(places) != new:
+        sys.exit("new cells not placed in the DEF: " + " ".join(sorted(new - set(places))[:10]))
+
+    # Other nets' shapes on the pin layers
+    widths = hold_wires.layer_widths(args.tech_lef)
+    grid = collections.defaultdict(list)
+    for name, text in hold_wires.net_entries(lines, marks["NETS"], marks["END NETS"]):
+        if name in touched:
+            continue
+        _, routing = hold_wires.routing_of(text)
+        if not routing:
+            continue
+        for shape in hold_wires.held_shapes(routing, widths):
+            match = re.match(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", shape) \
+                or re.match(r"\+ ROUTED (\S+) 0 \( (-?\d+) (-?\d+) \)", shape)
+            if match.group(1) not in args.layers:
+                continue
+            numbers = [int(n) for n in match.groups()[1:]]
+            x1, y1, x2, y2 = numbers if len(numbers) == 4 else (numbers[0], numbers[1], numbers[0], numbers[1])
+            for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+                for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+                    grid[(bx, by)].append((x1, y1, x2, y2, name))
+
+    def nets_over(x1, y1, x2, y2):
+        found = set()
+        for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+            for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+                for a1, b1, a2, b2, name in grid.get((bx, by), ()):
+                    if a1 <= x2 and x1 <= a2 and b1 <= y2 and y1 <= b2:
+                        found.add(name)
+        return found
+
+    def free(row_y, x1, x2):
+        return all(x2 <= a or b <= x1 for a, b in occupied[row_y])
+
+    radius = round(args.radius * units)
+    out, total, clear = [], set(), 0
+    for name in sorted(new):
+        master, x, y = places[name]
+        width = sizes[master][0]
+        best = None
+        for row_y, (row_x1, row_x2, orient, _) in rows.items():
+            if abs(row_y - y) > radius:
+                continue
+            first = max(row_x1, row_x1 + (x - radius - row_x1 + step - 1) // step * step)
+            for cx in range(first, min(row_x2 - width, x + radius) + 1, step):
+                if not free(row_y, cx, cx + width):
+                    continue
+                # the same test by which hold_wires.py frees the nets over a new cell
+                over = nets_over(cx, row_y, cx + width, row_y + height)
+                key = (len(over), abs(cx - x) + abs(row_y - y), row_y, cx)
+                if best is None or key < best[0]:
+                    best = (key, cx, row_y, orient, over)
+        if best is None:
+            sys.exit(f"no free place within {args.radius} um of {name}")
+        _, cx, row_y, orient, over = best
+        occupied[row_y].append((cx, cx + width))
+        total |= over
+        clear += not over
+        out.append(f"{name} {cx} {row_y} {ODB_ORIENT[orient]}")
+    Path(args.out).write_text("\n".join(out) + "\n")
+    print(f"{len(new)} new cells placed, {clear} with no other net over them on {' '.join(args.layers)}; "
+          f"{len(total)} nets over the others")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+"""Routing of an ECO's changed nets alone, with every other wire held.
+
+The detailed router rips up and routes again the neighbours of new wires to
+clear their violations. To keep those neighbours as they are, 'hold' writes a
+scratch DEF in which every routed net that the ECO did not change is a
+special net whose wires are fixed shapes; the router then sees them only as
+obstacles. A net whose wires lie over a new cell on the pin layers is routed
+again with the changed nets, since its wire may shut in a new pin. 'splice'
+takes the changed nets' new wiring from the routed scratch DEF and puts it
+into the ECO's own DEF, in place of those nets' unrouted entries.
+"""
+
+import argparse
+import re
+import sys
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(-?\d+)?\s*\)")
+
+
+def layer_widths(lef_path):
+    widths, layer, units = {}, None, 1000
+    for line in open(lef_path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2:
+            layer = words[1]
+        elif words[0] == "WIDTH" and layer and layer not in widths:
+            widths[layer] = round(float(words[1]) * units)
+        elif words[0] == "END" and len(words) == 2 and words[1] == layer:
+            layer = None
+    return widths
+
+
+def read_sections(path):
+    """The DEF's lines, with the start and end of its NETS and SPECIALNETS sections"""
+    lines = open(path).read().split("\n")
+    marks = {}
+    for index, line in enumerate(lines):
+        for name in ("NETS", "SPECIALNETS"):
+            if line.startswith(name + " "):
+                marks[name] = index
+            elif line.startswith("END " + name):
+                marks["END " + name] = index
+    for name in ("NETS", "SPECIALNETS", "END NETS", "END SPECIALNETS"):
+        if name not in marks:
+            sys.exit(f"{path}: no {name} line")
+    return lines, marks
+
+
+def net_entries(lines, start, end):
+    """(name, text) of each entry between a section's first and last lines"""
+    entries, current = [], []
+    for line in lines[start + 1:end]:
+        if line.lstrip().startswith("- ") and not current:
+            current = [line]
+        elif current:
+            current.append(line)
+        else:
+            continue
+        if line.rstrip().endswith(";"):
+            text = "\n".join(current)
+            entries.append((text.split()[1], text))
+            current = []
+    if current:
+        sys.exit("unterminated net entry: " + current[0][:80])
+    return entries
+
+
+def routing_of(text):
+    """The header of a net entry and its routing statements, split at + ROUTED"""
+    index = text.find("+ ROUTED")
+    if index < 0:
+        return text.rstrip().rstrip(";").rstrip(), ""
+    return text[:index].rstrip(), text[index + len("+ ROUTED"):].rstrip().rstrip(";")
+
+
+def held_shapes(routing, widths):
+    """Special wiring for a regular net's routing: wires as rectangles with
+    their half-width end extensions, patches as rectangles, vias as vias"""
+    shapes = []
+    for statement in re.split(r"\bNEW\b", routing):
+        words = statement.strip()
+        if not words:
+            continue
+        layer = words.split()[0]
+        body = words[len(layer):].strip()
+        if body.startswith("TAPER"):
+            body = body[len("TAPER"):].strip()
+        points = []
+        position = 0
+        half = widths[layer] // 2
+        while position < len(body):
+            while position < len(body) and body[position].isspace():
+                position += 1
+            match = POINT.match(body, position)
+            if match:
+                x = points[-1][0] if match.group(1) == "*" else int(match.group(1))
+                y = points[-1][1] if match.group(2) == "*" else int(match.group(2))
+                if match.group(3) is not None:
+                    sys.exit("wire extensions are not handled: " + statement[:80])
+                points.append((x, y))
+                position = match.end()
+                continue
+            rest = body[position:].lstrip()
+            if not rest:
+                break
+            if rest.startswith("RECT"):
+                rect = re.match(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", rest)
+                x, y = points[-1]
+                shapes.append(f"+ RECT {layer} ( {x + int(rect.group(1))} {y + int(rect.group(2))} ) "
+                              f"( {x + int(rect.group(3))} {y + int(rect.group(4))} )")
+                position = len(body) - len(rest) + rect.end()
+                continue
+            via = re.match(r"(\S+)", rest)
+            x, y = points[-1]
+            shapes.append(f"+ ROUTED {layer} 0 ( {x} {y} ) {via.group(1)}")
+            position = len(body) - len(rest) + via.end()
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            low_x, high_x = sorted((x1, x2))
+            low_y, high_y = sorted((y1, y2))
+            shapes.append(f"+ RECT {layer} ( {low_x - half} {low_y - half} ) ( {high_x + half} {high_y + half} )")
+    return shapes
+
+
+BUCKET = 5000
+
+
+def buckets(x1, y1, x2, y2):
+    for bx in range(x1 // BUCKET, x2 // BUCKET + 1):
+        for by in range(y1 // BUCKET, y2 // BUCKET + 1):
+            yield bx, by
+
+
+def hold(args):
+    widths = layer_widths(args.tech_lef)
+    touched = set(open(args.touched).read().split())
+    # New cells' places, widened by the margin: a net with a shape there on
+    # the pin layers is routed again, since its wire may shut in a new pin
+    cells = {}
+    for line in open(args.cells):
+        x1, y1, x2, y2 = (int(word) for word in line.split())
+        box = (x1 - args.margin, y1 - args.margin, x2 + args.margin, y2 + args.margin)
+        for key in buckets(*box):
+            cells.setdefault(key, []).append(box)
+
+    def over_cells(shape):
+        match = re.match(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", shape) \
+            or re.match(r"\+ ROUTED (\S+) 0 \( (-?\d+) (-?\d+) \)", shape)
+        if match.group(1) not in args.pin_layers:
+            return False
+        numbers = [int(n) for n in match.groups()[1:]]
+        x1, y1, x2, y2 = numbers if len(numbers) == 4 else numbers * 2
+        for key in buckets(x1, y1, x2, y2):
+            for bx1, by1, bx2, by2 in cells.get(key, []):
+                if x1 <= bx2 and bx1 <= x2 and y1 <= by2 and by1 <= y2:
+                    return True
+        return False
+
+    lines, marks = read_sections(args.def_in)
+    nets = net_entries(lines, marks["NETS"], marks["END NETS"])
+    specials = net_entries(lines, marks["SPECIALNETS"], marks["END SPECIALNETS"])
+    kept, held, released = [], [], []
+    for name, text in nets:
+        header, routing = routing_of(text)
+        if name in touched or not routing:
+            kept.append(text)
+            continue
+        shapes = held_shapes(routing, widths)
+        if any(over_cells(shape) for shape in shapes):
+            released.append(name)
+            kept.append(header + " ;")
+            continue
+        header = re.sub(r"\+ NONDEFAULTRULE \S+", "", header).rstrip()
+        held.append(header + "\n      " + "\n      ".join(shapes) + " ;")
+    open(args.released, "w").write("\n".join(released) + "\n")
+    out = lines[:marks["SPECIALNETS"]]
+    out.append(f"SPECIALNETS {len(specials) + len(held)} ;")
+    out += [text for _, text in specials] + held
+    out.append("END SPECIALNETS")
+    out.append(f"NETS {len(kept)} ;")
+    out += kept
+    out += lines[marks["END NETS"]:]
+    open(args.def_out, "w").write("\n".join(out))
+    print(f"{len(held)} nets held as special wiring, {len(released)} over new cells routed again, "
+          f"{len(kept)} left to the router")
+
+
+def splice(args):
+    touched = set(open(args.touched).read().split())
+    lines, marks = read_sections(args.routed)
+    routed = {name: text for name, text in net_entries(lines, marks["NETS"], marks["END NETS"]) if name in touched}
+    missing = touched - set(routed)
+    if missing:
+        sys.exit("changed nets missing from the routed scratch DEF: " + " ".join(sorted(missing)[:10]))
+    base, base_marks = read_sections(args.def_in)
+    entries = net_entries(base, base_marks["NETS"], base_marks["END NETS"])
+    names = {name for name, _ in entries}
+    if touched - names:
+        sys.exit("changed nets missing from the ECO's DEF: " + " ".join(sorted(touched - names)[:10]))
+    unrouted = []
+    out = base[:base_marks["NETS"] + 1]
+    for name, text in entries:
+        if name in touched:
+            text = routed[name]
+            header, routing = routing_of(text)
+            pins = header.count("( ")
+            if not routing and pins > 1:
+                unrouted.append(name)
+        out.append(text)
+    out += base[base_marks["END NETS"]:]
+    if unrouted:
+        sys.exit(f"{len(unrouted)} changed nets came back without wires: " + " ".join(sorted(unrouted)[:10]))
+    open(args.def_out, "w").write("\n".join(out))
+    print(f"{len(touched)} changed nets spliced into {args.def_out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    hold_parser = commands.add_parser("hold")
+    hold_parser.add_argument("--def-in", required=True)
+    hold_parser.add_argument("--touched", required=True, help="file of the changed nets' names")
+    hold_parser.add_argument("--tech-lef", required=True)
+    hold_parser.add_argument("--cells", required=True, help="file of the new cells' boxes")
+    hold_parser.add_argument("--margin", type=int, default=0, help="DEF units around each new cell")
+    hold_parser.add_argument("--pin-layers", nargs="+", default=["M1", "M2"])
+    hold_parser.add_argument("--released", required=True, help="file for the nets routed again")
+    hold_parser.add_argument("--def-out", required=True)
+    splice_parser = commands.add_parser("splice")
+    splice_parser.add_argument("--routed", required=True, help="the routed scratch DEF")
+    splice_parser.add_argument("--touched", required=True)
+    splice_parser.add_argument("--def-in", required=True, help="the ECO's DEF with the changed nets unrouted")
+    splice_parser.add_argument("--def-out", required=True)
+    args = parser.parse_args()
+    hold(args) if args.command == "hold" else splice(args)
+
+
+if __name__ == "__main__":
+    main()
