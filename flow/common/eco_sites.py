@@ -9,7 +9,13 @@ ECO's DEF after the new cells were first legalized (fill taken out), and
 for each new cell, in name order, picks the free place within the radius
 around it over which the fewest other nets have shapes on the given layers
 (the nets that the ECO routes again anyway do not count), and the nearest of
-those. Places taken by one new cell are not given to another. It writes one
+those, among the places where the half-perimeter wire of the cell's nets
+grows by no more than a bound. Places taken by one new cell are not given to
+another. The bound keeps the timing of the first places, where a new cell
+that drives a register stands at it, so that the old logic in front keeps
+its short wire: without it, one such cell moved 8.5 um from the INVxp33 that
+drives it, and the path lost 61 ps of setup; with the radius cut to 2 um
+instead, 84 nets lay over the new cells and the routing did not close. It writes one
 line a cell: name, x, y and the orientation of the row, as the database
 names it.
 """
@@ -49,7 +55,9 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--cells", required=True, help="file of the new cells' names")
     parser.add_argument("--touched", required=True, help="file of the nets that the ECO routes again")
-    parser.add_argument("--radius", type=float, default=6.0, help="um around the first place")
+    parser.add_argument("--radius", type=float, default=6.0, help="um around the first place, Manhattan")
+    parser.add_argument("--max-wire", type=float, default=2.0,
+                        help="um of half-perimeter wire that a move may add to the cell's nets")
     parser.add_argument("--layers", nargs="+", default=["M1", "M2"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -79,6 +87,7 @@ def main():
     # Occupied spans of each row, from every placed component but the new cells
     occupied = collections.defaultdict(list)
     places = {}
+    centres = {}
     in_components = False
     for line in lines:
         if line.startswith("COMPONENTS"):
@@ -96,6 +105,7 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, tall = tall, width
         x, y = int(x), int(y)
+        centres[name] = (x + width // 2, y + tall // 2)
         if name in new:
             places[name] = (master, x, y)
             continue
@@ -104,6 +114,22 @@ def main():
                 occupied[row_y].append((x, x + width))
     if set(places) != new:
         sys.exit("new cells not placed in the DEF: " + " ".join(sorted(new - set(places))[:10]))
+
+    # The new cells' nets, by the cells on them
+    cell_nets = collections.defaultdict(list)
+    for name, text in hold_wires.net_entries(lines, marks["NETS"], marks["END NETS"]):
+        members = [cell for cell, _ in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", hold_wires.routing_of(text)[0])
+                   if cell != "PIN"]
+        for cell in set(members) & new:
+            cell_nets[cell].append(members)
+
+    def wire(cell, centre):
+        total = 0
+        for members in cell_nets[cell]:
+            xs = [centre[0] if member == cell else centres[member][0] for member in members]
+            ys = [centre[1] if member == cell else centres[member][1] for member in members]
+            total += max(xs) - min(xs) + max(ys) - min(ys)
+        return total
 
     # Other nets' shapes on the pin layers
     widths = hold_wires.layer_widths(args.tech_lef)
@@ -138,27 +164,34 @@ def main():
         return all(x2 <= a or b <= x1 for a, b in occupied[row_y])
 
     radius = round(args.radius * units)
+    max_wire = round(args.max_wire * units)
     out, total, clear = [], set(), 0
     for name in sorted(new):
         master, x, y = places[name]
         width = sizes[master][0]
+        start_wire = wire(name, centres[name])
         best = None
         for row_y, (row_x1, row_x2, orient, _) in rows.items():
-            if abs(row_y - y) > radius:
+            reach = radius - abs(row_y - y)
+            if reach < 0:
                 continue
-            first = max(row_x1, row_x1 + (x - radius - row_x1 + step - 1) // step * step)
-            for cx in range(first, min(row_x2 - width, x + radius) + 1, step):
+            first = max(row_x1, row_x1 + (x - reach - row_x1 + step - 1) // step * step)
+            for cx in range(first, min(row_x2 - width, x + reach) + 1, step):
                 if not free(row_y, cx, cx + width):
+                    continue
+                added = wire(name, (cx + width // 2, row_y + height // 2)) - start_wire
+                if added > max_wire:
                     continue
                 # the same test by which hold_wires.py frees the nets over a new cell
                 over = nets_over(cx, row_y, cx + width, row_y + height)
-                key = (len(over), abs(cx - x) + abs(row_y - y), row_y, cx)
+                key = (len(over), max(added, 0), abs(cx - x) + abs(row_y - y), row_y, cx)
                 if best is None or key < best[0]:
                     best = (key, cx, row_y, orient, over)
         if best is None:
             sys.exit(f"no free place within {args.radius} um of {name}")
         _, cx, row_y, orient, over = best
         occupied[row_y].append((cx, cx + width))
+        centres[name] = (cx + width // 2, row_y + height // 2)
         total |= over
         clear += not over
         out.append(f"{name} {cx} {row_y} {ODB_ORIENT[orient]}")

@@ -434,38 +434,63 @@ utl::info FLW 710 "functional ECO: [llength $added] cells added, [llength $remov
 # The changed nets are routed in a session of their own, in which every other
 # net's wires are fixed shapes, and their wires are spliced into this
 # session's DEF. Routed here, the router also routed again about 1,360
-# neighbours of the new wires (run eco1-top-03).
-set file [open $scratch.nets w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
-close $file
+# neighbours of the new wires (run eco1-top-03). Nets whose wires lie over a
+# new cell on M1 or M2 are routed again too, and so is a held net that the
+# routing leaves in a violation, in a further round.
 set file [open $scratch.cells w]
 foreach inst $added {
     set box [$inst getBBox]
     puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 close $file
-write_def $scratch.def
-exec $python $::env(FLOW_DIR)/common/hold_wires.py hold --def-in $scratch.def --touched $scratch.nets \
-    --cells $scratch.cells --tech-lef $::env(TECH_LEF) --released $scratch.released \
-    --def-out $scratch.held.def >@ stdout 2>@ stderr
-
-# Nets whose wires lie over a new cell on M1 or M2 are routed again too
-set file [open $scratch.released]
-foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    dict set touched $name 1
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc free_nets {names} {
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        dict set ::touched $name 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
-close $file
-set file [open $scratch.nets w]
-puts $file [join [lsort [dict keys $touched]] "\n"]
-close $file
-write_def $scratch.def
-exec env ECO_SCRATCH_DEF=$scratch.held.def ECO_SCRATCH_ROUTED=$scratch.routed.def \
-    $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/common/functional_eco_route.tcl \
-    > $::env(LOG_DIR)/5_4_functional_eco_route.log 2>@ stderr
+proc write_lines {path names} {
+    set file [open $path w]
+    puts $file [join [lsort $names] "\n"]
+    close $file
+}
+set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 3}]
+for {set round 1} {1} {incr round} {
+    write_lines $scratch.nets [dict keys $touched]
+    write_def $scratch.def
+    exec $python $::env(FLOW_DIR)/common/hold_wires.py hold --def-in $scratch.def --touched $scratch.nets \
+        --cells $scratch.cells --tech-lef $::env(TECH_LEF) --released $scratch.released \
+        --def-out $scratch.held.def >@ stdout 2>@ stderr
+    set file [open $scratch.released]
+    free_nets [split [string trim [read $file]] "\n"]
+    close $file
+    write_lines $scratch.nets [dict keys $touched]
+    write_def $scratch.def
+    exec env ECO_SCRATCH_DEF=$scratch.held.def ECO_SCRATCH_ROUTED=$scratch.routed.def \
+        $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/common/functional_eco_route.tcl \
+        > $::env(LOG_DIR)/5_4_functional_eco_route_$round.log 2>@ stderr
+    set drc $::env(REPORTS_DIR)/5_4_functional_eco_drc.rpt
+    if {[file size $drc] == 0} {
+        break
+    }
+    set file [open $drc]
+    set held {}
+    foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+        if {![string match net:* $name] && ![dict exists $touched $name] && $name ni {VDD VSS}} {
+            lappend held $name
+        }
+    }
+    close $file
+    set held [lsort -unique $held]
+    if {$round == $rounds || [llength $held] == 0} {
+        utl::error FLW 713 "the changed nets did not route clean in $round rounds: see $drc"
+    }
+    utl::info FLW 714 "round $round left violations with [llength $held] held nets, which are routed again: $held"
+    free_nets $held
+}
 exec $python $::env(FLOW_DIR)/common/hold_wires.py splice --routed $scratch.routed.def \
     --touched $scratch.nets --def-in $scratch.def --def-out $scratch.final.def >@ stdout 2>@ stderr
 
