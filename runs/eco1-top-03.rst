@@ -65,9 +65,9 @@ and insertion with them). Three attempts at the goal of 300 missed it:
   the third, most of them shorts and spacing faults on M2 to M4 (probe
   stopped, not part of the flow).
 
-The goal stays missed, and ``signoff/pending`` lists it. A fourth attempt
-would place the new cells where no wire of another net crosses the pin
-layers, so that fewer nets need to move.
+The goal stays missed in release 1.2, and its ``signoff/pending`` lists it.
+The fourth attempt (``eco1-top-04``) places the new cells where no wire of
+another net crosses the pin layers, and meets the goal.
 
 Before and after
 ================

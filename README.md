@@ -30,6 +30,19 @@ that build (`runs/release-1.2.rst`):
   off**. Three attempts at the goal missed (`runs/eco1-top-03.rst`), and the
   release went on with it open.
 
+**Since release 1.2** the ECO flow meets that goal (commits `555382f` and
+`f57f916`, `runs/eco1-top-04.rst`): each new cell moves to a nearby free
+place with no other net's wire over its pins where one is found, and the
+changed nets are routed in a session of their own with every other net's
+wires held. On the lane and frozen top of the release 1.2 build, the new ECO
+top reroutes 229 nets, and its whole sign-off run `signoff-top-eco1-3`
+passes every check and every goal; its verdict was `SIGNOFF FAIL` only
+because `signoff/pending` still listed the goal, and that row is now
+removed. A second whole run without the row (`signoff-top-eco1-4`) is
+recorded in `runs/eco1-top-04.rst`. This ECO top is not released: release
+1.2 keeps the one of `eco1-top-03`, and a release of the new one needs a
+`make signoff` from a clean checkout and its release runs.
+
 Release 1.1 (tag `release-1.1`, 2026-12-25) is the last release with both
 levels signed off (`runs/release-1.1.rst`). Changed since then: the header
 field above, in the specification, `doc/interface.rst` and
@@ -77,7 +90,7 @@ lane of release 1.1, figure for figure. Runs and their commits are listed in
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
 | Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
 | ECO 1: cells added, moved, resized, removed | at most 250, 0, 0, 250 (the ECO's own goals) | 95, 0, 0, 0 | met |
-| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 1,527 | missed, pending |
+| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 1,527 in release 1.2; 229 with the present flow (run `signoff-top-eco1-3`) | missed in release 1.2; met since, not released |
 
 ## Status
 
@@ -119,13 +132,17 @@ Functional ECO 1 (release 1.2):
 
 Open:
 
-- The ECO's goal of at most 300 rerouted nets is missed at 1,527
-  (`signoff/pending`): the detailed router rips up and routes again the
-  neighbours of the new wires, and three attempts to hold them failed, as
-  did a probe with OpenROAD's own detailed router (`runs/eco1-top-03.rst`).
-  Because of it the ECO top's release run does not pass, and release 1.2's
-  top is not signed off. A next attempt would place the new cells where no
-  other net's wire crosses the pin layers, so that fewer neighbours move.
+- In release 1.2 the ECO's goal of at most 300 rerouted nets is missed at
+  1,527: the detailed router ripped up and routed again the neighbours of
+  the new wires, and three attempts to hold them failed, as did a probe with
+  OpenROAD's own detailed router (`runs/eco1-top-03.rst`). Because of it the
+  ECO top's release run does not pass, and release 1.2's top is not signed
+  off.
+- The fourth attempt, now the flow's, meets the goal at 229 nets
+  (`runs/eco1-top-04.rst`), but it has not been built from a clean checkout
+  or released. Two clock leaf nets lie over new cells' places and are routed
+  again, which moves the clk_core insertion and the skew across the
+  hierarchy up by about 6 ps (520.9 and 76.7 ps, within 650 and 120).
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
