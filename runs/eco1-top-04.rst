@@ -132,6 +132,19 @@ routed again; the site choice counts a clock net like any other. Weighing
 clock nets so that new cells avoid their wires is the next step if the
 clock figures are to stay as released.
 
+The second whole run on the same layout, without the pending row
+(``signoff-top-eco1-4``)::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS gcr_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
 Before and after
 ================
 

@@ -68,3 +68,4 @@ release-lane-3,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,cbeeec7,signoff ru
 release-top-eco1-1,top,release,0,0,10.8,0,0,11364.8,,80678,cbeeec7,signoff run --release on the build of signoff-top-eco1-2: SIGNOFF FAIL on the ECO goal nets_rerouted alone (1527 against 300; open in signoff/pending); record compared; the other 30 checks pass
 eco1-top-04,top,eco,0,0,11.0,,0,11364.8,,80678,f57f916,fourth attempt at the rerouting goal on the release 1.2 build's lane and frozen top: new cells moved to free places with no other net's M1/M2 wire over them (62 of 95) within 6 um and +2 um of wire; changed and freed nets routed with every other wire held; 229 nets rerouted; flat timing met (no wire bound: -11.1 ps; 2 um radius: routing did not close)
 signoff-top-eco1-3,top,signoff,0,0,11.0,0,0,11364.8,,80678,f57f916,whole run on the eco1-top-04 layout: every check and goal passes (nets_rerouted 229 of 300); SIGNOFF FAIL only because signoff/pending still listed the goal (row removed); +21.9 ps on the worst path touching no lockup latch; every own check met
+signoff-top-eco1-4,top,signoff,0,0,11.0,0,0,11364.8,,80678,5113b3f,second whole run on the eco1-top-04 layout with the pending row removed: SIGNOFF PASS (31 passed; nets_rerouted 229 of 300)

@@ -25,7 +25,7 @@ that build (`runs/release-1.2.rst`):
 - lane, run `release-lane-3`: `SIGNOFF PASS`, record compared;
 - ECO top, run `release-top-eco1-1`: `SIGNOFF FAIL`, record compared.
   Every check of the sign-off command passes but the ECO's own goal of at
-  most 300 rerouted nets, missed at 1,527, which `signoff/pending` lists;
+  most 300 rerouted nets, missed at 1,527, which release 1.2's `signoff/pending` lists;
   the whole run's verdict is `SIGNOFF OPEN`. The ECO top is therefore **not signed
   off**. Three attempts at the goal missed (`runs/eco1-top-03.rst`), and the
   release went on with it open.
@@ -38,8 +38,8 @@ wires held. On the lane and frozen top of the release 1.2 build, the new ECO
 top reroutes 229 nets, and its whole sign-off run `signoff-top-eco1-3`
 passes every check and every goal; its verdict was `SIGNOFF FAIL` only
 because `signoff/pending` still listed the goal, and that row is now
-removed. A second whole run without the row (`signoff-top-eco1-4`) is
-recorded in `runs/eco1-top-04.rst`. This ECO top is not released: release
+removed. A second whole run without the row, `signoff-top-eco1-4`, gives
+`SIGNOFF PASS`. This ECO top is not released: release
 1.2 keeps the one of `eco1-top-03`, and a release of the new one needs a
 `make signoff` from a clean checkout and its release runs.
 
@@ -90,7 +90,7 @@ lane of release 1.1, figure for figure. Runs and their commits are listed in
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
 | Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
 | ECO 1: cells added, moved, resized, removed | at most 250, 0, 0, 250 (the ECO's own goals) | 95, 0, 0, 0 | met |
-| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 1,527 in release 1.2; 229 with the present flow (run `signoff-top-eco1-3`) | missed in release 1.2; met since, not released |
+| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 1,527 in release 1.2; 229 with the present flow (runs `signoff-top-eco1-3` and `-4`, the latter SIGNOFF PASS) | missed in release 1.2; met since, not released |
 
 ## Status
 
@@ -182,9 +182,10 @@ equivalence of its netlist to the patched RTL, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run of commit `cbeeec7` in a fresh clone with an
-empty HOME passed in 29.8 minutes while the release build shared the
-machine. The ECO's whole sign-off run, its mutants and its remaining own
+`build/ci/logs`. A dry run of commit `5113b3f` in a fresh clone with an
+empty HOME passed in 35.9 minutes while a whole sign-off run of the ECO top
+shared the machine (29.8 minutes for commit `cbeeec7` beside the release
+build). The ECO's whole sign-off run, its mutants and its remaining own
 checks run in `make signoff`. A miss fails CI unless `signoff/pending` lists
 it.
 
