@@ -10,7 +10,10 @@ for each new cell, in name order, picks the free place within the radius
 around it over which the fewest other nets have shapes on the given layers
 (the nets that the ECO routes again anyway do not count), and the nearest of
 those, among the places where the half-perimeter wire of the cell's nets
-grows by no more than a bound. Places taken by one new cell are not given to
+grows by no more than a bound. A clock net over a place counts before all
+others: a new cell under a clock wire has that wire routed again, which
+changes the tree's delays (two leaf nets of clk_core were so rerouted when
+clock nets counted like any other, and clk_core's insertion rose by 6 ps). Places taken by one new cell are not given to
 another. The bound keeps the timing of the first places, where a new cell
 that drives a register stands at it, so that the old logic in front keeps
 its short wire: without it, one such cell moved 8.5 um from the INVxp33 that
@@ -134,10 +137,13 @@ def main():
     # Other nets' shapes on the pin layers
     widths = hold_wires.layer_widths(args.tech_lef)
     grid = collections.defaultdict(list)
+    clocks = set()
     for name, text in hold_wires.net_entries(lines, marks["NETS"], marks["END NETS"]):
         if name in touched:
             continue
-        _, routing = hold_wires.routing_of(text)
+        header, routing = hold_wires.routing_of(text)
+        if re.search(r"\+ USE CLOCK\b", header):
+            clocks.add(name)
         if not routing:
             continue
         for shape in hold_wires.held_shapes(routing, widths):
@@ -166,6 +172,8 @@ def main():
     radius = round(args.radius * units)
     max_wire = round(args.max_wire * units)
     out, total, clear = [], set(), 0
+    if not clocks:
+        sys.exit(f"{args.def_in}: no net with USE CLOCK")
     for name in sorted(new):
         master, x, y = places[name]
         width = sizes[master][0]
@@ -184,7 +192,7 @@ def main():
                     continue
                 # the same test by which hold_wires.py frees the nets over a new cell
                 over = nets_over(cx, row_y, cx + width, row_y + height)
-                key = (len(over), max(added, 0), abs(cx - x) + abs(row_y - y), row_y, cx)
+                key = (len(over & clocks), len(over), max(added, 0), abs(cx - x) + abs(row_y - y), row_y, cx)
                 if best is None or key < best[0]:
                     best = (key, cx, row_y, orient, over)
         if best is None:
@@ -197,7 +205,7 @@ def main():
         out.append(f"{name} {cx} {row_y} {ODB_ORIENT[orient]}")
     Path(args.out).write_text("\n".join(out) + "\n")
     print(f"{len(new)} new cells placed, {clear} with no other net over them on {' '.join(args.layers)}; "
-          f"{len(total)} nets over the others")
+          f"{len(total)} nets over the others, {len(total & clocks)} of them clock nets")
 
 
 if __name__ == "__main__":

@@ -463,7 +463,7 @@ for {set round 1} {1} {incr round} {
     write_def $scratch.def
     exec $python $::env(FLOW_DIR)/common/hold_wires.py hold --def-in $scratch.def --touched $scratch.nets \
         --cells $scratch.cells --tech-lef $::env(TECH_LEF) --released $scratch.released \
-        --def-out $scratch.held.def >@ stdout 2>@ stderr
+        --widened $scratch.widened --def-out $scratch.held.def >@ stdout 2>@ stderr
     set file [open $scratch.released]
     free_nets [split [string trim [read $file]] "\n"]
     close $file
@@ -473,18 +473,21 @@ for {set round 1} {1} {incr round} {
         $::env(OPENROAD_EXE) -exit -no_init $::env(FLOW_DIR)/common/functional_eco_route.tcl \
         > $::env(LOG_DIR)/5_4_functional_eco_route_$round.log 2>@ stderr
     set drc $::env(REPORTS_DIR)/5_4_functional_eco_drc.rpt
-    if {[file size $drc] == 0} {
+    # Violations among held shapes alone, from the widening of the held
+    # clock wires, are counted but left; those of routed nets free the held
+    # nets in them (flow/common/hold_wires.py violations).
+    set verdict [exec $python $::env(FLOW_DIR)/common/hold_wires.py violations --report $drc \
+        --touched $scratch.nets --widened $scratch.widened --free $scratch.free 2>@ stderr]
+    puts $verdict
+    if {![regexp {left (\d+)$} $verdict -> left]} {
+        utl::error FLW 715 "no count of the violations left in: $verdict"
+    }
+    if {$left == 0} {
         break
     }
-    set file [open $drc]
-    set held {}
-    foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
-        if {![string match net:* $name] && ![dict exists $touched $name] && $name ni {VDD VSS}} {
-            lappend held $name
-        }
-    }
+    set file [open $scratch.free]
+    set held [split [string trim [read $file]] "\n"]
     close $file
-    set held [lsort -unique $held]
     if {$round == $rounds || [llength $held] == 0} {
         utl::error FLW 713 "the changed nets did not route clean in $round rounds: see $drc"
     }
