@@ -452,8 +452,14 @@ with a limit changed on the command line, from the project's root:
         --top-def tests/cases/targets/ir_layout.def
     python3 scripts/flat_timing.py --summaries tests/cases/targets/flat
     python3 scripts/flat_timing.py --top-results tests/cases/targets/top_unextracted
+    python3 flow/common/hold_wires.py violations --report tests/cases/eco_route/violations.rpt \
+        --touched tests/cases/eco_route/routed.txt --widened tests/cases/eco_route/widened.txt --free /tmp/free
+    python3 flow/common/hold_wires.py violations --report tests/cases/eco_route/violations_cut.rpt \
+        --touched tests/cases/eco_route/routed.txt --widened tests/cases/eco_route/widened.txt --free /tmp/free
 
-Every run printed the misses below and exited 1.
+Every run printed the misses below and exited 1, except the first sorting of
+the ECO routing's violations, which prints the count that stops the ECO's
+routing (``left 3``) and exits 0, as in the flow.
 
 ==================== =============================================== ==========================================
 Script               Input                                           Misses
@@ -481,6 +487,12 @@ Script               Input                                           Misses
 ``flat_timing.py``   ``top_unextracted``: four lanes under a top     ``flat_timing`` in all four sessions, the
                      whose SPEF holds one net                        timer stopping on ``clk_core`` and
                                                                      ``ring_in_valid`` without parasitics
+``hold_wires.py``    ``violations.rpt``: six violations of the ECO   ``left 3``: a routed net's short and cut
+                     routing, three of them effects of the widened   spacing miss, two held nets' spacing
+                     clock wires                                     miss; ``held_a``, ``held_c`` and
+                                                                     ``held_d`` to route again
+``hold_wires.py``    ``violations_cut.rpt``: two entries without     stops: two violations not parsed
+                     their bounding boxes
 ==================== =============================================== ==========================================
 
 Results
