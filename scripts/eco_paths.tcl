@@ -18,8 +18,16 @@ foreach {kind side} {setup max hold min} {
     set worst [lindex $paths 0]
     puts $output [format "%s\t%.4f\t%d\t%s" $kind [get_property $worst slack] [llength $paths] \
         [get_full_name [get_property $worst endpoint]]]
-    puts $report [with_output_to_variable text {report_checks -through $::eco_pins -path_delay $side \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 4}]
+    # the report's body runs in a scope of its own, which sees globals only
+    set ::eco_side $side
+    # and it leaves the text in the variable named
+    with_output_to_variable text {report_checks -through $::eco_pins -path_delay $::eco_side \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 4}
+    if {![string match "*Startpoint*" $text]} {
+        puts stderr "ERROR: no $kind path report through the new cells: $text"
+        exit 1
+    }
+    puts $report $text
 }
 close $output
 close $report
