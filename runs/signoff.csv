@@ -39,8 +39,8 @@ gcr_top-eco1,exceptions,24
 gcr_top-eco1,hold_slack_ns,0.010832
 gcr_top-eco1,max_delays_ns,5.74
 gcr_top-eco1,period_ns,0.7407
-gcr_top-eco1,power_mw,651.926
+gcr_top-eco1,power_mw,651.928
 gcr_top-eco1,setup_slack_ns,0
 gcr_top-eco1,synth_cells,50284
 gcr_top-eco1,timed_endpoints,46590
-gcr_top-eco1,wire_length_um,1.18965e+06
+gcr_top-eco1,wire_length_um,1.19007e+06
