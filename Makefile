@@ -75,12 +75,14 @@ ci-top:
 	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset ci-eco1
 
 # Functional ECO 1 on the routed top: the ECO itself, the bench of the patched
-# design, the frozen layout's comparison with the release top, and the ECO
-# netlist's equivalence to the patched RTL. Its whole sign-off run, mutants and
+# design, the frozen layout's comparison with the release top, the rerouted
+# nets against the clock tree's spacing, and the ECO netlist's equivalence to
+# the patched RTL. Its whole sign-off run, mutants and
 # the remaining own checks run in make signoff.
 ci-eco1:
 	$(MAKE) eco1
 	signoff run signoff/gcr_top_eco1.toml --only lock,design,bench,frozen -j 4 --out $(CI_OUT)/eco1_function
+	$(MAKE) top-eco1-ndr-spacing
 	$(GATE) top_eco1_equivalence -- $(MAKE) top-eco1-equiv
 
 ci-early: ci-lane-early ci-top-early

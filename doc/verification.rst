@@ -275,6 +275,18 @@ of the next section, scan shift, flat timing, and equivalence of its final
 netlist to the patched RTL. ``make top-eco1-paths`` reports the worst setup
 and hold paths through the ECO's new cells, flat with the lanes.
 
+``make top-eco1-ndr-spacing`` (``scripts/eco_ndr_spacing.py``, also in
+``make eco1-checks`` and in CI) holds the rerouted nets to the clock tree's
+non-default spacing, which the sign-off command does not judge (it notes
+that it holds such nets to the layer's spacing). A net whose routing in the
+ECO's final DEF differs from the start DEF counts as rerouted, as the
+sign-off command counts ``nets_rerouted``; each of its wires and patches
+must stand at least the rule's spacing from every untapered wire of a net
+with a non-default rule on the same layer. Vias are not counted. Release
+1.2's ECO top passes (1,527 rerouted nets), the layout of ``eco1-top-04``
+fails (146 net pairs closer than the rule, the clk_core root among them),
+and release 1.2.1's passes (232 nets).
+
 Targets outside the sign-off command
 ====================================
 
@@ -456,6 +468,10 @@ with a limit changed on the command line, from the project's root:
         --touched tests/cases/eco_route/routed.txt --widened tests/cases/eco_route/widened.txt --free /tmp/free
     python3 flow/common/hold_wires.py violations --report tests/cases/eco_route/violations_cut.rpt \
         --touched tests/cases/eco_route/routed.txt --widened tests/cases/eco_route/widened.txt --free /tmp/free
+    python3 scripts/eco_ndr_spacing.py --start-def tests/cases/eco_route/ndr_start.def \
+        --eco-def tests/cases/eco_route/ndr_near.def --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
+    python3 scripts/eco_ndr_spacing.py --start-def tests/cases/eco_route/ndr_start.def \
+        --eco-def tests/cases/eco_route/ndr_start.def --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 Every run printed the misses below and exited 1, except the first sorting of
 the ECO routing's violations, which prints the count that stops the ECO's
@@ -493,6 +509,9 @@ Script               Input                                           Misses
                                                                      ``held_d`` to route again
 ``hold_wires.py``    ``violations_cut.rpt``: two entries without     stops: two violations not parsed
                      their bounding boxes
+``eco_ndr_spacing``  ``ndr_near.def``: a rerouted M4 net 36 nm from  ``top_eco_ndr_spacing``: ``sig_a`` by
+                     a clock wire whose rule wants 48 nm             ``clk_root`` on M4 at 36 nm
+``eco_ndr_spacing``  ``ndr_start.def`` against itself                ``top_eco_ndr_spacing``: no rerouted net
 ==================== =============================================== ==========================================
 
 Results

@@ -56,7 +56,7 @@ ECO1_TOP_RTL ?= $(addprefix $(ECO1_TREE)/,$(TOP_RTL))
 ECO1_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top_eco1
 ECO1_TARGETS := $(TARGETS_OUT)/eco1
 
-.PHONY: top-eco1-targets top-eco1-flat-timing top-eco1-floorplan top-eco1-paths eco1-checks
+.PHONY: top-eco1-targets top-eco1-flat-timing top-eco1-floorplan top-eco1-paths top-eco1-ndr-spacing eco1-checks
 
 top-eco1-targets top-eco1-flat-timing: TOP_RESULTS = $(ECO1_RESULTS)
 top-eco1-targets top-eco1-flat-timing: TARGETS_OUT = $(ECO1_TARGETS)
@@ -74,8 +74,15 @@ top-eco1-paths:
 	$(PYTHON) $(TARGET_SCRIPTS)eco_paths.py --lane-results $(LANE_RESULTS) --top-results $(ECO1_RESULTS) \
 	    --cells 'eco1_*' --out $(ECO1_TARGETS)/paths
 
+# The rerouted nets against the clock tree's non-default spacing, which the
+# sign-off command does not hold them to
+NDR_TECH_LEF ?= /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
+top-eco1-ndr-spacing:
+	$(PYTHON) $(TARGET_SCRIPTS)eco_ndr_spacing.py --start-def $(TOP_RESULTS)/6_final.def \
+	    --eco-def $(ECO1_RESULTS)/6_final.def --tech-lef $(NDR_TECH_LEF)
+
 # Every check runs even when one before it failed, and the target fails at
 # the end. The quick checks come first, the equivalence run last.
 eco1-checks:
-	$(MAKE) -k top-eco1-floorplan top-eco1-xcheck top-eco1-targets top-eco1-scan-sim top-eco1-flat-timing \
-	    top-eco1-equiv
+	$(MAKE) -k top-eco1-floorplan top-eco1-xcheck top-eco1-targets top-eco1-ndr-spacing top-eco1-scan-sim \
+	    top-eco1-flat-timing top-eco1-equiv
