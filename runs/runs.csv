@@ -71,4 +71,6 @@ signoff-top-eco1-3,top,signoff,0,0,11.0,0,0,11364.8,,80678,f57f916,whole run on 
 signoff-top-eco1-4,top,signoff,0,0,11.0,0,0,11364.8,,80678,5113b3f,second whole run on the eco1-top-04 layout with the pending row removed: SIGNOFF PASS (31 passed; nets_rerouted 229 of 300)
 eco1-top-05,top,eco,0,0,,,0,11364.8,,80678,23df08c,the ECO routing keeps the clock tree's non-default spacing (held NDR wires widened; violations among fixed shapes alone set aside) and new cells avoid clock wires; trial on the release 1.2 build's lane and frozen top: no clock net rerouted; clknet_0_clk_core coupling 5.6 fF (eco1-top-04: 14.9 fF); clk_core insertion 514.6 ps and skew across the hierarchy 70.4 ps; flat timing met; +28.6 ps setup through the new cells at SS
 signoff-lane-9,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,23df08c,release 1.2.1 build: clean checkout with make signoff --record: SIGNOFF PASS; lane DEF equal to release 1.2's; record unchanged for the lane
-signoff-top-eco1-5,top,signoff,0,0,10.8,0,0,11364.8,,80678,23df08c,release 1.2.1 build after signoff-lane-9: SIGNOFF PASS (30 passed; nets_rerouted 232 of 300); ECO DEF and netlist equal to the eco1-top-05 trial's; +20.4 ps on the worst path touching no lockup latch; record: wire length 1190070 um and power 651.928 mW
+signoff-top-eco1-5,top,signoff,0,0,10.8,0,0,11364.8,,80678,23df08c,release 1.2.1 build after signoff-lane-9: SIGNOFF PASS (30 passed; nets_rerouted 232 of 300); ECO DEF and netlist equal to the eco1-top-05 trial's; +20.4 ps on the worst path touching no lockup latch; record: wire length 1190069 um and power 651.928 mW
+release-lane-4,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,fdc618c,signoff run --release on the build of signoff-lane-9: SIGNOFF PASS, record compared (17 minutes)
+release-top-eco1-2,top,release,0,0,10.8,0,0,11364.8,,80678,fdc618c,signoff run --release on the build of signoff-top-eco1-5: SIGNOFF PASS (31 passed; nets_rerouted 232 of 300), record compared (50 minutes); release 1.2.1

@@ -11,51 +11,50 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
-**Release 1.2** (tag `release-1.2`, 2026-12-26) is functional ECO 1: unit
-header bytes 12 and 13 now carry the command's 16-bit tag, little endian, for
-every placed unit, and bytes 14 and 15 stay 0. The change was made on the
-routed, signed-off top of release 1.1 as an ECO (`eco/eco1.patch`,
-`flow/common/eco_cones.py`, `flow/common/functional_eco.tcl`, configuration
+**Release 1.2.1** (tag `release-1.2.1`, 2026-12-26) is functional ECO 1
+signed off at both levels. Unit header bytes 12 and 13 carry the command's
+16-bit tag, little endian, for every placed unit, and bytes 14 and 15 stay
+0. The change is an ECO on the routed, signed-off top of release 1.1
+(`eco/eco1.patch`, `flow/common/eco_cones.py`,
+`flow/common/functional_eco.tcl`, configuration
 `signoff/gcr_top_eco1.toml`): 95 cells added, none moved, resized or
-removed, the lanes untouched. One `make signoff SIGNOFF_FLAGS="--record -j
-10"` from a clean checkout of commit `257b596` built it (whole runs
-`signoff-lane-8` and `signoff-top-eco1-2`), and the release runs followed on
-that build (`runs/release-1.2.rst`):
+removed, 232 nets rerouted, the lanes untouched. One `make signoff
+SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of commit `23df08c`
+built it (whole runs `signoff-lane-9` and `signoff-top-eco1-5`, both
+`SIGNOFF PASS`), and the release runs followed on that build
+(`runs/release-1.2.1.rst`):
 
-- lane, run `release-lane-3`: `SIGNOFF PASS`, record compared;
-- ECO top, run `release-top-eco1-1`: `SIGNOFF FAIL`, record compared.
-  Every check of the sign-off command passes but the ECO's own goal of at
-  most 300 rerouted nets, missed at 1,527, which release 1.2's `signoff/pending` lists;
-  the whole run's verdict is `SIGNOFF OPEN`. The ECO top is therefore **not signed
-  off**. Three attempts at the goal missed (`runs/eco1-top-03.rst`), and the
-  release went on with it open.
+- lane, run `release-lane-4`: `SIGNOFF PASS`, record compared;
+- ECO top, run `release-top-eco1-2`: `SIGNOFF PASS`, record compared.
 
-**Since release 1.2** the ECO flow meets that goal (commits `555382f` and
-`f57f916`, `runs/eco1-top-04.rst`): each new cell moves to a nearby free
-place with no other net's wire over its pins where one is found, and the
-changed nets are routed in a session of their own with every other net's
-wires held. On the lane and frozen top of the release 1.2 build, the new ECO
-top reroutes 229 nets, and its whole sign-off run `signoff-top-eco1-3`
-passes every check and every goal; its verdict was `SIGNOFF FAIL` only
-because `signoff/pending` still listed the goal, and that row is now
-removed. A second whole run without the row, `signoff-top-eco1-4`, gives
-`SIGNOFF PASS`. This ECO top is not released: release
-1.2 keeps the one of `eco1-top-03`, and a release of the new one needs a
-`make signoff` from a clean checkout and its release runs.
+Changed since release 1.2 (`runs/eco1-top-04.rst`, `runs/eco1-top-05.rst`):
+the same ECO cells and connections are placed and routed again. Each new
+cell moves to a nearby free place with no clock wire and as few other
+wires as can be over its pins, and the changed nets are routed in a session
+of their own with every other net's wires held, the clock tree's widened by
+its non-default spacing. Nets rerouted fall from 1,527 to 232, which meets
+the ECO's own goal of 300 that release 1.2 missed, and the clock figures
+stay as released (clk_core insertion 514.6 ps, skew across the hierarchy
+70.4 ps). The worst path through the new cells has +28.6 ps of setup at SS
+where release 1.2 had +50.0 ps. Function, netlist connections, the lane,
+its views and the frozen top of release 1.1 are unchanged.
 
-Release 1.1 (tag `release-1.1`, 2026-12-25) is the last release with both
-levels signed off (`runs/release-1.1.rst`). Changed since then: the header
-field above, in the specification, `doc/interface.rst` and
+Release 1.2 (tag `release-1.2`, 2026-12-26, commit `257b596`) was the first
+release of the ECO: its lane passed (`release-lane-3`), and its ECO top
+passed every check but the rerouting goal, missed at 1,527 nets, so its
+release run gave `SIGNOFF FAIL` (`runs/release-1.2.rst`). Release 1.1 (tag
+`release-1.1`, 2026-12-25) is the last release without the header field,
+with both levels signed off (`runs/release-1.1.rst`). Changed since release
+1.1: the header field, in the specification, `doc/interface.rst` and
 `doc/integration.rst`; the patched RTL, model, cases and top bench (with two
 new runs) in `eco/eco1.patch`; the ECO top's layout, configuration, hand-off
-views, offset table and integration tables. The lane, its views and the
-frozen top of release 1.1 are unchanged.
+views, offset table and integration tables.
 
 ## Targets and results
 
-Figures are from the release runs `release-lane-3` and
-`release-top-eco1-1` of release 1.2 (the clean-checkout build of commit
-`257b596`, whose whole runs `signoff-lane-8` and `signoff-top-eco1-2` gave
+Figures are from the release runs `release-lane-4` and
+`release-top-eco1-2` of release 1.2.1 (the clean-checkout build of commit
+`23df08c`, whose whole runs `signoff-lane-9` and `signoff-top-eco1-5` gave
 the same figures), and from the project's own checks on that build (`make
 lane-own-checks eco1-checks check-floorplan`, `make top-eco1-paths`). Where
 the top of release 1.1 (run `signoff-top-6`) differs, its figure follows in
@@ -71,17 +70,17 @@ lane of release 1.1, figure for figure. Runs and their commits are listed in
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
 | Lane utilization | 66% | 66.0% (5,530 of 8,380 um2 of rows, placed) | met |
-| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +20.4 ps on the worst path that touches no lockup latch; worst path through the ECO's cells +50.0 ps (flat) | met |
-| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +10.8 ps; through the ECO's cells +43.1 ps (flat) | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +20.1 ps at SS (+20.0 ps)), hold +20.1 ps at SS and +13.2 ps at FF; shift: setup met, hold +20.1 ps at SS and +13.2 ps at FF with all 46,746 SI pins checked; `scan_en` at its value on all 46,746 SE pins | met |
+| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +20.4 ps on the worst path that touches no lockup latch; worst path through the ECO's cells +28.6 ps (flat) | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +10.8 ps; through the ECO's cells +47.6 ps (flat) | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +20.0 ps at SS), hold +20.1 ps at SS and +13.2 ps at FF; shift: setup met, hold +20.1 ps at SS and +13.2 ps at FF with all 46,746 SI pins checked; `scan_en` at its value on all 46,746 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
 | SLVT share | at most 32% of cells | lane 16.9%, top 13.7% (13.6%) | met |
-| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 514.7 ps (514.6 ps) | met |
+| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 514.6 ps | met |
 | clk_ring insertion | at most 650 ps | lane 103.0 ps, top 407.4 ps | met |
 | clk_fab insertion | at most 380 ps | 177.7 ps (177.6 ps) | met |
 | Skew within a lane | at most 60 ps | 33.1 ps (clk_core), 2.1 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 70.2 ps (70.3 ps) for clk_core, 88.7 ps for clk_ring | met |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.7 ps (top; 9.9 ps) of its registers | met |
+| Skew across the hierarchy | at most 120 ps | 70.4 ps (70.3 ps) for clk_core, 88.7 ps for clk_ring | met |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.8 ps (top; 9.9 ps) of its registers | met |
 | Hold buffers | under 7% of cell area | lane 2.43%, top 3.07% | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 1663-1664 own flops | met |
 | Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
@@ -90,7 +89,8 @@ lane of release 1.1, figure for figure. Runs and their commits are listed in
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
 | Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
 | ECO 1: cells added, moved, resized, removed | at most 250, 0, 0, 250 (the ECO's own goals) | 95, 0, 0, 0 | met |
-| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 1,527 in release 1.2; 229 with the present flow (runs `signoff-top-eco1-3` and `-4`, the latter SIGNOFF PASS) | missed in release 1.2; met since, not released |
+| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 232 (release 1.2: 1,527) | met |
+| ECO 1: rerouted nets against the clock tree's non-default spacing | none closer than the rule (the project's own check, `make top-eco1-ndr-spacing`) | 0 of 232 nets | met |
 
 ## Status
 
@@ -101,7 +101,7 @@ four-state reset check, flat timing, every clock target, the SRAM offsets,
 the hold-buffer and SLVT shares, the drop split, the hand-off views, the
 offset table and the integration notes.
 
-Functional ECO 1 (release 1.2):
+Functional ECO 1 (release 1.2.1):
 
 - The change was reviewed before it was laid out (`doc/design_review.rst`,
   rows E1 to E10), and the specification and `doc/interface.rst` give the
@@ -116,33 +116,36 @@ Functional ECO 1 (release 1.2):
 - The ECO resynthesizes the patched RTL, finds the 32 register inputs that
   differ by simulating both netlists on the same vectors, and joins a tag
   term to the old logic with one AO21 a register, in 95 new SLVT cells;
-  every cell of release 1.1 keeps its place and size, and only nets whose
-  pins changed are routed again by the ECO (`runs/eco1-top-01.rst` to
-  `eco1-top-03.rst`). The lanes are not touched.
-- The ECO top passes every check of the sign-off command but the ECO's
-  rerouting goal, in its whole run and in its release run: `frozen` (ports,
-  pins, pin order, outline, clock tree, placement) and equivalence to the
-  patched RTL included. It passes every one of the project's own checks:
-  flat timing, scan shift, the four-state reset check, the hold-buffer
-  share, skew, SRAM offsets, the floorplan check, equivalence (17 s) and the
-  drop split.
+  every cell of release 1.1 keeps its place and size (`runs/eco1-top-01.rst`
+  to `eco1-top-03.rst`). The lanes are not touched.
+- The new cells take nearby free places with no clock wire and as few
+  other wires as can be over their pins, and the changed nets, with the 70
+  nets whose wires lay over a new cell, are routed among every other net's
+  held wires, the clock tree's kept at its non-default spacing; 232 nets are
+  rerouted against the goal of 300 (`runs/eco1-top-04.rst`,
+  `eco1-top-05.rst`).
+- The ECO top passes every check of the sign-off command, in its whole run
+  and in its release run: `frozen` (ports, pins, pin order, outline, clock
+  tree, placement), equivalence to the patched RTL and the ECO's goals
+  included. It passes every one of the project's own checks: flat timing,
+  scan shift, the four-state reset check, the hold-buffer share, skew, SRAM
+  offsets, the floorplan check, equivalence (23 s) and the drop split.
 - The hand-off views are written from the ECO top (`make handoff`), and the
   offset table and the integration tables are generated from the release
-  runs of 1.2.
+  runs of 1.2.1.
 
 Open:
 
-- In release 1.2 the ECO's goal of at most 300 rerouted nets is missed at
-  1,527: the detailed router ripped up and routed again the neighbours of
-  the new wires, and three attempts to hold them failed, as did a probe with
-  OpenROAD's own detailed router (`runs/eco1-top-03.rst`). Because of it the
-  ECO top's release run does not pass, and release 1.2's top is not signed
-  off.
-- The fourth attempt, now the flow's, meets the goal at 229 nets
-  (`runs/eco1-top-04.rst`), but it has not been built from a clean checkout
-  or released. Two clock leaf nets lie over new cells' places and are routed
-  again, which moves the clk_core insertion and the skew across the
-  hierarchy up by about 6 ps (520.9 and 76.7 ps, within 650 and 120).
+- The worst path through the ECO's new cells keeps +28.6 ps of setup at SS
+  (release 1.2: +50.0 ps). An OA332x2 of the patch drives a 72 um net in
+  every layout of the ECO, since the cone copy puts each gate near its
+  inputs; a buffer on that net is the repair if the margin is wanted back.
+  Why that path's three new nets came out 1.2 to 2.4 fF longer than in
+  release 1.2 was not traced.
+- The sign-off command notes that it holds nets with a non-default rule to
+  the layer's spacing, not to the rule's; the ECO's own routing keeps the
+  rule's spacing from the held clock wires, but no check confirms it on the
+  final layout beyond the clock figures above.
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
@@ -177,15 +180,15 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 runs what CI runs: the model's self-test, the sign-off command's lock,
 design, bench and mutant checks at both levels, the flow at full size through
 detailed routing, ECO and GDS at both levels, functional ECO 1 on the routed
-top with its bench, its `frozen` comparison with the release top and the
+top with its bench, its `frozen` comparison with the release top, its
+rerouted nets against the clock tree's non-default spacing and the
 equivalence of its netlist to the patched RTL, the early constraint check on
 each placed layout, the routed lane's layout and slack checks, the floorplan
 check, and the equivalence, scan shift and reset checks. Parts that share no
 files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run of commit `5113b3f` in a fresh clone with an
-empty HOME passed in 35.9 minutes while a whole sign-off run of the ECO top
-shared the machine (29.8 minutes for commit `cbeeec7` beside the release
-build). The ECO's whole sign-off run, its mutants and its remaining own
+`build/ci/logs`. A dry run of commit `43a55e0` in a fresh clone with an
+empty HOME and no other environment than `PATH` passed in 33.8 minutes while
+the ECO top's release run shared the machine. The ECO's whole sign-off run, its mutants and its remaining own
 checks run in `make signoff`. A miss fails CI unless `signoff/pending` lists
 it.
 
