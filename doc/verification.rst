@@ -518,7 +518,7 @@ Results
 -------
 
 These are the checks' first results; the figures of the current release are
-in ``runs/release-1.1.rst``. The lane was checked at its final stage (run
+in ``runs/release-1.2.1.rst``. The lane was checked at its final stage (run
 ``lane-route-05``'s layout) and
 the top at the final stage of its first routed build, with the lanes read flat
 into it.

@@ -160,7 +160,7 @@ Open:
 | `tb/` | self-checking lane and top benches, simulation models of the macros |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts in OpenROAD Tcl |
-| `scripts/` | the project's own checks: floorplan, scan shift, targets outside the sign-off command, flat timing, offset table, integration tables |
+| `scripts/` | the project's own checks: floorplan, scan shift, targets outside the sign-off command, flat timing, the ECO's paths and its rerouted nets against the clock's spacing, offset table, integration tables |
 | `tools/` | the bindings to the synthesis, layout, simulation and equivalence tools, with versions and the step each one runs (`tools/README.rst`) |
 | `signoff/` | sign-off configuration for each level and for the ECO top, the specification's locked limits, `pending` |
 | `eco/` | functional ECO 1 as a patch of release 1.1's RTL, model, cases and bench |
