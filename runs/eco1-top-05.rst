@@ -84,8 +84,16 @@ wire against 8.5, 18.1 and 15.5 fF, and the path arrives 28.6 ps later, 17 ps
 of it in ``eco1_085738``. That OA332x2 drives a 72 um net to
 ``eco1_inverter_22`` in every layout of the ECO, since the cone copy puts
 each gate near its inputs; it is the weak point of the patch, and a buffer on
-that net is the repair if the margin is wanted back. Why the three nets came
-out longer was not traced further.
+that net is the repair if the margin is wanted back. The three nets are
+longer because they are routed among held wires: ``eco1_net_048260`` takes
+93.7 um, 49 of them on M2 and M3, where release 1.2's router took 76.5 um
+with 18.2 um on M6; ``eco1_net_buffer_19`` takes 43.4 um against 32.9; and
+``eco1_net_048883``, as long as before (76.8 against 77.8 um), runs 17.1 um
+on M2 and 6.0 on M6 where it ran 2.0 and 39.8. In the first trial of this
+record, with clock wires avoided by the new cells but not yet widened, the
+same endpoint had +41.0 ps, so about 12 ps of the loss is the clock's
+spacing kept, and the rest the held routing as such (``eco1-top-04``: +43.8
+ps at its worst endpoint).
 
 The clean-checkout build of ``23df08c`` (``make signoff``) wrote the same
 ECO: its DEF and netlist equal the trial's byte for byte.

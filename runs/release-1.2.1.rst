@@ -177,7 +177,10 @@ What is open
   least of the ECO's layouts (release 1.2: +50.0 ps). The OA332x2
   ``eco1_085738`` drives a 72 um net to ``eco1_inverter_22`` in every
   layout of the ECO; the path's three new nets are 1.2 to 2.4 fF longer
-  than in release 1.2, for a cause not traced (``runs/eco1-top-05.rst``).
+  than in release 1.2, since, routed among held wires and away from the
+  clock's, they detour on M2 to M4 where release 1.2's router took M6
+  (``runs/eco1-top-05.rst``). A buffer on the 72 um net is the repair if
+  the margin is wanted back.
 * The release runs were made at ``fdc618c``; the spacing check and the
   hand-off came at ``43a55e0``, which changes no input of the sign-off
   command.

@@ -140,8 +140,10 @@ Open:
   (release 1.2: +50.0 ps). An OA332x2 of the patch drives a 72 um net in
   every layout of the ECO, since the cone copy puts each gate near its
   inputs; a buffer on that net is the repair if the margin is wanted back.
-  Why that path's three new nets came out 1.2 to 2.4 fF longer than in
-  release 1.2 was not traced.
+  That path's three new nets carry 1.2 to 2.4 fF more wire than in release
+  1.2: routed among held wires and kept away from the clock's, they detour
+  on M2 to M4 where release 1.2's router took M6 (about 12 ps of the loss
+  is the clock's spacing kept, `runs/eco1-top-05.rst`).
 - The sign-off command notes that it holds nets with a non-default rule to
   the layer's spacing, not to the rule's; the ECO's own routing keeps the
   rule's spacing from the held clock wires, but no check confirms it on the
