@@ -18,40 +18,35 @@ the transfer. ``ready`` may depend on ``valid``; ``valid`` never depends on
 Top ports
 =========
 
-============================ ===== ========= ===== ==============================
-Port                         Dir   Clock     Edge  Use
-============================ ===== ========= ===== ==============================
-clk_core                     in              south 1.35 GHz core clock
-clk_fab                      in              south 1.0 GHz fabric clock
-clk_ring                     in              west  200 MHz ring clock
-rst_core_n                   in    async     south core reset, active low
-rst_fab_n                    in    async     south fabric reset, active low
-rst_ring_n                   in    async     west  ring reset, active low
-cmd_valid, cmd_ready         in/out clk_fab  south command descriptor handshake
-cmd_desc[127:0]              in    clk_fab   south command descriptor
-cpl_valid, cpl_ready         out/in clk_fab  south completion record handshake
-cpl_desc[63:0]               out   clk_fab   south completion record
-m_axi_aw* (id 4, addr 40,    out   clk_fab   south write address channel
-len 8, size 3, burst 2)
-m_axi_awvalid, _awready      out/in clk_fab  south
-m_axi_wdata[255:0],          out   clk_fab   south write data channel
-_wstrb[31:0], _wlast
-m_axi_wvalid, _wready        out/in clk_fab  south
-m_axi_bid[3:0], _bresp[1:0]  in    clk_fab   south write response channel
-m_axi_bvalid, _bready        in/out clk_fab  south
-m_axi_ar* (as aw)            out   clk_fab   south read address channel
-m_axi_arvalid, _arready      out/in clk_fab  south
-m_axi_rid[3:0], _rdata[255:0], in  clk_fab   south read data channel
-_rresp[1:0], _rlast
-m_axi_rvalid, _rready        in/out clk_fab  south
-ring_in_valid,               in    clk_ring  west  ring frames in
-ring_in_data[47:0]
-ring_out_valid,              out   clk_ring  west  ring frames out
-ring_out_data[47:0]
-scan_en, scan_mode           in    shift     west  scan control
-scan_in[7:0]                 in    shift     west  scan chain inputs
-scan_out[7:0]                out   shift     west  scan chain outputs
-============================ ===== ========= ===== ==============================
+================================================== ====== ======== ===== ============================
+Port                                               Dir    Clock    Edge  Use
+================================================== ====== ======== ===== ============================
+clk_core                                           in              south 1.35 GHz core clock
+clk_fab                                            in              south 1.0 GHz fabric clock
+clk_ring                                           in              west  200 MHz ring clock
+rst_core_n                                         in     async    south core reset, active low
+rst_fab_n                                          in     async    south fabric reset, active low
+rst_ring_n                                         in     async    west  ring reset, active low
+cmd_valid, cmd_ready                               in/out clk_fab  south command descriptor handshake
+cmd_desc[127:0]                                    in     clk_fab  south command descriptor
+cpl_valid, cpl_ready                               out/in clk_fab  south completion record handshake
+cpl_desc[63:0]                                     out    clk_fab  south completion record
+m_axi_aw* (id 4, addr 40, len 8, size 3, burst 2)  out    clk_fab  south write address channel
+m_axi_awvalid, _awready                            out/in clk_fab  south
+m_axi_wdata[255:0], _wstrb[31:0], _wlast           out    clk_fab  south write data channel
+m_axi_wvalid, _wready                              out/in clk_fab  south
+m_axi_bid[3:0], _bresp[1:0]                        in     clk_fab  south write response channel
+m_axi_bvalid, _bready                              in/out clk_fab  south
+m_axi_ar* (as aw)                                  out    clk_fab  south read address channel
+m_axi_arvalid, _arready                            out/in clk_fab  south
+m_axi_rid[3:0], _rdata[255:0], _rresp[1:0], _rlast in     clk_fab  south read data channel
+m_axi_rvalid, _rready                              in/out clk_fab  south
+ring_in_valid, ring_in_data[47:0]                  in     clk_ring west  ring frames in
+ring_out_valid, ring_out_data[47:0]                out    clk_ring west  ring frames out
+scan_en, scan_mode                                 in     shift    west  scan control
+scan_in[7:0]                                       in     shift    west  scan chain inputs
+scan_out[7:0]                                      out    shift    west  scan chain outputs
+================================================== ====== ======== ===== ============================
 
 Command descriptor
 ------------------
@@ -95,25 +90,23 @@ unit of that page (``axi_error``).
 Lane ports
 ==========
 
-============================ ===== ========= ===== ==============================
-Port                         Dir   Clock     Edge  Use
-============================ ===== ========= ===== ==============================
-clk_core, rst_core_n         in              south core clock and reset
-clk_ring, rst_ring_n         in              west  ring clock and reset
-src_valid, src_ready         in/out clk_core south host unit words
-src_data[63:0], src_last     in    clk_core  south word; last word of the unit
-dst_valid, dst_ready         out/in clk_core south recompressed body words
-dst_data[63:0], dst_last     out   clk_core  south word; last word of a body
-res_valid, res_ready         out/in clk_core south unit result
-res_desc[63:0]               out   clk_core  south unit result record
-ring_in_valid,               in    clk_ring  west  ring frames from the previous stop
-ring_in_data[47:0]
-ring_out_valid,              out   clk_ring  east  ring frames to the next stop
-ring_out_data[47:0]
-scan_en, scan_mode           in    shift     west  scan control
-scan_in[7:0]                 in    shift     west  scan chain inputs
-scan_out[7:0]                out   shift     east  scan chain outputs
-============================ ===== ========= ===== ==============================
+=================================== ====== ======== ===== ==================================
+Port                                Dir    Clock    Edge  Use
+=================================== ====== ======== ===== ==================================
+clk_core, rst_core_n                in              south core clock and reset
+clk_ring, rst_ring_n                in              west  ring clock and reset
+src_valid, src_ready                in/out clk_core south host unit words
+src_data[63:0], src_last            in     clk_core south word; last word of the unit
+dst_valid, dst_ready                out/in clk_core south recompressed body words
+dst_data[63:0], dst_last            out    clk_core south word; last word of a body
+res_valid, res_ready                out/in clk_core south unit result
+res_desc[63:0]                      out    clk_core south unit result record
+ring_in_valid, ring_in_data[47:0]   in     clk_ring west  ring frames from the previous stop
+ring_out_valid, ring_out_data[47:0] out    clk_ring east  ring frames to the next stop
+scan_en, scan_mode                  in     shift    west  scan control
+scan_in[7:0]                        in     shift    west  scan chain inputs
+scan_out[7:0]                       out    shift    east  scan chain outputs
+=================================== ====== ======== ===== ==================================
 
 A unit on ``src`` is its words in order, the host header first, with
 ``src_last`` on the last word. On ``dst`` a unit sends either nothing (a failed

@@ -22,12 +22,12 @@ data formats and algorithms and the interface document defines the handshakes.
 Levels, clocks and sizes
 ========================
 
-========== =========== ==================================== ======================
-Level      Module      Instances                             SRAM macros
-========== =========== ==================================== ======================
+========== ============ ====================================== ===========
+Level      Module       Instances                              SRAM macros
+========== ============ ====================================== ===========
 Lane       ``gcr_lane`` ``u_lane0`` .. ``u_lane3`` in the top  21 each
-Top        ``gcr_top``  one                                   9
-========== =========== ==================================== ======================
+Top        ``gcr_top``  one                                    9
+========== ============ ====================================== ===========
 
 The lane is hardened once and placed four times. Its parameter ``WALKERS`` is
 the number of chain walkers. The design is built and verified at

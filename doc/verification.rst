@@ -255,8 +255,8 @@ Run                                                  What it covers
 ``+case=top_switch +test=case +seed=4``              slow and fast single-unit commands in turn: the
                                                      next command's first header two cycles after the
                                                      previous command ends, three times a run
-``+case=top_list_error +test=axi_errors              a list error on the third list beat, after four
-+list_beat=2 +seed=6``                               units were placed
+``+case=top_list_error``                             a list error on the third list beat, after four
+``+test=axi_errors +list_beat=2 +seed=6``            units were placed
 ==================================================== ==================================================
 
 In the patched copy ``make switch-gap`` counts the cycles from each command's

@@ -38,23 +38,23 @@ SS, the final lane with its own extraction (``make lane-targets``), offset
 against the mean ``clk_core`` register; the offset record has the figures from
 sign-off's extraction.
 
-============================ ========== ==========
-SRAM                         before, ps after, ps
-============================ ========== ==========
-``u_decode_table``                +0.5       -3.9
-``u_histogram``                  +12.4       -1.8
-``u_history_h0_b0`` .. ``b3``    +8.7 to    -1.0 to
-                                 +12.4       +3.7
-``u_history_h1_b0`` .. ``b3``    +3.7 to    -5.7 to
-                                 +12.2       +2.7
-``u_head0``                      -48.7      -44.7
-``u_head1``                      -47.8      -46.0
-``u_link_h0_w0`` .. ``w3``       +1.0 to    -9.4 to
-                                 +18.7       -2.4
-``u_link_h1_w0`` .. ``w3``       +3.1 to    -6.9 to
-                                 +19.0       +3.7
-``u_encode_table``               +12.3       -2.0
-============================ ========== ==========
+============================= ========== ==========
+SRAM                          before, ps after, ps
+============================= ========== ==========
+``u_decode_table``            +0.5       -3.9
+``u_histogram``               +12.4      -1.8
+``u_history_h0_b0`` .. ``b3`` +8.7 to    -1.0 to
+                              +12.4      +3.7
+``u_history_h1_b0`` .. ``b3`` +3.7 to    -5.7 to
+                              +12.2      +2.7
+``u_head0``                   -48.7      -44.7
+``u_head1``                   -47.8      -46.0
+``u_link_h0_w0`` .. ``w3``    +1.0 to    -9.4 to
+                              +18.7      -2.4
+``u_link_h1_w0`` .. ``w3``    +3.1 to    -6.9 to
+                              +19.0      +3.7
+``u_encode_table``            +12.3      -2.0
+============================= ========== ==========
 
 ======================================= ============== ==============
 Figure                                  before         after

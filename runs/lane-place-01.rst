@@ -1,6 +1,6 @@
-===============================================
+================================================
 lane-place-01: tighter lane outline, 109.2 x 226
-===============================================
+================================================
 
 The first placed lane (125 x 250 um) came to 37.6% utilization, because the
 lane has about 31,000 placed cells instead of the planned 70,000. We kept the

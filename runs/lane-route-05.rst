@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 lane-route-05: head bank offset, history grid, sign-off
-=====================================================
+=======================================================
 
 This run takes the lane of run ``lane-route-04`` through every sign-off group
 that a lane runs alone. Four layouts were needed on the way, each rebuilt

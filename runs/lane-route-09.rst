@@ -15,15 +15,15 @@ detailed placement finds their sites::
 The loop report gives each loop's reach, the distance of its farthest gate
 from the macro's pin edge, after placement and after the final extraction.
 
-========================== ================ ================
-Figure                     lane-route-08    lane-route-09
-========================== ================ ================
-Decode loop, placed        -13.0 ps         -18.5 ps
+========================== ================= =================
+Figure                     lane-route-08     lane-route-09
+========================== ================= =================
+Decode loop, placed        -13.0 ps          -18.5 ps
 Decode loop, final         +46.7 ps, 36.5 um +72.2 ps, 15.3 um
-Link loops, final          +67.7 to +138.9  +70.8 to +151.7
-Final WNS, flow extraction +36.6 ps         +36.6 ps
-Utilization (placed)       66.1%            66.1%
-========================== ================ ================
+Link loops, final          +67.7 to +138.9   +70.8 to +151.7
+Final WNS, flow extraction +36.6 ps          +36.6 ps
+Utilization (placed)       66.1%             66.1%
+========================== ================= =================
 
 The placed figure is worse, because the repair after placement had not yet
 resized the moved gates. The whole sign-off run of this lane

@@ -1,6 +1,6 @@
-============================================================
+=============================================================
 lane-route-10: ring port buffers at the pins, SRAM clock trim
-============================================================
+=============================================================
 
 Two changes to the lane, built as a working tree on commit ``f6f266b`` (then
 committed unchanged as ``d0483e8``) and judged by a whole sign-off run of the

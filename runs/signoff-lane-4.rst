@@ -30,16 +30,16 @@ An earlier build of the same flow with M5 straps at 2.7 um failed ``ir`` alone:
 had made denser. With the straps at 1.35 um the worst drop moved to a history
 bank.
 
-=============================== ============= ============= =============
+=============================== ============== ============== ==============
 Figure                          signoff-lane-2 signoff-lane-3 signoff-lane-4
-=============================== ============= ============= =============
-Outline                         109.2 x 226   102.2 x 226   102.2 x 226
-Utilization (placed)            55.7%         66.1%         66.1%
-Setup, SS                       +21.8 ps      +40.6 ps      +22.9 ps
-Hold, FF                        +14.5 ps      +14.3 ps      +10.5 ps
-Static drop VDD / VSS           0.32 / 0.34%  0.42 / 0.39%  0.32 / 0.34%
-Power                           133.0 mW      133.0 mW      133.1 mW
-=============================== ============= ============= =============
+=============================== ============== ============== ==============
+Outline                         109.2 x 226    102.2 x 226    102.2 x 226
+Utilization (placed)            55.7%          66.1%          66.1%
+Setup, SS                       +21.8 ps       +40.6 ps       +22.9 ps
+Hold, FF                        +14.5 ps       +14.3 ps       +10.5 ps
+Static drop VDD / VSS           0.32 / 0.34%   0.42 / 0.39%   0.32 / 0.34%
+Power                           133.0 mW       133.0 mW       133.1 mW
+=============================== ============== ============== ==============
 
 The project's own checks on this lane: hold buffers 3.15% of cell area,
 SLVT 15.1%, clk_core insertion 294.2 ps, clk_ring 108.3 ps, skew within the

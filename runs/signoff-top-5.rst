@@ -1,6 +1,6 @@
-=========================================================
+=============================================================
 signoff-top-5: whole sign-off, top with its ring tree delayed
-=========================================================
+=============================================================
 
 The layout of run ``top-cts-03`` (the placement of release 1.0, then the
 tree, routing, ECO and final stages with the ``clk_ring`` root delay of

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 top-cts-03: the top's own ring registers clocked later
-=====================================================
+======================================================
 
 The project's clock check on the top of run ``signoff-top-4`` missed one
 target: ``clk_ring`` skew across the top and its four lanes, 141.8 ps over
