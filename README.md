@@ -145,9 +145,10 @@ Open:
   on M2 to M4 where release 1.2's router took M6 (about 12 ps of the loss
   is the clock's spacing kept, `runs/eco1-top-05.rst`).
 - The sign-off command notes that it holds nets with a non-default rule to
-  the layer's spacing, not to the rule's; the ECO's own routing keeps the
-  rule's spacing from the held clock wires, but no check confirms it on the
-  final layout beyond the clock figures above.
+  the layer's spacing, not to the rule's. The project's own check
+  (`make top-eco1-ndr-spacing`) holds only the ECO's rerouted nets to the
+  clock tree's rule, and counts wires and patches, not vias; the rest of
+  the layout is the signed-off start's.
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
