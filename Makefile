@@ -15,7 +15,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
+.PHONY: all lint lint-lane lint-top model model-test switch-gap ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
 .PHONY: ci-levels ci-lane-checks ci-top ci-lane-early ci-top-early ci-layout ci-lane-equiv ci-top-equiv
 .PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset ci-eco1
 
@@ -34,6 +34,21 @@ model:
 
 model-test:
 	cd model && $(PYTHON) -m unittest
+
+# Top testbench with a monitor bound into the page packer, which counts the first
+# units placed two cycles after the previous command's end. The run fails when
+# the case reaches that gap nowhere.
+GAP_DIR := $(BUILD)/switch_gap
+GAP_CASE ?= top_switch
+GAP_TB := tb/gcr_tb_pkg.sv tb/gcr_tb_ring_master.sv tb/gcr_tb_axi_memory.sv tb/gcr_top_tb.sv
+
+switch-gap:
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --x-initial unique --x-assign unique --Mdir $(GAP_DIR)/obj --top-module gcr_top_tb -o bench \
+	  $(SIM_MODELS) $(TOP_RTL) $(GAP_TB) tests/probes/gcr_switch_gap.sv
+	$(GAP_DIR)/obj/bench +case=$(GAP_CASE) +test=case | tee $(GAP_DIR)/$(GAP_CASE).log
+	grep -q '^BENCH PASS' $(GAP_DIR)/$(GAP_CASE).log
+	grep -Eq '^SWITCH GAP: .*, [1-9][0-9]* of them 2 cycles' $(GAP_DIR)/$(GAP_CASE).log
 
 # CI: the sign-off command's function checks, the flow at full size as far as
 # it goes, the early constraint check on each placed layout, and the floorplan

@@ -97,7 +97,9 @@
       "+case=top_errors +test=ring_reset +stall=20 +seed=3",
       "+case=top_zero +test=completion_hold +seed=2",
       "+case=top_workload +test=workload",
-      "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+case=top_switch +test=case +seed=4",
+      "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

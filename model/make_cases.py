@@ -243,6 +243,10 @@ def lane_workload_stored(standard):
 
 # Top cases
 
+# Every command's tag has two different nonzero bytes, and no byte is shared
+# with another command's tag. A unit header with a swapped, dropped or stale
+# tag byte then differs from the vectors.
+
 LIST_BASE = 0x00_0004_0000
 UNIT_BASE = 0x12_3400_0000
 PAGE_BASE = 0xE0_0000_0000
@@ -287,7 +291,7 @@ class TopCase:
 
 def top_basic(standard):
     case = TopCase("top_basic", standard)
-    case.command(0x0011, [
+    case.command(0x9C11, [
         (zlib_unit(unit_data.text(41)), 1000),
         (zlib_unit(unit_data.zero_heavy(42)), 1001),
         (zlib_unit(unit_data.runs(43)), 1002),
@@ -295,7 +299,7 @@ def top_basic(standard):
         (zlib_unit(unit_data.text(45)), 1004),
     ], reserved=True)
     # three stored bodies fill 771 slots, so the fourth starts a second page
-    case.command(0x0022, [
+    case.command(0xA722, [
         (zlib_unit(unit_data.random_bytes(46)), 2000),
         (zlib_unit(unit_data.random_bytes(47)), 2001),
         (zlib_unit(unit_data.text(48)), 2002),
@@ -308,7 +312,7 @@ def top_basic(standard):
 def top_zero(standard):
     case = TopCase("top_zero", standard)
     unit = zlib_unit(bytes(UNIT_BYTES))
-    case.command(0x0030, [(unit, 0x10000 + index) for index in range(ZERO_UNITS)])
+    case.command(0xB830, [(unit, 0x10000 + index) for index in range(ZERO_UNITS)])
     return case
 
 
@@ -320,7 +324,7 @@ def top_errors(standard):
     assert len(longest) == 4624
     too_long = longest + b"\x5a"
     misaligned = case.place(zlib_unit(unit_data.text(53))) + MISALIGNED_OFFSET
-    case.command(0x1234, [
+    case.command(0xE534, [
         (zlib_unit(unit_data.text(54)), 3000),
         (too_long, 3001),
         (zlib_unit(unit_data.zero_heavy(55)), 3002),
@@ -334,8 +338,8 @@ def top_errors(standard):
         (zlib_unit(unit_data.runs(57)), 3010),
         (b"", 3011, UNIT_BASE, 0),
     ])
-    case.command(0x00D0, [])
-    case.command(0x00E0, [
+    case.command(0xD64D, [])
+    case.command(0xF75E, [
         (b"", 3100, misaligned, 600),
         (host.host_unit(data, host.truncated_stored_stream(data)), 3101),
     ])
@@ -344,13 +348,43 @@ def top_errors(standard):
 
 def top_workload(standard):
     case = TopCase("top_workload", standard)
-    case.command(0x0040, [(zlib_unit(workload_unit(seed)), 0x20000 + seed) for seed in TOP_WORKLOAD_SEEDS])
+    case.command(0x8B40, [(zlib_unit(workload_unit(seed)), 0x20000 + seed) for seed in TOP_WORKLOAD_SEEDS])
+    return case
+
+
+def top_switch(standard):
+    # A slow unit is followed by a fast one in the next command, whose result is
+    # ready when the slow command ends, so the next header follows the end at once
+    case = TopCase("top_switch", standard)
+    zero = zlib_unit(bytes(UNIT_BYTES))
+    case.command(0x2A15, [(zlib_unit(workload_unit(TOP_WORKLOAD_SEEDS[0])), 0x30000)])
+    case.command(0x3C26, [(zero, 0x30001)])
+    case.command(0x4E37, [(zlib_unit(workload_unit(TOP_WORKLOAD_SEEDS[1])), 0x30002)])
+    case.command(0x5B48, [(zero, 0x30003)])
+    case.command(0x6D59, [(zero, 0x30004)])
+    return case
+
+
+def top_list_error(standard):
+    # Two units to each list beat, so a list error on a later beat leaves units placed before it.
+    # The second unit's body takes an even number of slots, so the headers after it sit in a high half.
+    case = TopCase("top_list_error", standard)
+    zero = zlib_unit(bytes(UNIT_BYTES))
+    case.command(0x6C1D, [
+        (zero, 0x40000),
+        (zlib_unit(unit_data.zero_heavy(73)), 0x40001),
+        (zero, 0x40002),
+        (zero, 0x40003),
+        (zero, 0x40004),
+        (zero, 0x40005),
+    ])
+    case.command(0x2F95, [(zero, 0x40100), (zero, 0x40101), (zero, 0x40102)])
     return case
 
 
 LANE_CASES = [lane_basic, lane_runs, lane_host_forms, lane_errors, lane_incompressible, lane_workload,
               lane_workload_stored]
-TOP_CASES = [top_basic, top_zero, top_errors, top_workload]
+TOP_CASES = [top_basic, top_zero, top_errors, top_workload, top_switch, top_list_error]
 
 
 # Files

@@ -196,7 +196,7 @@ class LaneCaseTest(unittest.TestCase):
 
 
 class TopCaseTest(unittest.TestCase):
-    names = ["top_basic", "top_zero", "top_errors", "top_workload"]
+    names = ["top_basic", "top_zero", "top_errors", "top_workload", "top_switch", "top_list_error"]
 
     def test_cases(self):
         for name in self.names:
@@ -257,6 +257,7 @@ class TopCaseTest(unittest.TestCase):
                 data = inflate(unit)
                 self.assertEqual(fields["unit_number"], field(entry, 95, 64))
                 self.assertEqual(fields["crc"], zlib.crc32(data))
+                self.assertEqual(fields["tag"], command.tag)
                 self.assertEqual(fields["zero"], 0)
                 self.assertEqual(decode_body(body, codes.codes[fields["code"]], fields["stored"]), data)
                 if fields["stored"]:
@@ -272,6 +273,35 @@ class TopCaseTest(unittest.TestCase):
             self.assertEqual(field(completion, 33, 22), placed)
         self.assertEqual(remaining, [])
         self.assertTrue(all(not slots for slots in parsed.values()))
+
+    def test_header_tag(self):
+        case = make_cases.TopCase("tag", STANDARD)
+        case.command(0x4BD2, [(make_cases.zlib_unit(unit_data.text(61)), 7),
+                              (make_cases.zlib_unit(unit_data.random_bytes(62)), 8)])
+        case.command(0x2D87, [(make_cases.zlib_unit(unit_data.random_bytes(63)), 9),
+                              (make_cases.zlib_unit(unit_data.text(64)), 10)])
+        model = case.run()
+        stored = set()
+        for command, address in zip(case.commands, sorted(model.pages)):
+            units, _ = parse_page(model.pages[address])
+            self.assertEqual(len(units), 2)
+            for slot, fields, _ in units:
+                header = model.pages[address][16 * slot:16 * slot + 16]
+                self.assertEqual(header[12:16], command.tag.to_bytes(2, "little") + bytes(2))
+                stored.add(fields["stored"])
+        self.assertEqual(stored, {0, 1})
+
+    def test_case_tags(self):
+        # both bytes nonzero and distinct, and neither shared with another command
+        low_bytes = []
+        high_bytes = []
+        for name in self.names:
+            for value in read_hex(case_path(name, "cmd.hex"), 32):
+                tag = Command.from_descriptor(value).tag
+                low_bytes.append(tag & 0xFF)
+                high_bytes.append(tag >> 8)
+        self.assertNotIn(0, low_bytes + high_bytes)
+        self.assertEqual(len(set(low_bytes + high_bytes)), 2 * len(low_bytes))
 
 
 class WorkloadTest(unittest.TestCase):

@@ -67,9 +67,10 @@ def list_entry(unit_address, unit_bytes, unit_number, reserved=0):
     return value.to_bytes(16, "little")
 
 
-def unit_header(unit_number, body_bytes, code, stored, crc):
+def unit_header(unit_number, body_bytes, code, stored, crc, tag):
     return (unit_number.to_bytes(4, "little") + body_bytes.to_bytes(2, "little")
-            + bytes([code | (stored << 7), 0]) + crc.to_bytes(4, "little") + bytes(4))
+            + bytes([code | (stored << 7), 0]) + crc.to_bytes(4, "little") + tag.to_bytes(2, "little")
+            + bytes(2))
 
 
 def mapping_record(tag, page, slot, unit_number):
@@ -166,7 +167,7 @@ class TopModel:
                 page = {"address": address, "data": bytearray(PAGE_BYTES), "units": 0, "slots": 0, "taken": 1}
             slot = page["slots"]
             code = 0 if result.stored else result.code
-            header = unit_header(unit_number, len(result.body), code, int(result.stored), result.crc)
+            header = unit_header(unit_number, len(result.body), code, int(result.stored), result.crc, command.tag)
             start = SLOT_BYTES * slot
             page["data"][start:start + SLOT_BYTES] = header
             page["data"][start + SLOT_BYTES:start + SLOT_BYTES + len(result.body)] = result.body
@@ -200,7 +201,8 @@ def parse_page(data):
             "code": header[6] & 3,
             "stored": header[6] >> 7,
             "crc": int.from_bytes(header[8:12], "little"),
-            "zero": header[6] & 0x7C | header[7] | int.from_bytes(header[12:16], "little"),
+            "tag": int.from_bytes(header[12:14], "little"),
+            "zero": header[6] & 0x7C | header[7] | int.from_bytes(header[14:16], "little"),
         }
         start = SLOT_BYTES * (slot + 1)
         units.append((slot, fields, data[start:start + body_bytes]))

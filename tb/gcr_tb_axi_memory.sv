@@ -471,6 +471,18 @@ module gcr_tb_axi_memory
         return "";
     endfunction
 
+    // 16 KiB pages that hold a written beat, by address bits 39:14
+    function automatic void written_pages(output logic [25:0] pages [$]);
+        bit seen [logic [25:0]];
+        pages.delete();
+        foreach (beat_writes[beat]) begin
+            if (!seen.exists(beat[34:9])) begin
+                seen[beat[34:9]] = 1'b1;
+                pages.push_back(beat[34:9]);
+            end
+        end
+    endfunction
+
     // Beats written outside every region that starts at one of the bases
     function automatic int beats_outside(input logic [39:0] bases [$], input logic [39:0] span);
         int count;

@@ -15,6 +15,7 @@ module gcr_top_tb;
 
     // Copies of a command write their pages this far above the original's
     localparam logic [39:0] COPY_OFFSET = 40'h00_1000_0000;
+    localparam int MAX_COPY = 126;
 
     // Clocks and resets
     real core_period_ns;
@@ -205,6 +206,7 @@ module gcr_top_tb;
     endtask
 
     task automatic finish_run();
+        check_headers();
         errors += u_memory.errors;
         $display("checks %0d, errors %0d, write bursts %0d, read bursts %0d", checks, errors,
                  u_memory.bursts, u_memory.read_bursts);
@@ -218,6 +220,7 @@ module gcr_top_tb;
 
     // Vectors
     string case_name;
+    string cases_dir;
     string test_name;
     int seed;
     int stall_percent;
@@ -231,6 +234,7 @@ module gcr_top_tb;
     int record_count;
     int page_beat_count;
     logic [255:0] expected_page [logic [34:0]];
+    bit           expected_header [logic [35:0]];
 
     // Expected records of each source command, in order
     int expected_first [0:COMMAND_DEPTH - 1];
@@ -238,7 +242,7 @@ module gcr_top_tb;
     int expected_order [0:RECORD_DEPTH - 1];
 
     function automatic string case_file(input string name);
-        return {"tests/cases/", case_name, "/", name};
+        return {cases_dir, "/", case_name, "/", name};
     endfunction
 
     function automatic logic [39:0] command_base(input logic [127:0] desc);
@@ -248,6 +252,57 @@ module gcr_top_tb;
     function automatic logic [15:0] command_tag(input logic [127:0] desc);
         return desc[111:96];
     endfunction
+
+    // Source command whose pages hold the address: the one with the nearest base below it
+    function automatic int source_of_page(input logic [39:0] address);
+        int owner;
+        owner = -1;
+        for (int command = 0; command < source_count; command++) begin
+            logic [39:0] base;
+            base = command_base(source_commands[1 + command]);
+            if (base <= address && (owner < 0 || base > command_base(source_commands[1 + owner]))) begin
+                owner = command;
+            end
+        end
+        return owner;
+    endfunction
+
+    function automatic logic [7:0] expected_byte(input logic [39:0] address);
+        logic [34:0] beat;
+        beat = 35'(address >> 5);
+        return expected_page.exists(beat) ? expected_page[beat][8 * int'(address[4:0]) +: 8] : 8'h00;
+    endfunction
+
+    // Unit headers of the expected pages, each with its command's tag in bytes 12 and 13
+    task automatic find_expected_headers();
+        for (int index = 0; index < page_beat_count; index++) begin
+            logic [39:0] page;
+            int source;
+            int slot;
+            page = page_beats[1 + index][295:256];
+            if (page[13:0] != 14'h0) begin
+                continue;
+            end
+            source = source_of_page(page);
+            slot = 0;
+            while (slot < PAGE_BYTES / 16) begin
+                logic [39:0] header;
+                int body_bytes;
+                logic [15:0] tag;
+                header = page + 40'(16 * slot);
+                body_bytes = int'({expected_byte(header + 5), expected_byte(header + 4)});
+                if (body_bytes == 0) begin
+                    break;
+                end
+                expected_header[36'(header >> 4)] = 1'b1;
+                tag = {expected_byte(header + 13), expected_byte(header + 12)};
+                if (source < 0 || tag != command_tag(source_commands[1 + source])) begin
+                    fail($sformatf("pages.hex: unit header at %h carries tag %h, not its command's", header, tag));
+                end
+                slot += 1 + (body_bytes + 15) / 16;
+            end
+        end
+    endtask
 
     function automatic logic [63:0] expected_record(input int source, input int index);
         return expected_records[1 + expected_order[expected_first[source] + index]];
@@ -281,6 +336,7 @@ module gcr_top_tb;
         for (int index = 0; index < page_beat_count; index++) begin
             expected_page[35'(page_beats[1 + index][295:261])] = page_beats[1 + index][255:0];
         end
+        find_expected_headers();
 
         // Records go to the oldest source command of their tag that has not completed
         for (int command = 0; command < source_count; command++) begin
@@ -418,13 +474,19 @@ module gcr_top_tb;
                 desc[51:40] = 12'(unit_limit);
             end
         end
+        // The low byte alone goes into mapping updates, so it keeps the copies apart there. The high
+        // byte is its complement, so neither byte repeats the previous copy's.
         if (copy != 0) begin
-            desc[111:96] = 16'hC000 | 16'(8'h80 + 8'(copy));
+            desc[103:96] = 8'h80 + 8'(copy);
+            desc[111:104] = ~desc[103:96];
         end
         return desc;
     endfunction
 
     task automatic queue_command(input int source, input int copy, input int mode);
+        if (copy > MAX_COPY) begin
+            fail($sformatf("bench: copy %0d has no tag of its own", copy));
+        end
         offer_desc.push_back(make_command(source, copy));
         offer_source.push_back(source);
         offer_mode.push_back(mode);
@@ -435,6 +497,9 @@ module gcr_top_tb;
     task automatic offer_now(input int source, input int copy, input int mode);
         if (cmd_valid) begin
             fail("bench: a command is already on offer");
+        end
+        if (copy > MAX_COPY) begin
+            fail($sformatf("bench: copy %0d has no tag of its own", copy));
         end
         cmd_valid = 1'b1;
         cmd_desc = make_command(source, copy);
@@ -517,19 +582,19 @@ module gcr_top_tb;
         end
     endtask
 
-    function automatic logic [7:0] expected_byte(input logic [39:0] address);
-        logic [34:0] beat;
-        beat = 35'(address >> 5);
-        return expected_page.exists(beat) ? expected_page[beat][8 * int'(address[4:0]) +: 8] : 8'h00;
-    endfunction
-
-    // Header and body of a placed unit against the vectors
-    task automatic compare_unit(input logic [39:0] placed, input logic [39:0] reference, input logic [31:0] number);
+    // Header and body of a placed unit against the vectors, with the tag of the command that placed it
+    task automatic compare_unit(input logic [39:0] placed, input logic [39:0] reference, input logic [31:0] number,
+                                input logic [15:0] tag);
         int length;
         length = 16 + int'({expected_byte(reference + 5), expected_byte(reference + 4)});
         for (int index = 0; index < length; index++) begin
-            if (u_memory.read_byte(placed + 40'(index)) !== expected_byte(reference + 40'(index))) begin
-                fail($sformatf("unit %h placed at %h differs at byte %0d", number, placed, index));
+            logic [7:0] expected;
+            logic [7:0] found;
+            expected = index == 12 ? tag[7:0] : index == 13 ? tag[15:8] : expected_byte(reference + 40'(index));
+            found = u_memory.read_byte(placed + 40'(index));
+            if (found !== expected) begin
+                fail($sformatf("unit %h placed at %h differs at byte %0d: reads %h, expected %h", number, placed, index,
+                               found, expected));
                 break;
             end
         end
@@ -612,14 +677,29 @@ module gcr_top_tb;
             address = page_beats[1 + index][295:256];
             if (address >= original_base && address < original_base + 40'(PAGE_BYTES * int'(expected[57:46]))) begin
                 logic [39:0] moved;
+                logic [255:0] wanted;
+                logic [255:0] found;
                 moved = address - original_base + base;
+                wanted = page_beats[1 + index][255:0];
+                for (int half = 0; half < 2; half++) begin
+                    if (expected_header.exists(36'((address >> 4) + 40'(half)))) begin
+                        wanted[128 * half + 96 +: 16] = command_tag(issued_desc[command]);
+                    end
+                end
                 checks++;
                 if (!u_memory.beat_written(moved)) begin
                     fail($sformatf("command %0d: page beat at %h never written", command, moved));
                     break;
                 end
-                if (u_memory.beat_data(moved) !== page_beats[1 + index][255:0]) begin
-                    fail($sformatf("command %0d: page beat at %h differs", command, moved));
+                found = u_memory.beat_data(moved);
+                if (found !== wanted) begin
+                    for (int byte_index = 0; byte_index < 32; byte_index++) begin
+                        if (found[8 * byte_index +: 8] !== wanted[8 * byte_index +: 8]) begin
+                            fail($sformatf("command %0d: page beat at %h differs at byte %0d: reads %h, expected %h", command,
+                                           moved, byte_index, found[8 * byte_index +: 8], wanted[8 * byte_index +: 8]));
+                            break;
+                        end
+                    end
                     break;
                 end
             end
@@ -694,7 +774,7 @@ module gcr_top_tb;
                     fail($sformatf("command %0d: unit %h placed, expected to fail", command, record_unit(record)));
                 end else begin
                     compare_unit(base + 40'(PAGE_BYTES * record_page(record)) + 40'(16 * record_slot(record)), addresses[unit],
-                                 record_unit(record));
+                                 record_unit(record), command_tag(issued_desc[command]));
                 end
                 if (!listed(record_page(record), pages)) begin
                     pages.push_back(record_page(record));
@@ -1028,6 +1108,73 @@ module gcr_top_tb;
         end
     endtask
 
+    // Every unit header in DRAM carries the tag of the command whose pages hold it, whatever the test and
+    // whether or not its page was finished. The headers are found by walking each written page from slot 0.
+    int header_errors;
+
+    task automatic check_headers();
+        logic [25:0] pages [$];
+        int headers;
+        headers = 0;
+        u_memory.written_pages(pages);
+        foreach (pages[index]) begin
+            logic [39:0] page;
+            int owner;
+            int slot;
+            page = {pages[index], 14'h0};
+            owner = -1;
+            for (int command = 0; command < accepted; command++) begin
+                logic [39:0] base;
+                base = command_base(issued_desc[command]);
+                if (owner >= 0 && base == command_base(issued_desc[owner])) begin
+                    fail($sformatf("bench: commands %0d and %0d share the pages at %h", owner, command, base));
+                end
+                if (base <= page && page < base + 40'(PAGE_BYTES * 4096)
+                    && (owner < 0 || base > command_base(issued_desc[owner]))) begin
+                    owner = command;
+                end
+            end
+            if (owner < 0) begin
+                continue;
+            end
+            slot = 0;
+            while (slot < PAGE_BYTES / 16 && u_memory.beat_written(page + 40'(16 * slot))) begin
+                logic [39:0] header;
+                logic [31:0] number;
+                logic [15:0] tag;
+                int body_bytes;
+                header = page + 40'(16 * slot);
+                body_bytes = int'({u_memory.read_byte(header + 5), u_memory.read_byte(header + 4)});
+                if (body_bytes == 0) begin
+                    break;
+                end
+                number = 32'(read_address(header));
+                tag = command_tag(issued_desc[owner]);
+                headers++;
+                checks++;
+                for (int index = 12; index < 16; index++) begin
+                    logic [7:0] expected;
+                    logic [7:0] found;
+                    expected = index < 14 ? tag[8 * (index - 12) +: 8] : 8'h00;
+                    found = u_memory.read_byte(header + 40'(index));
+                    if (found !== expected) begin
+                        errors++;
+                        header_errors++;
+                        if (header_errors <= 40) begin
+                            $display("ERROR: unit %h, header at %h (command %0d, tag %h): byte %0d reads %h, expected %h",
+                                     number, header, owner, tag, index, found, expected);
+                        end
+                    end
+                end
+                slot += 1 + (body_bytes + 15) / 16;
+            end
+        end
+        $display("unit headers in DRAM: %0d checked, %0d wrong tag bytes", headers, header_errors);
+        if (headers == 0) begin
+            fail("no unit header reached DRAM");
+        end
+    endtask
+
     // Register counts of a run without core reset
     task automatic check_counters();
         int commands;
@@ -1114,6 +1261,14 @@ module gcr_top_tb;
         logic [39:0] list_address;
         logic [39:0] entry;
         int error_unit;
+        int list_beat;
+        logic [39:0] error_beat;
+        int units_before;
+        logic [31:0] numbers [$];
+        int outcomes [$];
+        logic [39:0] addresses [$];
+        int expected_placed;
+        int placed;
 
         u_memory.error_burst = 1;
         error_injected = 1'b1;
@@ -1140,8 +1295,23 @@ module gcr_top_tb;
             fail("the write error was never given");
         end
 
-        // The list error ends a copy of the first command
-        u_memory.error_read_address = source_commands[1][39:0];
+        // The list error ends a copy of the first command. With +list_beat=N it falls on the Nth list
+        // beat after the first, so the units of the entries before that beat are placed first.
+        if (!$value$plusargs("list_beat=%d", list_beat)) begin
+            list_beat = 0;
+        end
+        list_address = source_commands[1][39:0];
+        error_beat = {list_address[39:5], 5'd0} + 40'(32 * list_beat);
+        units_before = list_beat == 0 ? 0 : int'((error_beat - list_address + 40'd15) >> 4);
+        expected_units(0, numbers, outcomes, addresses);
+        expected_placed = 0;
+        for (int unit = 0; unit < units_before && unit < outcomes.size(); unit++) begin
+            expected_placed += int'(outcomes[unit] == 0);
+        end
+        if (list_beat != 0 && expected_placed == 0) begin
+            fail($sformatf("bench: no unit is placed before list beat %0d", list_beat));
+        end
+        u_memory.error_read_address = error_beat;
         u_memory.error_read_armed = 1'b1;
         list_error_next = 1'b1;
         queue_command(0, 1, RULES);
@@ -1150,6 +1320,18 @@ module gcr_top_tb;
         checks++;
         if (u_memory.error_read_armed) begin
             fail("the list error was never given");
+        end
+        placed = 0;
+        foreach (received_owner[index]) begin
+            if (received_owner[index] == accepted - 1 && record_kind(received_record[index]) == RECORD_UPDATE) begin
+                placed++;
+            end
+        end
+        checks++;
+        $display("list error on list beat %0d: %0d units placed before it, %0d expected", list_beat, placed, expected_placed);
+        if (placed != expected_placed) begin
+            fail($sformatf("list error on list beat %0d: %0d units placed, expected %0d", list_beat, placed,
+                           expected_placed));
         end
 
         // A clean copy after the errors, which sends the text units to other lanes and halves
@@ -1577,6 +1759,7 @@ module gcr_top_tb;
     // Run control
     initial begin
         errors = 0;
+        header_errors = 0;
         checks = 0;
         accepted = 0;
         fab_cycle = 0;
@@ -1605,6 +1788,10 @@ module gcr_top_tb;
         resets_applied = 1'b0;
         if (!$value$plusargs("case=%s", case_name)) begin
             case_name = "top_basic";
+        end
+        // A patched copy of the checkout gives its own cases
+        if (!$value$plusargs("cases=%s", cases_dir)) begin
+            cases_dir = "tests/cases";
         end
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "case";

@@ -178,8 +178,8 @@ module gcr_page_packer (
 
     assign body_row = raw_row & row_mask;
 
-    // unit header
-    assign header_slot = {32'd0, head_result[31:0], 8'd0, head_result[47], 5'd0, head_result[46:45],
+    // unit header: bytes 12 and 13 carry the command's tag, little endian
+    assign header_slot = {16'd0, tag, head_result[31:0], 8'd0, head_result[47], 5'd0, head_result[46:45],
                           3'd0, head_length, unit_number};
 
     // records for the mapping FIFO
