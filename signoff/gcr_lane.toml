@@ -82,9 +82,9 @@ reason = "ring reset pin: asserted asynchronously, released through the lane's r
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage2_n", "u_ring_reset_sync.stage2_n"]
+from = ["core_reset_n", "u_ring_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "each domain's synchronized reset clears the other side of the ring-to-core bridge through a synchronizer in that side's clock"
+reason = "each domain's synchronized reset (the core's as its registered copy) clears the other side of the ring-to-core bridge through a synchronizer in that side's clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -108,5 +108,6 @@ reason = "read answer: written with the acknowledge toggle and held until the ne
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
+to = ["core_reset_n", "u_ring_stop.ring_stage_reset_n", "u_ring_stop.ring_view_n"]
 modes = ["func"]
-reason = "reset pins seen through the scan bypass of their synchronizers, which is off in the functional mode"
+reason = "reset pins seen through the scan bypass of their synchronizers, which is off in the functional mode, into the registered copies of the synchronizer outputs"

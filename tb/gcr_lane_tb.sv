@@ -844,10 +844,11 @@ module gcr_lane_tb;
         core_rise_time = $realtime;
     end
 
-    // A ring reset that starts while a register write still crosses to the core drops the write,
-    // because it clears both sides of the bridge at once. The request passes two synchronizer flops
-    // in clk_core before it can reach a register, so the reset here starts after the stop has taken
-    // the write and before clk_core edge 1 or 3 after that.
+    // A ring reset that starts while a register write still crosses to the core drops the write
+    // unless the request reaches the core registers at or before the reset's first clk_core edge, where
+    // the core side takes the reset. The request passes two synchronizer flops in clk_core, so a reset
+    // that starts before clk_core edge 1 after the stop took the write drops it, and one that starts
+    // between edges 2 and 3 meets the request at edge 3, where the write completes.
     task automatic cut_crossing_write(input int before_edge);
         logic [31:0] old_row;
         logic [31:0] new_row;
@@ -886,7 +887,7 @@ module gcr_lane_tb;
         end
         u_ring.idle(4);
         u_ring.flush();
-        expect_read(LANE_ENC_ROW, old_row, 32'hFF);
+        expect_read(LANE_ENC_ROW, before_edge > 1 ? new_row : old_row, 32'hFF);
     endtask
 
     // Ring reset in mid-traffic, an access in the first ring cycle after it
@@ -933,8 +934,8 @@ module gcr_lane_tb;
         end
         expect_read(LANE_ID, LANE_ID_VALUE, 32'hFFFFFFFF);
 
-        // A frame taken at the first or second ring edge after release is lost, one at the third is served
-        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+        // A frame taken at the first three ring edges after release is lost, one at the fourth is served
+        for (int edge_index = 1; edge_index <= 4; edge_index++) begin
             @(posedge clk_ring);
             #0.4;
             rst_ring_n = 1'b0;
@@ -951,11 +952,11 @@ module gcr_lane_tb;
             end
             u_ring.wait_return(response, arrived);
             checks++;
-            if (edge_index < 3 && arrived) begin
+            if (edge_index < 4 && arrived) begin
                 fail($sformatf("frame at ring edge %0d after release returned as %h", edge_index, response));
             end
-            if (edge_index == 3 && (!arrived || response != (ring_frame(1'b0, 0, LANE_ID, LANE_ID_VALUE) | 48'h8000_0000_0000))) begin
-                fail($sformatf("frame at ring edge 3 after release returned as %h", response));
+            if (edge_index == 4 && (!arrived || response != (ring_frame(1'b0, 0, LANE_ID, LANE_ID_VALUE) | 48'h8000_0000_0000))) begin
+                fail($sformatf("frame at ring edge 4 after release returned as %h", response));
             end
         end
         for (int code = 0; code < 4; code++) begin

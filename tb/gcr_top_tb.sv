@@ -1442,8 +1442,10 @@ module gcr_top_tb;
         u_memory.read_latency = 4;
         wait_commands(50000);
         check_write_regions();
+        // The manager takes the reset at the first clk_fab edge after the pin falls, and may load one
+        // more beat of the burst there, after the one on offer
         checks++;
-        if (u_memory.drained_beats - drained < 128 - 40 - 1) begin
+        if (u_memory.drained_beats - drained < 128 - 40 - 2) begin
             fail($sformatf("%0d beats drained with WSTRB 0 after the fabric reset", u_memory.drained_beats - drained));
         end
     endtask
@@ -1549,10 +1551,11 @@ module gcr_top_tb;
         core_rise_time = $realtime;
     end
 
-    // A ring reset that starts while a lane register write still crosses to the core drops the write,
-    // because it clears both sides of the lane's bridge at once. The request passes two synchronizer
-    // flops in clk_core before it can reach a register, so the reset here starts after the lane's stop
-    // has taken the write and before clk_core edge 1 or 3 after that.
+    // A ring reset that starts while a lane register write still crosses to the core drops the write
+    // unless the request reaches the core registers at or before the reset's first clk_core edge, where
+    // the core side takes the reset. The request passes two synchronizer flops in clk_core, so a reset
+    // that starts before clk_core edge 1 after the lane's stop took the write drops it, and one that
+    // starts between edges 2 and 3 meets the request at edge 3, where the write completes.
     task automatic cut_crossing_write(input int lane, input int before_edge);
         logic [31:0] old_row;
         logic [31:0] new_row;
@@ -1598,7 +1601,7 @@ module gcr_top_tb;
         end
         u_ring.idle(4);
         u_ring.flush();
-        expect_read(lane + 1, LANE_ENC_ROW, old_row, 32'hFF);
+        expect_read(lane + 1, LANE_ENC_ROW, before_edge > 1 ? new_row : old_row, 32'hFF);
     endtask
 
     // Ring reset alone while commands run and the ring is busy

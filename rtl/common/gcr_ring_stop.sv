@@ -32,8 +32,11 @@ module gcr_ring_stop #(
     localparam logic [2:0] WRITE_HOLD = 3'd5;
 
     // Reset views across the bridge
+    logic core_view_sync_n;
+    logic ring_view_sync_n;
     logic core_view_n;
     logic ring_view_n;
+    logic ring_stage_reset_n;
     logic bridge_ring_reset_n;
     logic bridge_core_reset_n;
 
@@ -41,17 +44,29 @@ module gcr_ring_stop #(
         .clk         (clk_ring),
         .reset_in_n  (reset_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (core_view_n)
+        .reset_out_n (core_view_sync_n)
     );
 
     gcr_reset_sync u_ring_view (
         .clk         (clk),
         .reset_in_n  (ring_reset_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (ring_view_n)
+        .reset_out_n (ring_view_sync_n)
     );
 
-    assign bridge_ring_reset_n = ring_reset_n & core_view_n;
+    // Registered copies. The ring reset and both views can assert at any point
+    // of a cycle, so the ring stage and the bridge take them at an edge, and
+    // every register of a side sees the same value there.
+    always_ff @(posedge clk_ring) begin
+        ring_stage_reset_n <= ring_reset_n;
+        core_view_n <= core_view_sync_n;
+    end
+
+    always_ff @(posedge clk) begin
+        ring_view_n <= ring_view_sync_n;
+    end
+
+    assign bridge_ring_reset_n = ring_stage_reset_n & core_view_n;
     assign bridge_core_reset_n = reset_n & ring_view_n;
 
     // Frame fields
@@ -144,23 +159,28 @@ module gcr_ring_stop #(
         end
     end
 
+    // A frame forwarded before the reset copy fell is not shown after it
+    logic frame_valid;
+
+    assign ring_out_valid = frame_valid & ring_stage_reset_n;
+
     // Ring stage
     always_ff @(posedge clk_ring) begin
-        if (!ring_reset_n) begin
-            ring_out_valid <= 1'b0;
+        if (!ring_stage_reset_n) begin
+            frame_valid <= 1'b0;
             ring_out_data <= '0;
             holding <= 1'b0;
             read_failed <= 1'b0;
             write_hold <= 3'd0;
         end else begin
             if (ring_in_valid && !accept_read) begin
-                ring_out_valid <= 1'b1;
+                frame_valid <= 1'b1;
                 ring_out_data <= pass_frame;
             end else if (!ring_in_valid && read_done) begin
-                ring_out_valid <= 1'b1;
+                frame_valid <= 1'b1;
                 ring_out_data <= return_frame;
             end else begin
-                ring_out_valid <= 1'b0;
+                frame_valid <= 1'b0;
             end
 
             // a held read goes back on the ring in the first cycle without a frame
@@ -186,7 +206,7 @@ module gcr_ring_stop #(
 
     // Request payload, held until the next request
     always_ff @(posedge clk_ring) begin
-        if (!ring_reset_n) begin
+        if (!ring_stage_reset_n) begin
             reg_write <= 1'b0;
             reg_address <= '0;
             reg_write_data <= '0;

@@ -42,6 +42,7 @@ module gcr_lane #(
     assign scan_out = 8'd0;
 
     // Resets
+    logic core_reset_sync_n;
     logic core_reset_n;
     logic ring_reset_n;
 
@@ -49,8 +50,15 @@ module gcr_lane #(
         .clk         (clk_core),
         .reset_in_n  (rst_core_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (core_reset_n)
+        .reset_out_n (core_reset_sync_n)
     );
+
+    // The synchronizer asserts at any point of a cycle. Every register and port
+    // of the lane takes this registered copy, so they all enter reset at the
+    // same edge.
+    always_ff @(posedge clk_core) begin
+        core_reset_n <= core_reset_sync_n;
+    end
 
     gcr_reset_sync u_ring_reset_sync (
         .clk         (clk_ring),

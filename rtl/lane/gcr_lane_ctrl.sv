@@ -131,8 +131,10 @@ module gcr_lane_ctrl (
     assign done_taken = unit_done_valid & unit_done_ready;
     assign lane_empty = !front_active & !unit_start_valid & (occupied == 2'b00);
 
-    assign front_src_valid = src_valid & src_open;
-    assign src_ready = front_src_ready & src_open;
+    // reset_n is a registered copy, so the port closes at the edge where every
+    // register behind it resets
+    assign front_src_valid = src_valid & src_open & reset_n;
+    assign src_ready = front_src_ready & src_open & reset_n;
     assign unit_done_ready = !occupied[tail];
 
     // The table lock is a four-phase handshake with the ring stop. A unit is

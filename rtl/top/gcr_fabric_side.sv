@@ -111,6 +111,7 @@ module gcr_fabric_side (
     logic core_power_on_n;
     logic core_local_reset_n;
     logic fab_reset_core_n;
+    logic fab_reset_core_sync_n;
     logic drained;
     logic open;
     logic drained_core;
@@ -168,7 +169,7 @@ module gcr_fabric_side (
         .clk         (clk_fab),
         .reset_in_n  (rst_core_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (core_reset_fab_n)
+        .reset_out_n (core_reset_fab_sync_n)
     );
 
     gcr_fab_power_on u_fab_power_on (
@@ -179,15 +180,30 @@ module gcr_fabric_side (
         .power_on_reset_n (fab_power_on_n)
     );
 
-    assign fab_reset_n = fab_pin_reset_n && fab_power_on_n;
+    // Registered copies. The synchronizers assert at any point of the cycle, so
+    // the ports and every register behind them take these copies instead, and
+    // a handshake is seen alike by both sides at each edge.
+    logic fab_reset_sync_n;
+    logic core_reset_fab_sync_n;
+
+    assign fab_reset_sync_n = fab_pin_reset_n && fab_power_on_n;
+
+    always_ff @(posedge clk_fab) begin
+        fab_reset_n <= fab_reset_sync_n;
+        core_reset_fab_n <= core_reset_fab_sync_n;
+    end
 
     // Resets in clk_core
     gcr_reset_sync u_fab_reset_core (
         .clk         (clk_core),
         .reset_in_n  (rst_fab_n),
         .scan_mode   (scan_mode),
-        .reset_out_n (fab_reset_core_n)
+        .reset_out_n (fab_reset_core_sync_n)
     );
+
+    always_ff @(posedge clk_core) begin
+        fab_reset_core_n <= fab_reset_core_sync_n;
+    end
 
     gcr_fab_power_on u_core_power_on (
         .clk              (clk_core),

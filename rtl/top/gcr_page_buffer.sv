@@ -1,6 +1,8 @@
 // Two page buffers and the page writer. The packer fills one buffer while the
 // other is written to DRAM as four bursts of 128 beats; rows past the page's
-// last used row go out as zeros without a read. Each page written gets an
+// last used row go out as zeros without a read. Rows are issued every cycle
+// through a read stage into a two-beat queue, so a burst streams without
+// gaps into the write-data bridge. Each page written gets an
 // outcome slot that collects its four write responses, and the mapping FIFO
 // takes the outcome when it reaches the page's marker. A fabric reset makes
 // every page still waiting for responses lost and drops the one being sent.
@@ -61,12 +63,23 @@ module gcr_page_buffer (
     logic              write_buffer;
     logic [1:0]        burst;
     logic [7:0]        beats_issued;
-    logic              reading;
-    logic              reading_last;
     logic [8:0]        read_row;
     logic              issue;
     logic              issue_read;
     logic              start;
+
+    // read stage and the second beat of the queue; wr_data is the first
+    logic              stage_valid;
+    logic              stage_read;
+    logic              stage_last;
+    logic              stage_half;
+    logic [255:0]      stage_data;
+    logic              spare_valid;
+    logic [255:0]      spare_data;
+    logic              spare_last;
+    logic              beat_sent;
+    logic              head_free;
+    logic [1:0]        beats_held;
 
     // outcome slots
     logic [1:0][1:0] slot_state;
@@ -87,7 +100,12 @@ module gcr_page_buffer (
     assign buffer_free = ~busy;
     assign start = (state == IDLE) && busy[write_buffer] && (slot_state[slot_tail] == SLOT_FREE) && !core_hold && !transfers_lost;
     assign read_row = {burst, beats_issued[6:0]};
-    assign issue = (state == DATA) && (beats_issued != 8'd128) && !wr_data_valid && !reading && !transfers_lost;
+    // A row is issued every cycle while the queue has room for it when its
+    // beat comes out of the read stage, a cycle later
+    assign beat_sent = wr_data_valid && wr_data_ready;
+    assign head_free = !wr_data_valid || wr_data_ready;
+    assign beats_held = 2'(wr_data_valid) + 2'(spare_valid) + 2'(stage_valid) - 2'(beat_sent);
+    assign issue = (state == DATA) && (beats_issued != 8'd128) && (beats_held < 2'd2) && !transfers_lost;
     assign issue_read = issue && ({1'b0, read_row} < used_rows[write_buffer]);
 
     // the packer only writes the buffer it fills and the writer only reads a busy one
@@ -144,9 +162,8 @@ module gcr_page_buffer (
         .read_data  (macro_read_data[1][1])
     );
 
-    logic read_half;
-
-    assign read_data = macro_read_data[write_buffer][read_half];
+    assign read_data = macro_read_data[write_buffer][stage_half];
+    assign stage_data = stage_read ? read_data : '0;
 
     assign wr_req_valid = state == ADDRESS;
     assign wr_req_address = {page_number[write_buffer], burst, 12'd0};
@@ -162,9 +179,13 @@ module gcr_page_buffer (
             write_buffer <= 1'b0;
             burst <= '0;
             beats_issued <= '0;
-            reading <= 1'b0;
-            reading_last <= 1'b0;
-            read_half <= 1'b0;
+            stage_valid <= 1'b0;
+            stage_read <= 1'b0;
+            stage_last <= 1'b0;
+            stage_half <= 1'b0;
+            spare_valid <= 1'b0;
+            spare_data <= '0;
+            spare_last <= 1'b0;
             wr_data_valid <= 1'b0;
             wr_data <= '0;
             wr_data_last <= 1'b0;
@@ -175,21 +196,33 @@ module gcr_page_buffer (
                 page_number[close_buffer] <= close_page;
             end
 
-            reading <= issue_read;
+            // read stage
+            stage_valid <= issue;
             if (issue) begin
                 beats_issued <= beats_issued + 8'd1;
-                reading_last <= beats_issued == 8'd127;
-                read_half <= read_row[8];
-                if (!issue_read) begin
-                    wr_data_valid <= 1'b1;
-                    wr_data <= '0;
-                    wr_data_last <= beats_issued == 8'd127;
-                end
+                stage_read <= issue_read;
+                stage_last <= beats_issued == 8'd127;
+                stage_half <= read_row[8];
             end
-            if (reading) begin
-                wr_data_valid <= 1'b1;
-                wr_data <= read_data;
-                wr_data_last <= reading_last;
+
+            // two-beat queue
+            if (head_free) begin
+                if (spare_valid) begin
+                    wr_data_valid <= 1'b1;
+                    wr_data <= spare_data;
+                    wr_data_last <= spare_last;
+                end else begin
+                    wr_data_valid <= stage_valid;
+                    wr_data <= stage_data;
+                    wr_data_last <= stage_last;
+                end
+                spare_valid <= spare_valid && stage_valid;
+            end else if (stage_valid) begin
+                spare_valid <= 1'b1;
+            end
+            if (stage_valid && (spare_valid || !head_free)) begin
+                spare_data <= stage_data;
+                spare_last <= stage_last;
             end
 
             if (transfers_lost) begin
@@ -199,7 +232,8 @@ module gcr_page_buffer (
                     write_buffer <= !write_buffer;
                     state <= IDLE;
                 end
-                reading <= 1'b0;
+                stage_valid <= 1'b0;
+                spare_valid <= 1'b0;
                 wr_data_valid <= 1'b0;
             end else begin
                 case (state)
@@ -216,8 +250,7 @@ module gcr_page_buffer (
                         end
                     end
                     DATA: begin
-                        if (wr_data_valid && wr_data_ready) begin
-                            wr_data_valid <= 1'b0;
+                        if (beat_sent) begin
                             if (wr_data_last) begin
                                 if (burst == 2'd3) begin
                                     busy[write_buffer] <= 1'b0;
