@@ -3,8 +3,8 @@
 # make lint          RTL lint of both levels
 # make model         regenerate the test vectors from the reference model
 # make ci            what CI runs on every landing
-# make signoff       every level from a clean checkout to GDS, functional ECO 1 on the
-#                    routed top, then the sign-off command on the lane and the ECO top
+# make signoff       every level from a clean checkout to GDS, then the sign-off
+#                    command and the project's own checks at each level
 # make handoff       hand-off views of both levels from their final databases
 
 SHELL := /bin/bash
@@ -17,7 +17,7 @@ SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
 .PHONY: all lint lint-lane lint-top model model-test switch-gap ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
 .PHONY: ci-levels ci-lane-checks ci-top ci-lane-early ci-top-early ci-layout ci-lane-equiv ci-top-equiv
-.PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset ci-eco1
+.PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset
 
 all: lint
 
@@ -87,18 +87,7 @@ ci-lane-checks:
 ci-top:
 	$(MAKE) top-place top-cts top-route top-eco top-final
 	$(MAKE) top-netlist
-	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset ci-eco1
-
-# Functional ECO 1 on the routed top: the ECO itself, the bench of the patched
-# design, the frozen layout's comparison with the release top, the rerouted
-# nets against the clock tree's spacing, and the ECO netlist's equivalence to
-# the patched RTL. Its whole sign-off run, mutants and
-# the remaining own checks run in make signoff.
-ci-eco1:
-	$(MAKE) eco1
-	signoff run signoff/gcr_top_eco1.toml --only lock,design,bench,frozen -j 4 --out $(CI_OUT)/eco1_function
-	$(MAKE) top-eco1-ndr-spacing
-	$(GATE) top_eco1_equivalence -- $(MAKE) top-eco1-equiv
+	$(SIDE_BY_SIDE) ci-top-early check-floorplan ci-top-equiv ci-top-scan ci-top-reset
 
 ci-early: ci-lane-early ci-top-early
 
@@ -142,26 +131,23 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record writes the figures into runs/signoff.csv, which a
 # release run (signoff run --release) then compares with.
 SIGNOFF_FLAGS ?=
-#
-# The top of release 1.1 is frozen: it is built again only as the start of
-# functional ECO 1, whose top is the one signed off, beside the lane.
 signoff:
-	$(MAKE) lane-clean top-clean eco1-clean
+	$(MAKE) lane-clean top-clean
 	$(MAKE) ci-flow
-	$(MAKE) eco1
 	status=0; \
 	signoff run signoff/gcr_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_lane || status=1; \
-	signoff run signoff/gcr_top_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_top_eco1 || status=1; \
-	$(MAKE) -k check-floorplan lane-own-checks eco1-checks || status=1; \
+	signoff run signoff/gcr_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gcr_top || status=1; \
+	$(MAKE) -k check-floorplan lane-own-checks top-own-checks || status=1; \
 	exit $$status
 
-# The lane's own checks: equivalence, scan shift, the four-state reset check
-# and the targets that the sign-off command does not measure
-.PHONY: lane-own-checks
+# Each level's own checks: equivalence, scan shift, the four-state reset check
+# and the targets that the sign-off command does not measure, with flat timing
+# across the hierarchy at the top
+.PHONY: lane-own-checks top-own-checks
 lane-own-checks: ci-lane-equiv ci-lane-scan ci-lane-reset lane-targets
+top-own-checks: ci-top-equiv ci-top-scan ci-top-reset top-targets flat-timing
 
-# Pictures of the final layouts for runs/, drawn offscreen by OpenROAD; the top
-# is the layout of functional ECO 1
+# Pictures of the final layouts for runs/, drawn offscreen by OpenROAD
 PICTURE_LEF_DIR = /opt/orfs/flow/platforms/asap7/lef
 PICTURE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -170,9 +156,9 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_
     PICTURE_RESOLUTION=$(4) openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
 pictures:
 	$(call picture,$(LANE_RESULTS)/6_final.def,runs/lane_routed.png,,0.25)
-	$(call picture,$(ECO1_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
+	$(call picture,$(TOP_RESULTS)/6_final.def,runs/top_final.png,$(LANE_RESULTS)/gcr_lane.lef,0.6)
 	PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9" PICTURE_SIGNALS=0 PICTURE_FILL=0 \
-	    $(call picture,$(ECO1_RESULTS)/6_final.def,$(BUILD)/top_cells.png,$(LANE_RESULTS)/gcr_lane.lef,0.25)
+	    $(call picture,$(TOP_RESULTS)/6_final.def,$(BUILD)/top_cells.png,$(LANE_RESULTS)/gcr_lane.lef,0.25)
 	convert $(BUILD)/top_cells.png -resize 800x runs/top_cells.png
 
 include tools/tools.mk

@@ -1,10 +1,8 @@
 # Hand-off views of both levels from their final databases, included by the top Makefile
 
 HANDOFF      = $(BUILD_DIR)/handoff
-# From release 1.2 the top handed off is the layout of functional ECO 1, with
-# the sign-off run of its own configuration
-HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top_eco1
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top
 HANDOFF_LOGS = $(HANDOFF)/logs
 VIEW_CORNERS = SS TT FF
 

@@ -19,7 +19,7 @@ lane-targets:
 	exit $$status
 
 # The top's clocks are read flat with the lanes, and its drop is added to the lane's
-top-targets top-eco1-targets:
+top-targets:
 	status=0; \
 	$(PYTHON) $(TARGET_SCRIPTS)cell_targets.py --level top --def $(TOP_RESULTS)/6_final.def \
 	    --lef $(LANE_RESULTS)/gcr_lane.lef || status=1; \
@@ -30,7 +30,7 @@ top-targets top-eco1-targets:
 	exit $$status
 
 # Four timer sessions of about 4 GB, two at a time
-flat-timing top-eco1-flat-timing:
+flat-timing:
 	$(PYTHON) $(TARGET_SCRIPTS)flat_timing.py --lane-results $(LANE_RESULTS) --top-results $(TOP_RESULTS) \
 	    --out $(TARGETS_OUT)/flat --jobs 2
 
@@ -44,45 +44,3 @@ offset-table:
 	$(PYTHON) $(TARGET_SCRIPTS)offset_table.py --lane-results $(LANE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
 	    --signoff-dir $(SIGNOFF_DIR) --top-signoff $(HANDOFF_TOP_SIGNOFF) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) \
 	    --out $(TARGETS_OUT)/offsets --handoff $(BUILD_DIR)/handoff
-
-# Functional ECO 1: the same checks on the ECO top, with the release lanes.
-# flow/flow.mk names the ECO's folders where it builds the ECO; these defaults
-# are the same paths.
-ECO1_DIR     ?= build/eco1
-ECO1_TREE    ?= $(ECO1_DIR)/tree
-ECO1_SYNTH   ?= $(ECO1_DIR)/synth
-ECO1_RESULTS ?= build/top/results/asap7/gcr_top/eco1
-ECO1_TOP_RTL ?= $(addprefix $(ECO1_TREE)/,$(TOP_RTL))
-ECO1_SIGNOFF ?= $(SIGNOFF_DIR)/gcr_top_eco1
-ECO1_TARGETS := $(TARGETS_OUT)/eco1
-
-.PHONY: top-eco1-targets top-eco1-flat-timing top-eco1-floorplan top-eco1-paths top-eco1-ndr-spacing eco1-checks
-
-top-eco1-targets top-eco1-flat-timing: TOP_RESULTS = $(ECO1_RESULTS)
-top-eco1-targets top-eco1-flat-timing: TARGETS_OUT = $(ECO1_TARGETS)
-top-eco1-targets: TOP_SIGNOFF = $(ECO1_SIGNOFF)
-
-# The ECO has no placed layout of its own, so the floorplan check reads its
-# final layout. That adds the routed wires to the layer check, and the chains
-# are traced through the hold and repair buffers.
-top-eco1-floorplan:
-	$(PYTHON) $(TARGET_SCRIPTS)check_floorplan.py --level top --def $(ECO1_RESULTS)/6_final.def \
-	    --config flow/top/config.mk --lef $(LANE_RESULTS)/gcr_lane.lef
-
-# Worst paths through the ECO's new cells, flat with the release lanes
-top-eco1-paths:
-	$(PYTHON) $(TARGET_SCRIPTS)eco_paths.py --lane-results $(LANE_RESULTS) --top-results $(ECO1_RESULTS) \
-	    --cells 'eco1_*' --out $(ECO1_TARGETS)/paths
-
-# The rerouted nets against the clock tree's non-default spacing, which the
-# sign-off command does not hold them to
-NDR_TECH_LEF ?= /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
-top-eco1-ndr-spacing:
-	$(PYTHON) $(TARGET_SCRIPTS)eco_ndr_spacing.py --start-def $(TOP_RESULTS)/6_final.def \
-	    --eco-def $(ECO1_RESULTS)/6_final.def --tech-lef $(NDR_TECH_LEF)
-
-# Every check runs even when one before it failed, and the target fails at
-# the end. The quick checks come first, the equivalence run last.
-eco1-checks:
-	$(MAKE) -k top-eco1-floorplan top-eco1-xcheck top-eco1-targets top-eco1-ndr-spacing top-eco1-scan-sim \
-	    top-eco1-flat-timing top-eco1-equiv
