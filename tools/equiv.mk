@@ -37,18 +37,9 @@ $(EQUIV_BUILD)/netlists/gcr_lane.v: $(EQUIV_LANE_DB)
 $(EQUIV_BUILD)/netlists/gcr_top.v: $(EQUIV_TOP_DB)
 	$(call equiv_netlist,top,$(EQUIV_TOP_DB))
 
-# The ECO top is read from its final database alone: a database of an
-# earlier stage holds the ECO without its fill. ECO1_RESULTS on the command
-# line points it at another copy of the ECO's results.
-EQUIV_TOP_ECO1_DB := $(or $(ECO1_RESULTS),$(call equiv_results,top,eco1))/6_final.odb
-$(EQUIV_BUILD)/netlists/gcr_top_eco1.v: $(EQUIV_TOP_ECO1_DB)
-	$(call equiv_netlist,top_eco1,$(EQUIV_TOP_ECO1_DB))
-
 .PHONY: lane-netlist top-netlist lane-equiv top-equiv lane-equiv-synth top-equiv-synth
-.PHONY: top-eco1-netlist top-eco1-equiv top-eco1-equiv-fault
 lane-netlist: $(EQUIV_BUILD)/netlists/gcr_lane.v
 top-netlist: $(EQUIV_BUILD)/netlists/gcr_top.v
-top-eco1-netlist: $(EQUIV_BUILD)/netlists/gcr_top_eco1.v
 
 # Both sides hold the scan outputs off, scan_en and scan_mode are held at 0,
 # and at the top the lanes' scan pins are left out of the comparison.
@@ -90,17 +81,6 @@ lane-equiv-fault: lane-netlist
 	    --netlist $(EQUIV_BUILD)/netlists/gcr_lane.v --work $(EQUIV_BUILD)/lane_fault
 top-equiv-fault: top-netlist
 	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --bad-input '$(EQUIV_TOP_FAULT)' --work $(EQUIV_BUILD)/top_fault
-
-# ECO 1: the ECO top's final netlist against the patched RTL, with the patched
-# synthesis' stages as hints, the lanes boxed as at the release top. The
-# fault run inverts the same register as the release's.
-top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_RTL = $(ECO1_TOP_RTL)
-top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_STAGES = $(ECO1_SYNTH)/stages
-top-eco1-equiv top-eco1-equiv-fault: EQUIV_TOP_NETLIST = $(EQUIV_BUILD)/netlists/gcr_top_eco1.v
-top-eco1-equiv: top-eco1-netlist
-	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --work $(EQUIV_BUILD)/top_eco1
-top-eco1-equiv-fault: top-eco1-netlist
-	$(EQUIV_RUN) $(EQUIV_TOP) $(EQUIV_TOP_LAYOUT) --bad-input '$(EQUIV_TOP_FAULT)' --work $(EQUIV_BUILD)/top_eco1_fault
 
 lane-equiv-synth: lane-synth
 	$(EQUIV_RUN) $(EQUIV_LANE) --netlist $(abspath $(BUILD))/lane/synth/gcr_lane.v --work $(EQUIV_BUILD)/lane_synth

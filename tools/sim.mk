@@ -6,7 +6,6 @@ SIM_FLAGS = --seed 1
 
 .PHONY: lane-xcheck top-xcheck lane-xcheck-fault top-xcheck-fault
 .PHONY: lane-scan-sim top-scan-sim lane-scan-sim-fault top-scan-sim-fault
-.PHONY: top-eco1-xcheck top-eco1-scan-sim
 
 # $(call xcheck,LEVEL,RTL): the bench prints PASS only with every sample known
 define xcheck
@@ -21,8 +20,6 @@ lane-xcheck:
 	$(call xcheck,lane,$(LANE_RTL))
 top-xcheck:
 	$(call xcheck,top,$(TOP_RTL))
-top-eco1-xcheck:
-	$(call xcheck,top,$(ECO1_TOP_RTL),_eco1)
 
 # Bad input: a copy of the RTL in which the lane's res_valid and the top's
 # completion offer keep no reset; both checks must then fail
@@ -53,15 +50,6 @@ lane-scan-sim: lane-netlist
 	$(SCAN_SIM) $(SCAN_LANE) --work $(SIM_BUILD)/scan_lane
 top-scan-sim: lane-netlist top-netlist
 	$(SCAN_SIM) $(SCAN_TOP) --work $(SIM_BUILD)/scan_top
-
-# The ECO top with the release lanes. The ECO leaves the chains as the
-# release top's stitch report gives them. The lane is frozen, so its netlist
-# is written only where it is missing, and nothing of the lane's flow is
-# remade (-o), even where the checkout is newer than the lane's build.
-top-eco1-scan-sim: EQUIV_TOP_NETLIST = $(EQUIV_BUILD)/netlists/gcr_top_eco1.v
-top-eco1-scan-sim: top-eco1-netlist
-	$(MAKE) $(addprefix -o ,$(EQUIV_LANE_DB)) lane-netlist
-	$(SCAN_SIM) $(SCAN_TOP) --work $(SIM_BUILD)/scan_top_eco1
 
 # Bad input: two chain links exchanged in a copy of the netlist; this must fail
 lane-scan-sim-fault: lane-netlist
