@@ -284,7 +284,12 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a synchronizer in each domain that it clears. Each reset
 must be held low for at least **40 ns** with every clock running. A port never
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. The ports and the
+logic behind them take a reset at a clock edge, through registered copies of
+the synchronizer outputs, so a handshake is held off from the second rising
+edge of its clock after the pin falls, and a transfer at the first edge is
+completed like any other (*GC recompression engine: interface*, section Resets
+seen at the ports).
 
 ============== ================================================================
 Reset alone    Effect

@@ -114,8 +114,9 @@ unit), one body, or an aborted coded prefix followed by the stored body; each
 ends with ``dst_last``. The body that counts is the last one before the unit's
 ``res`` record, and a lane sends a unit's ``res`` record before the next unit's
 first ``dst`` word. Records on ``res`` come in the order the units arrived on
-``src``. ``src_ready`` is 0 during a core reset and the 256-cycle sweep that
-follows it.
+``src``. ``src_ready`` is 0 during a core reset, from the second ``clk_core``
+edge after ``rst_core_n`` falls (section Resets seen at the ports), and during
+the 256-cycle sweep that follows it.
 
 Register ring
 =============
@@ -153,9 +154,11 @@ read-only register, an access to a core register while the core is in reset,
 and a refused table access all return with the error bit; a refused read
 returns data 0 and a refused write keeps its data. A refused broadcast write
 keeps its response bit at 0, so later lanes still serve it. A frame that
-reaches a stop at the first or second ``clk_ring`` edge after ``rst_ring_n``
-rises is lost; from the third edge on, frames are served. Core registers answer without error from the
-second ``clk_ring`` edge after the core's own reset synchronizer releases.
+reaches a stop at the first three ``clk_ring`` edges after ``rst_ring_n``
+rises is lost; from the fourth edge on, frames are served. Core registers
+answer without error from the fourth ``clk_ring`` edge after the registered
+copy of the core reset releases, one ``clk_core`` cycle after the core's own
+reset synchronizer.
 
 Lane registers
 --------------
@@ -220,10 +223,43 @@ rst_fab   ``cmd_ready`` and ``cpl_valid`` are 0 during the reset and
           completion record on offer before the reset is offered again after.
 rst_ring  ``ring_out_valid`` is 0 during the reset; frames sent during it are
           lost. The reset clears both sides of each ring stop's bridge to the
-          core, so a register write that the stop has taken but whose request
-          has not yet crossed into ``clk_core`` is dropped, and the register
-          keeps its old value.
+          core, so a register write that the stop has taken is dropped, and
+          the register keeps its old value, unless its request reaches the
+          core registers by the first ``clk_core`` edge after ``rst_ring_n``
+          falls, where the core side takes the reset. A request presented at
+          that edge completes.
 ========= =====================================================================
+
+Each reset pin is asserted asynchronously, but every port and the logic behind
+it take the reset at a clock edge of the port's own clock, through a
+registered copy of the synchronizer output. The table gives the first rising
+edge, counted from the pin's fall, at which each handshake is held off. Edge 1
+is the first edge after the fall; when the pin falls within the copy
+register's setup window before edge 1, every entry moves one edge later. A
+transfer at an earlier edge is completed like any other, so both sides of the
+port count it.
+
+==================== ============ ====== ======================================
+Port                 Reset        From   What the port shows
+==================== ============ ====== ======================================
+``cmd_ready``        ``rst_fab``  edge 2 0 until the drain after the reset ends
+``cmd_ready``        ``rst_core`` edge 2 0 until the drain after the reset ends
+``cpl_valid``        ``rst_fab``  edge 2 0; a record on offer is offered again
+                                         after the reset
+``m_axi_rready``     ``rst_fab``  edge 2 0 during the reset
+``m_axi_bready``     ``rst_fab``  edge 2 0 during the reset
+``m_axi_rready``     ``rst_core`` edge 2 1 while the drain drops R beats
+``m_axi_bready``     ``rst_core`` edge 2 1 while the drain drops B responses
+``src_ready``        ``rst_core`` edge 2 0 during the reset and the sweep after
+                                         it (lane port)
+``ring_out_valid``   ``rst_ring`` edge 2 0 during the reset
+==================== ============ ====== ======================================
+
+At edge 1, ``ring_out_valid`` still shows the frame that the stop forwarded at
+the last edge before the pin fell; that frame left before the reset and a stop
+that takes it treats it as any other. The W beats that the manager loaded by
+edge 1 of a fabric or core reset are sent with their data, and the drain fills
+the rest of the burst.
 
 Where requests meet
 ===================

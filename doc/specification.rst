@@ -472,6 +472,18 @@ synchronously. Each reset must be held low for at least **40 ns** (eight
 synchronizers of every domain whose bridges it clears. A port never accepts a
 transfer while the logic behind it is in reset.
 
+A synchronizer clears its output as soon as the pin falls, at any point of a
+cycle. Wherever that output would gate a port or reset what a handshake
+carries, the port and every register behind it use a registered copy of it
+instead, so they take the reset at the same clock edge and both sides of the
+port see each transfer alike. The copies are the lane's core reset, the
+fabric side's fabric reset and its view of the core reset, the core side's
+view of the fabric reset, and each ring stop's ring reset and its two views
+across the ring-to-core bridge; the top's blocks in ``clk_core`` already take
+registered copies of the core reset. A copy releases one edge after its
+synchronizer. *GC recompression engine: interface*, section Resets seen at the
+ports, gives the edge at which each port is held off.
+
 ========= =====================================================================
 Reset     Effect when asserted alone
 ========= =====================================================================
@@ -502,8 +514,8 @@ are not allowed.
 
 The drain: after either the core or the fabric reset ends, the manager sends
 the W beats still owed on accepted write addresses with WSTRB 0 and WLAST on
-each burst's last beat (a beat already presented when the reset came is sent
-as it was), drops the R beats and B responses of every transaction
+each burst's last beat (beats loaded up to the first ``clk_fab`` edge after
+the reset pin falls are sent as they were), drops the R beats and B responses of every transaction
 issued before the reset, and keeps ``cmd_ready`` low until all of them have
 been consumed. It then reopens the bridges, and ``cmd_ready`` rises once the core reset and
 the drain have both ended; a command accepted while the lanes still sweep
@@ -520,7 +532,10 @@ The bridges hold 2 commands, 4 completion records, 4 read requests, 4 read
 beats, 2 write requests, 8 write beats and 4 write responses. Eight write beats
 cover the pointers' round trip of about 7 fabric cycles, so a page burst
 streams without gaps once started; its write address and first beat are
-presented together. SLVERR and DECERR are both error responses.
+presented together. The page writer feeds the bridge from a read stage and a
+two-beat queue and issues a row in every ``clk_core`` cycle in which the queue
+has room, so with ``m_axi_wready`` at 1 the 128 beats of a burst come on 128
+consecutive ``clk_fab`` cycles. SLVERR and DECERR are both error responses.
 
 Port budgets
 ============
