@@ -215,13 +215,20 @@ Top: lane 2 unit status     equivalent The front end also writes ``unit_status``
 
 The cut crossing write is sent to a lane's ``ENC_ROW``, and the ring reset
 starts after the lane's stop has taken it, once before the first ``clk_core``
-edge after that and once between the second and the third. The request passes
-two synchronizer flops in ``clk_core`` before it can reach a register, and the
-ring reset clears both sides of the bridge at once, so the row must still read
-its old value. The top's run cuts a write in each of its four lanes, and the
-lane bench's ``test=ring_reset`` run does the same at the lane's own stop. A
-copy of the lane's RTL with the core view stuck at 1, or without its reset,
-fails that run too.
+edge after that, once between the first and the second, and once between the
+second and the third. The request passes two synchronizer flops in
+``clk_core`` before it can reach a register, and the core side of the bridge
+takes the ring reset at the first ``clk_core`` edge after the pin falls,
+through the registered copy of its view. The first two resets therefore meet
+the request while that side is in reset, and the row must still read its old
+value; the third meets it at the edge where the copy falls, so the write
+completes and the row reads the new value. The top's run cuts a write in each
+of its four lanes, and the lane bench's ``test=ring_reset`` run does the same
+at the lane's own stop. A copy of the lane's RTL whose core side takes the
+ring reset one ``clk_core`` cycle late (an extra register after the view)
+fails the second case::
+
+   ERROR at 67689.417 ns: register 014 reads 0000009d, expected 00000062
 
 The mutant check first failed on its baseline: the lane bench did not pass
 on the RTL as Yosys writes it for mutation. Yosys writes the expander's
@@ -235,10 +242,12 @@ which has the same function and no such select.
 Functional ECO 1
 ================
 
-From release 1.2 the top is the layout of functional ECO 1, whose RTL, model,
-cases and bench stand as ``eco/eco1.patch`` on release 1.1's. ``make
-eco1-tree`` applies it to a copy of the checkout in ``build/eco1/tree``, from
-which the ECO's sign-off configuration takes the design and the bench.
+In releases 1.2 and 1.2.1 the top was the layout of functional ECO 1, whose
+RTL, model, cases and bench stood as ``eco/eco1.patch`` on release 1.1's, in
+a patched copy of the checkout. The patch is now part of the tree, and the top
+is laid out from it. What follows describes the checks of the header field,
+which all run on the tree itself; the ECO's own layout checks run at the
+commit of release 1.2.1.
 
 The top bench checks bytes 12 to 15 of every unit header that reaches DRAM,
 in every run: at the end of a run it walks each written page from slot 0 and
@@ -259,7 +268,7 @@ Run                                                  What it covers
 ``+test=axi_errors +list_beat=2 +seed=6``            units were placed
 ==================================================== ==================================================
 
-In the patched copy ``make switch-gap`` counts the cycles from each command's
+``make switch-gap`` counts the cycles from each command's
 end to the next command's first placed unit with a monitor bound into the
 packer, and fails unless some switch takes two cycles; on ``top_basic`` it
 fails (least gap 3,471 cycles). On release 1.1's packer every one of the seven
@@ -268,15 +277,16 @@ runs fails on the new bytes, for example::
    ERROR: unit 000003e8, header at e000000000 (command 0, tag 9c11): byte 12 reads 00, expected 11
    ERROR: unit 00030001, header at e000100000 (command 1, tag 3c26): byte 12 reads 00, expected 26
 
-The ECO top's own checks are those of the release top, run on the ECO's
-layout with the release lanes by ``make eco1-checks``: the floorplan check
-on its final DEF, the four-state reset check of the patched RTL, the targets
-of the next section, scan shift, flat timing, and equivalence of its final
-netlist to the patched RTL. ``make top-eco1-paths`` reports the worst setup
-and hold paths through the ECO's new cells, flat with the lanes.
+At release 1.2.1 the ECO top's own checks were those of the top, run on the
+ECO's layout with the release lanes by ``make eco1-checks``: the floorplan
+check on its final DEF, the four-state reset check of the patched RTL, the
+targets of the next section, scan shift, flat timing, and equivalence of its
+final netlist to the patched RTL. ``make top-eco1-paths``
+(``scripts/eco_paths.py``) reported the worst setup and hold paths through
+the ECO's new cells, flat with the lanes.
 
-``make top-eco1-ndr-spacing`` (``scripts/eco_ndr_spacing.py``, also in
-``make eco1-checks`` and in CI) holds the rerouted nets to the clock tree's
+``make top-eco1-ndr-spacing`` (``scripts/eco_ndr_spacing.py``, then also in
+``make eco1-checks`` and in CI) held the rerouted nets to the clock tree's
 non-default spacing, which the sign-off command does not judge (it notes
 that it holds such nets to the layer's spacing). A net whose routing in the
 ECO's final DEF differs from the start DEF counts as rerouted, as the

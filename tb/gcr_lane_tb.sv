@@ -847,8 +847,8 @@ module gcr_lane_tb;
     // A ring reset that starts while a register write still crosses to the core drops the write
     // unless the request reaches the core registers at or before the reset's first clk_core edge, where
     // the core side takes the reset. The request passes two synchronizer flops in clk_core, so a reset
-    // that starts before clk_core edge 1 after the stop took the write drops it, and one that starts
-    // between edges 2 and 3 meets the request at edge 3, where the write completes.
+    // that starts before clk_core edge 1 or 2 after the stop took the write drops it, and one that
+    // starts between edges 2 and 3 meets the request at edge 3, where the write completes.
     task automatic cut_crossing_write(input int before_edge);
         logic [31:0] old_row;
         logic [31:0] new_row;
@@ -887,7 +887,7 @@ module gcr_lane_tb;
         end
         u_ring.idle(4);
         u_ring.flush();
-        expect_read(LANE_ENC_ROW, before_edge > 1 ? new_row : old_row, 32'hFF);
+        expect_read(LANE_ENC_ROW, before_edge > 2 ? new_row : old_row, 32'hFF);
     endtask
 
     // Ring reset in mid-traffic, an access in the first ring cycle after it
@@ -965,6 +965,7 @@ module gcr_lane_tb;
 
         // Writes cut by a ring reset in their crossing
         cut_crossing_write(1);
+        cut_crossing_write(2);
         cut_crossing_write(3);
         wait_results(unit_count, 60000);
         check_counters(results_seen, stored_results, failed_results);

@@ -1554,8 +1554,8 @@ module gcr_top_tb;
     // A ring reset that starts while a lane register write still crosses to the core drops the write
     // unless the request reaches the core registers at or before the reset's first clk_core edge, where
     // the core side takes the reset. The request passes two synchronizer flops in clk_core, so a reset
-    // that starts before clk_core edge 1 after the lane's stop took the write drops it, and one that
-    // starts between edges 2 and 3 meets the request at edge 3, where the write completes.
+    // that starts before clk_core edge 1 or 2 after the lane's stop took the write drops it, and one
+    // that starts between edges 2 and 3 meets the request at edge 3, where the write completes.
     task automatic cut_crossing_write(input int lane, input int before_edge);
         logic [31:0] old_row;
         logic [31:0] new_row;
@@ -1601,7 +1601,7 @@ module gcr_top_tb;
         end
         u_ring.idle(4);
         u_ring.flush();
-        expect_read(lane + 1, LANE_ENC_ROW, before_edge > 1 ? new_row : old_row, 32'hFF);
+        expect_read(lane + 1, LANE_ENC_ROW, before_edge > 2 ? new_row : old_row, 32'hFF);
     endtask
 
     // Ring reset alone while commands run and the ring is busy
@@ -1676,6 +1676,7 @@ module gcr_top_tb;
         // Writes cut by a ring reset in their crossing
         for (int lane = 0; lane < LANES; lane++) begin
             cut_crossing_write(lane, 1);
+            cut_crossing_write(lane, 2);
             cut_crossing_write(lane, 3);
         end
         wait_commands(50000);
