@@ -88,6 +88,8 @@ module gcr_tb_axi_memory
     int strobed_beats;
     int drained_beats;
     int read_bursts;
+    longint burst_first_cycle;
+    int burst_gaps;
     bit held_beat_allowed;
     bit aw_held_old;
     bit ar_held_old;
@@ -142,6 +144,7 @@ module gcr_tb_axi_memory
         writes_outstanding = 0;
         write_burst = bursts;
         write_beat = 0;
+        burst_gaps = 0;
         held_beat_allowed = 1'b0;
         aw_held_old = 1'b0;
         ar_held_old = 1'b0;
@@ -290,6 +293,13 @@ module gcr_tb_axi_memory
                 end
             end
 
+            // A page burst streams without gaps once started. With every WREADY at 1, a cycle without
+            // WVALID between the first beat and WLAST is a gap. Bursts cut by a reset are left out.
+            if (ready_percent == 100 && write_beat != 0 && write_burst < bursts && !burst_old[write_burst]
+                && m_axi_wready && m_axi_wvalid !== 1'b1) begin
+                burst_gaps++;
+            end
+
             // Write data, taken only against an accepted address
             if (w_taken) begin
                 if (write_burst >= bursts) begin
@@ -328,8 +338,16 @@ module gcr_tb_axi_memory
                         beat_full[beat] = m_axi_wstrb == 32'hFFFFFFFF;
                         strobed_beats++;
                     end
+                    if (write_beat == 0) begin
+                        burst_first_cycle = cycle;
+                    end
                     write_beat++;
                     if (write_beat == burst_beats[write_burst]) begin
+                        if (burst_gaps != 0 && !burst_old[write_burst]) begin
+                            fail($sformatf("page burst at %h took %0d cycles for %0d beats with WREADY at 1 (%0d cycles without WVALID)",
+                                           burst_address[write_burst], cycle - burst_first_cycle + 1, write_beat, burst_gaps));
+                        end
+                        burst_gaps = 0;
                         answer_queue.push_back(write_burst);
                         answer_time.push_back(cycle + longint'(response_latency) + longint'($urandom_range(response_latency)));
                         write_burst++;
