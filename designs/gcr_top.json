@@ -99,7 +99,8 @@
       "+case=top_workload +test=workload",
       "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+case=top_switch +test=case +seed=4",
-      "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6"
+      "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6",
+      "+case=top_basic +test=reset_edges +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,13 @@ module gcr_tb_axi_memory
     bit error_read_armed;
     logic [39:0] error_read_address;
 
+    // The fabric router sees RREADY and BREADY as they stood ROUTER_VIEW_NS before its clock edge,
+    // the output delay of the south ports. With early_view set, that sample decides whether a beat
+    // or a response is taken.
+    bit early_view;
+    logic rready_seen;
+    logic bready_seen;
+
     // Contents, one entry a 32-byte beat
     logic [255:0] memory [logic [34:0]];
     int           beat_writes [logic [34:0]];
@@ -178,6 +185,9 @@ module gcr_tb_axi_memory
         error_burst = -1;
         error_read_armed = 1'b0;
         error_read_address = '0;
+        early_view = 1'b0;
+        rready_seen = 1'b0;
+        bready_seen = 1'b0;
         errors = 0;
         cycle = 0;
         bursts = 0;
@@ -213,6 +223,13 @@ module gcr_tb_axi_memory
         end
     end
 
+    // The sample for the next edge
+    always @(posedge clk_fab) begin
+        #(FABRIC_PERIOD_NS - ROUTER_VIEW_NS);
+        rready_seen = m_axi_rready;
+        bready_seen = m_axi_bready;
+    end
+
     assign aw_payload = {m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst};
     assign w_payload = {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
     assign ar_payload = {m_axi_arid, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst};
@@ -240,8 +257,8 @@ module gcr_tb_axi_memory
             aw_taken = m_axi_awvalid === 1'b1 && m_axi_awready;
             w_taken = m_axi_wvalid === 1'b1 && m_axi_wready;
             ar_taken = m_axi_arvalid === 1'b1 && m_axi_arready;
-            b_taken = m_axi_bvalid && m_axi_bready === 1'b1;
-            r_taken = m_axi_rvalid && m_axi_rready === 1'b1;
+            b_taken = m_axi_bvalid && (early_view ? bready_seen : m_axi_bready) === 1'b1;
+            r_taken = m_axi_rvalid && (early_view ? rready_seen : m_axi_rready) === 1'b1;
 
             // Held payloads, kept through a reset of one domain alone
             if (last_awvalid && !last_awready && (m_axi_awvalid !== 1'b1 || aw_payload !== last_aw)) begin

@@ -49,6 +49,11 @@ package gcr_tb_pkg;
     // Reset pulses are held for the specified minimum
     localparam realtime RESET_NS = 40.0;
 
+    // The fabric router sees each of our south outputs as it stood this long before its clock edge,
+    // the ports' output delay
+    localparam realtime FABRIC_PERIOD_NS = 1.0;
+    localparam realtime ROUTER_VIEW_NS = 0.4;
+
     function automatic logic [47:0] ring_frame(input bit write, input int hops,
                                                input logic [9:0] address, input logic [31:0] data);
         logic [47:0] frame;

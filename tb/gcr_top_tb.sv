@@ -513,10 +513,27 @@ module gcr_top_tb;
     realtime core_release_time;
     int      sweep_commands;
 
+    // The fabric router's view of our outputs, ROUTER_VIEW_NS before each clk_fab edge. With
+    // router_view set, the command and completion ports and the AXI4 memory take a transfer when
+    // that view shows our side ready or valid, whatever the port does in the last 400 ps.
+    bit          router_view;
+    logic        cmd_ready_seen;
+    logic        cpl_valid_seen;
+    logic [63:0] cpl_desc_seen;
+    realtime     fab_rise_time;
+
+    always @(posedge clk_fab) begin
+        fab_rise_time = $realtime;
+        #(FABRIC_PERIOD_NS - ROUTER_VIEW_NS);
+        cmd_ready_seen = cmd_ready;
+        cpl_valid_seen = cpl_valid;
+        cpl_desc_seen = cpl_desc;
+    end
+
     always @(posedge clk_fab) begin
         bit taken;
         fab_cycle <= fab_cycle + 1;
-        taken = cmd_valid && cmd_ready === 1'b1;
+        taken = cmd_valid && (router_view ? cmd_ready_seen : cmd_ready) === 1'b1;
         if (taken) begin
             offers_waiting--;
             if ($realtime - core_release_time < real'(SWEEP_CYCLES) * core_period_ns) begin
@@ -875,6 +892,31 @@ module gcr_top_tb;
     logic [1:0]  core_reset_edges;
     bit          drain_pending;
 
+    // In the router's view a record on offer and not taken must be the next one offered, and no
+    // record is delivered twice
+    bit          view_held;
+    logic [63:0] view_held_record;
+    bit          delivered [logic [63:0]];
+
+    task automatic take_viewed_record();
+        if (view_held && cpl_desc_seen !== view_held_record) begin
+            fail($sformatf("completion %h offered while %h, offered earlier, was never taken", cpl_desc_seen, view_held_record));
+        end
+        view_held = 1'b0;
+        if (!cpl_ready) begin
+            view_held = 1'b1;
+            view_held_record = cpl_desc_seen;
+            return;
+        end
+        checks++;
+        if (delivered.exists(cpl_desc_seen)) begin
+            fail($sformatf("record %h delivered twice", cpl_desc_seen));
+            return;
+        end
+        delivered[cpl_desc_seen] = 1'b1;
+        take_record(cpl_desc_seen);
+    endtask
+
     always @(posedge clk_fab) begin
         cpl_ready <= #(DRIVE_DELAY) !cpl_hold && $urandom_range(99) >= cpl_stall;
         if (rst_fab_n !== 1'b1 && &fabric_reset_edges && cpl_valid !== 1'b0) begin
@@ -885,7 +927,11 @@ module gcr_top_tb;
                 fail("cmd_ready in reset");
             end
         end
-        if (rst_fab_n === 1'b1) begin
+        if (router_view) begin
+            if (cpl_valid_seen === 1'b1) begin
+                take_viewed_record();
+            end
+        end else if (rst_fab_n === 1'b1) begin
             if (last_cpl_valid && !last_cpl_ready && (cpl_valid !== 1'b1 || cpl_desc !== last_cpl)) begin
                 fail("completion changed before cpl_ready");
             end
@@ -1047,6 +1093,7 @@ module gcr_top_tb;
         offers_waiting = 0;
         cmd_valid = 1'b0;
         reoffer_pending = 1'b0;
+        view_held = 1'b0;
         drain_pending = 1'b0;
     endtask
 
@@ -1760,6 +1807,180 @@ module gcr_top_tb;
         test_core_reset(copy + 2, 5);
     endtask
 
+    // Resets that fall EDGE_LEAD_NS before a clk_fab edge, after the router's view of that edge was
+    // taken. What the router saw as ready or valid there is transferred, and the design must agree.
+    localparam realtime EDGE_LEAD_NS = 0.2;
+    int edge_copy;
+
+    // Called between edge n-1 and the router's view of edge n; returns after the release
+    task automatic reset_before_edge(input bit core, input string what);
+        #(fab_rise_time + FABRIC_PERIOD_NS - EDGE_LEAD_NS - $realtime);
+        $display("%s: the reset falls %0.1f ns before the clk_fab edge at %0.3f ns", what, EDGE_LEAD_NS,
+                 $realtime + EDGE_LEAD_NS);
+        pulse_resets(core, !core, 1'b0, RESET_NS);
+    endtask
+
+    // After the release the drain must end and the command port open again
+    task automatic expect_reopen(input string what);
+        longint start;
+        start = fab_cycle;
+        while (cmd_ready !== 1'b1 && fab_cycle - start < 4000) begin
+            @(posedge clk_fab);
+        end
+        checks++;
+        if (cmd_ready !== 1'b1) begin
+            fail($sformatf("%s: cmd_ready still 0 %0d fab cycles after the release, %0d old transactions in the memory's view",
+                           what, fab_cycle - start, u_memory.old_transactions()));
+            finish_run();
+        end
+    endtask
+
+    // Every command that the router retired completes, each record once. A core reset clears the
+    // lanes' escape entries, so they are loaded again for the next case.
+    task automatic expect_completions(input string what, input bit core, input longint limit_cycles);
+        longint start;
+        start = fab_cycle;
+        while ((offers_waiting != 0 || open_commands() != 0) && fab_cycle - start < limit_cycles) begin
+            @(posedge clk_fab);
+        end
+        checks++;
+        for (int command = 0; command < accepted; command++) begin
+            if (issued_state[command] == OPEN) begin
+                fail($sformatf("%s: command %0d (tag %h), retired by the router, has no completion %0d fab cycles after the reset",
+                               what, command, command_tag(issued_desc[command]), fab_cycle - start));
+                issued_state[command] = FORGOTTEN;
+            end
+        end
+        if (offers_waiting != 0) begin
+            fail($sformatf("%s: %0d commands never taken", what, offers_waiting));
+            finish_run();
+        end
+        if (core) begin
+            load_escapes();
+        end
+    endtask
+
+    function automatic bit idle_ports();
+        return offers_waiting == 0 && open_commands() == 0 && !cmd_valid && cmd_ready === 1'b1 && cpl_valid === 1'b0;
+    endfunction
+
+    // The router raises cmd_valid after edge n-1 and sees cmd_ready 1 for edge n
+    task automatic edge_command(input bit core);
+        string what;
+        what = {core ? "core" : "fabric", " reset against a command"};
+        while (!idle_ports()) begin
+            @(posedge clk_fab);
+        end
+        // After the port's own driver has set cmd_valid for this cycle
+        @(posedge clk_fab);
+        #(DRIVE_DELAY + 0.01);
+        offer_now(-1, edge_copy, RULES);
+        edge_copy++;
+        reset_before_edge(core, what);
+        expect_reopen(what);
+        expect_completions(what, core, 10000);
+    endtask
+
+    // A mapping update held on offer, with cpl_ready rising after edge n-1
+    task automatic edge_record(input bit core);
+        string what;
+        longint start;
+        what = {core ? "core" : "fabric", " reset against a completion record"};
+        cpl_hold = 1'b1;
+        unit_limit = 1;
+        queue_command(0, edge_copy, RULES);
+        unit_limit = 0;
+        edge_copy++;
+        start = fab_cycle;
+        while (!(cpl_valid === 1'b1 && record_kind(cpl_desc) == RECORD_UPDATE) && fab_cycle - start < 60000) begin
+            @(posedge clk_fab);
+        end
+        checks++;
+        if (cpl_valid !== 1'b1) begin
+            fail({what, ": no mapping update came on offer"});
+            finish_run();
+        end
+        @(negedge clk_fab);
+        cpl_hold = 1'b0;
+        @(posedge clk_fab);
+        #(DRIVE_DELAY + 0.01);
+        if (cpl_ready !== 1'b1 || cpl_valid !== 1'b1) begin
+            fail({"bench: ", what, ": the record is not on offer with cpl_ready 1 before edge n"});
+        end
+        reset_before_edge(core, what);
+        expect_reopen(what);
+        expect_completions(what, core, 60000);
+    endtask
+
+    // An R beat with RLAST, or a B response, handed over at edge n with our ready 1 in the router's view
+    task automatic edge_axi(input bit core, input bit response);
+        string what;
+        longint start;
+        bit found;
+        what = {core ? "core" : "fabric", " reset against ", response ? "a write response" : "a last read beat"};
+        unit_limit = 1;
+        queue_command(0, edge_copy, RULES);
+        unit_limit = 0;
+        edge_copy++;
+        start = fab_cycle;
+        found = 1'b0;
+        while (!found && fab_cycle - start < 60000) begin
+            @(posedge clk_fab);
+            #(DRIVE_DELAY + 0.01);
+            if (response) begin
+                found = m_axi_bvalid && m_axi_bready === 1'b1;
+            end else begin
+                found = m_axi_rvalid && m_axi_rlast && m_axi_rready === 1'b1;
+            end
+        end
+        checks++;
+        if (!found) begin
+            fail({"bench: ", what, ": no transfer to cut"});
+            finish_run();
+        end
+        reset_before_edge(core, what);
+        expect_reopen(what);
+        expect_completions(what, core, 60000);
+    endtask
+
+    task automatic test_reset_edges();
+        string cases;
+        string resets;
+        if (!$value$plusargs("edge_cases=%s", cases)) begin
+            cases = "all";
+        end
+        if (!$value$plusargs("edge_resets=%s", resets)) begin
+            resets = "both";
+        end
+        router_view = 1'b1;
+        u_memory.early_view = 1'b1;
+        edge_copy = 1;
+        for (int core = 0; core < 2; core++) begin
+            if (resets != "both" && resets != (core != 0 ? "core" : "fabric")) begin
+                continue;
+            end
+            if (cases == "all" || cases == "command") begin
+                edge_command(core != 0);
+            end
+            if (cases == "all" || cases == "record") begin
+                edge_record(core != 0);
+            end
+            if (cases == "all" || cases == "read") begin
+                edge_axi(core != 0, 1'b0);
+            end
+            if (cases == "all" || cases == "response") begin
+                edge_axi(core != 0, 1'b1);
+            end
+        end
+
+        // A unit after the last reset, checked exactly
+        unit_limit = 1;
+        queue_command(0, edge_copy, SHORT);
+        unit_limit = 0;
+        expect_completions("command after the resets", 1'b0, 60000);
+        check_write_regions();
+    endtask
+
     // Run control
     initial begin
         errors = 0;
@@ -1777,6 +1998,9 @@ module gcr_top_tb;
         core_release_time = 0.0;
         sweep_commands = 0;
         relocate = 1'b0;
+        router_view = 1'b0;
+        view_held = 1'b0;
+        fab_rise_time = 0.0;
         fabric_reset_edges = 2'b00;
         core_reset_edges = 2'b00;
         ring_reset_edges = 2'b00;
@@ -1826,6 +2050,7 @@ module gcr_top_tb;
             "core_reset": test_core_reset(0, 0);
             "resets": test_resets();
             "ring_reset": test_ring_reset();
+            "reset_edges": test_reset_edges();
             "reset_sweep": begin
                 int copy;
                 copy = 1;
