@@ -15,7 +15,7 @@ LANE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 
-.PHONY: all lint lint-lane lint-top model model-test switch-gap ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
+.PHONY: all lint lint-lane lint-top model model-test switch-gap lane-reset-edge ci ci-function ci-flow ci-early ci-checks signoff handoff pictures
 .PHONY: ci-levels ci-lane-checks ci-top ci-lane-early ci-top-early ci-layout ci-lane-equiv ci-top-equiv
 .PHONY: ci-lane-scan ci-top-scan ci-lane-reset ci-top-reset
 
@@ -49,6 +49,21 @@ switch-gap:
 	$(GAP_DIR)/obj/bench +case=$(GAP_CASE) +test=case | tee $(GAP_DIR)/$(GAP_CASE).log
 	grep -q '^BENCH PASS' $(GAP_DIR)/$(GAP_CASE).log
 	grep -Eq '^SWITCH GAP: .*, [1-9][0-9]* of them 2 cycles' $(GAP_DIR)/$(GAP_CASE).log
+
+# Lane testbench with a probe bound into the lane, which stops the run when src
+# takes a word at an edge at which the lane's own core reset was already low.
+# The probe reaches inside the lane, so it stays out of the bench that the
+# sign-off command builds.
+EDGE_DIR := $(BUILD)/lane_reset_edge
+EDGE_TB := tb/gcr_tb_pkg.sv tb/gcr_tb_ring_master.sv tb/gcr_lane_tb.sv tb/gcr_lane_reset_probe.sv
+
+lane-reset-edge:
+	mkdir -p $(EDGE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --x-initial unique --x-assign unique --Mdir $(EDGE_DIR)/obj --top-module gcr_lane_tb -o bench \
+	  $(SIM_MODELS) $(LANE_RTL) $(EDGE_TB)
+	$(EDGE_DIR)/obj/bench +case=lane_basic +test=core_reset_edge +seed=10 | tee $(EDGE_DIR)/run.log
+	grep -q '^BENCH PASS' $(EDGE_DIR)/run.log
 
 # CI: the sign-off command's function checks, the flow at full size as far as
 # it goes, the early constraint check on each placed layout, and the floorplan

@@ -77,7 +77,8 @@
       "+case=lane_workload_stored +test=workload",
       "+case=lane_basic +test=core_reset +stall=20 +seed=7",
       "+case=lane_basic +test=ring_reset +stall=20 +seed=8",
-      "+case=lane_basic +test=reset_sweep +stall=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+case=lane_basic +test=reset_sweep +stall=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+case=lane_basic +test=core_reset_edge +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -393,6 +393,7 @@ module gcr_lane_tb;
     logic        last_res_ready;
     logic [63:0] last_res;
     logic [1:0]  core_reset_edges;
+    int          core_pin_edges;
     int          cycles_since_release;
     int          release_cycles;
 
@@ -404,6 +405,12 @@ module gcr_lane_tb;
                     fail("lane offers or takes a transfer in core reset");
                 end
             end
+
+            // The lane may take a word at the first edge after the pin falls, never from the second
+            core_pin_edges++;
+            if (core_pin_edges >= 2 && src_ready !== 1'b0) begin
+                fail($sformatf("src_ready 1 at clk_core edge %0d after rst_core_n fell", core_pin_edges));
+            end
             core_reset_edges <= {core_reset_edges[0], 1'b1};
             received.delete();
             units_in_flight.delete();
@@ -412,6 +419,7 @@ module gcr_lane_tb;
             last_res_valid <= 1'b0;
         end else begin
             core_reset_edges <= 2'b00;
+            core_pin_edges = 0;
             cycles_since_release <= cycles_since_release + 1;
             if (src_ready === 1'b1 && cycles_since_release < release_cycles) begin
                 fail($sformatf("src_ready %0d cycles after core reset", cycles_since_release));
@@ -837,6 +845,52 @@ module gcr_lane_tb;
         check_counters(results_seen, stored_results, failed_results);
     endtask
 
+    // Core resets that fall just after a clk_core edge, with a word on src for the next edge and
+    // src_ready 1. The lane may take that word at the next edge only if the logic behind the port
+    // is not yet in reset there.
+    task automatic test_core_reset_edge();
+        int first_unit;
+        int cut;
+        first_unit = 0;
+        cut = 0;
+        clear_tallies();
+        sink_stall = stall_percent;
+        start_units(0, unit_count, stall_percent);
+        for (int step = 0; step < 6; step++) begin
+            longint start;
+            bit offered;
+            repeat (100 + $urandom_range(600)) @(posedge clk_core);
+            start = cycle;
+            offered = 1'b0;
+            while (!offered && cycle - start < 20000) begin
+                @(posedge clk_core);
+                #(DRIVE_DELAY + 0.01 * real'(1 + $urandom_range(9)));
+                offered = src_valid === 1'b1 && src_ready === 1'b1;
+            end
+            if (!offered) begin
+                fail($sformatf("bench: step %0d found no word on offer with src_ready 1", step));
+                finish_run();
+            end
+            rst_core_n = 1'b0;
+            source_enable = 1'b0;
+            cut++;
+            $display("step %0d: core reset %0.3f ns after a clk_core edge, word %0d on offer with src_ready 1", step,
+                     $realtime - core_rise_time, source_next);
+            #(RESET_NS);
+            rst_core_n = 1'b1;
+
+            // The units from the next one on, after the sweep
+            wait_sweep();
+            load_escapes(0);
+            first_unit = (first_unit + 1) % unit_count;
+            clear_tallies();
+            start_units(first_unit, unit_count, stall_percent);
+        end
+        checks++;
+        wait_results(unit_count - first_unit, 60000);
+        check_counters(results_seen, stored_results, failed_results);
+    endtask
+
     // Time of the last clk_core rising edge
     realtime core_rise_time;
 
@@ -1033,6 +1087,7 @@ module gcr_lane_tb;
         checks = 0;
         release_cycles = 256;
         core_reset_edges = 2'b00;
+        core_pin_edges = 0;
         ring_reset_edges = 2'b00;
         last_dst_valid = 1'b0;
         last_res_valid = 1'b0;
@@ -1078,6 +1133,7 @@ module gcr_lane_tb;
             "core_reset": test_core_reset();
             "ring_reset": test_ring_reset();
             "reset_sweep": test_reset_sweep();
+            "core_reset_edge": test_core_reset_edge();
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();
