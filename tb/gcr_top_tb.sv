@@ -1836,7 +1836,9 @@ module gcr_top_tb;
     endtask
 
     // Every command that the router retired completes, each record once. A core reset clears the
-    // lanes' escape entries, so they are loaded again for the next case.
+    // lanes' escape entries, so they are loaded again for the next case. The command port can reopen
+    // a few cycles after the release, before the lanes' registers answer on the ring, so the load
+    // waits 12 ring cycles first.
     task automatic expect_completions(input string what, input bit core, input longint limit_cycles);
         longint start;
         start = fab_cycle;
@@ -1856,6 +1858,7 @@ module gcr_top_tb;
             finish_run();
         end
         if (core) begin
+            u_ring.idle(12);
             load_escapes();
         end
     endtask
