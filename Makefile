@@ -81,6 +81,7 @@ ci: model-test
 ci-function:
 	signoff run signoff/gcr_lane.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/lane_function
 	signoff run signoff/gcr_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/top_function
+	$(MAKE) lane-reset-edge
 
 # Every level through detailed routing, ECO and GDS; each stage stops on an
 # unconstrained endpoint, an illegal macro, an unconnected supply, an unrouted
@@ -156,10 +157,11 @@ signoff:
 	exit $$status
 
 # Each level's own checks: equivalence, scan shift, the four-state reset check
-# and the targets that the sign-off command does not measure, with flat timing
-# across the hierarchy at the top
+# and the targets that the sign-off command does not measure, with the probe of
+# words taken in a core reset at the lane and flat timing across the hierarchy
+# at the top
 .PHONY: lane-own-checks top-own-checks
-lane-own-checks: ci-lane-equiv ci-lane-scan ci-lane-reset lane-targets
+lane-own-checks: ci-lane-equiv ci-lane-scan ci-lane-reset lane-reset-edge lane-targets
 top-own-checks: ci-top-equiv ci-top-scan ci-top-reset top-targets flat-timing
 
 # Pictures of the final layouts for runs/, drawn offscreen by OpenROAD
