@@ -149,6 +149,51 @@ drives (``res_desc[9]`` and ``m_axi_araddr[9]``). The top's final netlist is
 also equal, register by register, to its synthesized netlist once the lockup
 latches are taken out, so no layout stage changed a register's function.
 
+Resets at a clock edge and gap-free bursts
+==========================================
+
+Three checks follow the rule that a port never accepts a transfer while the
+logic behind it is in reset, and the rule that a page burst streams without
+gaps. Each was seen to fail on the RTL before the registered reset copies and
+the page writer's queue went in.
+
+``+case=top_basic +test=reset_edges +seed=11`` drives the top through a model
+of the fabric router that samples ``cmd_ready``, ``cpl_valid`` with
+``cpl_desc``, ``m_axi_rready`` and ``m_axi_bready`` 400 ps before each
+``clk_fab`` edge, as the router's flip-flop sees them behind the ports' output
+delay, and decides every transfer from those samples. In turn ``rst_fab_n``
+and ``rst_core_n`` fall 200 ps before the edge at which a command, a completion
+record, an R beat with RLAST and a B response is handed over. Every command
+that the router retired must complete exactly once, every record is delivered
+once, and the drain after each reset must end with ``cmd_ready`` back at 1. The
+command is one of no units, because a core reset clears the lanes' escape
+entries. Before the change the run failed with::
+
+   command 0 (tag 7e81), retired by the router, has no completion 10000 fab cycles after the reset
+   record 60400000000003e8 delivered twice
+   cmd_ready still 0 4000 fab cycles after the release, 0 old transactions in the memory's view
+
+``+case=lane_basic +test=core_reset_edge +seed=10`` pulls ``rst_core_n`` 0.06
+to 0.15 ns after a ``clk_core`` edge at which a word stands on ``src`` with
+``src_ready`` at 1, six times in mid-unit, and runs the remaining units after
+each sweep. Every lane run also fails when ``src_ready`` is 1 at any edge from
+the second after ``rst_core_n`` falls until its release. Whether the word at
+the first edge meets logic that is already in reset can be seen only inside
+the lane, which the sign-off command's benches may not reach, so ``make
+lane-reset-edge`` builds the lane bench with ``tb/gcr_lane_reset_probe.sv``
+bound into ``gcr_lane`` and runs the same test. The probe samples the lane's
+``core_reset_n`` half a cycle before each edge and fails on a word taken while
+it was 0. Before the change it stopped at the first reset::
+
+   src word taken at 41902.983 ns, with the lane's core_reset_n at 0 before the edge
+
+The AXI memory model fails a page burst whose 128 beats do not come on 128
+consecutive ``clk_fab`` cycles while it holds ``m_axi_wready`` at 1 (every run
+without stalls, five of the top's eight). Bursts cut by a reset are left out.
+Before the change every burst failed, taking 187 to 282 cycles, for example::
+
+   AXI page burst at e000000000 took 281 cycles for 128 beats with WREADY at 1 (153 cycles without WVALID)
+
 Mutants and coverage
 ====================
 
