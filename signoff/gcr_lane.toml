@@ -69,9 +69,9 @@ reason = "lockup latches that the scan stitching puts where a chain passes from 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n", "u_ring_stop.u_core_view.stage1_n", "u_ring_stop.u_core_view.stage2_n"]
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "core reset pin: asserted asynchronously, released through the lane's core synchronizer and the ring stop's view of the core reset"
+reason = "core reset pin: asserted asynchronously, released through the lane's core synchronizer, whose registered copy the ring stop's view of the core reset takes"
 
 [[crossing]]
 scheme = "reset"
@@ -108,6 +108,6 @@ reason = "read answer: written with the acknowledge toggle and held until the ne
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
-to = ["core_reset_n", "u_ring_stop.ring_stage_reset_n", "u_ring_stop.ring_view_n"]
+to = ["core_reset_n", "u_ring_stop.ring_stage_reset_n"]
 modes = ["func"]
 reason = "reset pins seen through the scan bypass of their synchronizers, which is off in the functional mode, into the registered copies of the synchronizer outputs"
