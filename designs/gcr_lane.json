@@ -78,7 +78,8 @@
       "+case=lane_basic +test=core_reset +stall=20 +seed=7",
       "+case=lane_basic +test=ring_reset +stall=20 +seed=8",
       "+case=lane_basic +test=reset_sweep +stall=20 +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+case=lane_basic +test=core_reset_edge +seed=10"
+      "+case=lane_basic +test=core_reset_edge +seed=10",
+      "+case=lane_basic +test=core_reset +stall=20 +seed=12 +scan_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -100,7 +100,8 @@
       "+case=top_workload +test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+case=top_switch +test=case +seed=4",
       "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6",
-      "+case=top_basic +test=reset_edges +seed=11"
+      "+case=top_basic +test=reset_edges +seed=11",
+      "+case=top_workload +test=resets +seed=13 +scan_mode=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,17 @@ module gcr_top_tb;
     logic clk_fab;
     logic clk_ring;
     logic rst_core_n;
+
+    // With scan_mode at 1 the reset synchronizers pass the reset pins straight through
+    logic scan_mode;
+    int scan_mode_value;
+
+    initial begin
+        if (!$value$plusargs("scan_mode=%d", scan_mode_value)) begin
+            scan_mode_value = 0;
+        end
+        scan_mode = scan_mode_value != 0;
+    end
     logic rst_fab_n;
     logic rst_ring_n;
 
@@ -145,7 +156,7 @@ module gcr_top_tb;
         .ring_out_valid (ring_out_valid),
         .ring_out_data  (ring_out_data),
         .scan_en        (1'b0),
-        .scan_mode      (1'b0),
+        .scan_mode      (scan_mode),
         .scan_in        (8'h00),
         .scan_out       (scan_out)
     );
