@@ -569,6 +569,10 @@ Script               Input                                           Misses
 ``eco_ndr_spacing``  ``ndr_start.def`` against itself                ``top_eco_ndr_spacing``: no rerouted net
 ==================== =============================================== ==========================================
 
+The cases of ``hold_wires.py`` and ``eco_ndr_spacing.py`` belong to functional
+ECO 1. Those scripts stay in the tree but are no longer part of the build, and
+they run at the commit of release 1.2.1.
+
 Results
 -------
 
