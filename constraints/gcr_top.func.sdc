@@ -90,14 +90,15 @@ proc scan_pins {clock} {
 set_false_path -setup -from [all_registers -clock clk_core -cells] -to [scan_pins clk_core]
 set_false_path -setup -from [all_registers -clock clk_fab -cells] -to [scan_pins clk_fab]
 set_false_path -setup -from [all_registers -clock clk_ring -cells] -to [scan_pins clk_ring]
-# A lane read from its views shows its SI pins as its scan inputs, which are
-# then the paths' endpoints, and the lockup latches in front of them are
-# clocked by clk_core. Chains 2 to 7 enter a lane on clk_core flip-flops, and
-# chains 0 and 1 on clk_ring ones, whose inputs keep the crossing bound. Read
-# flat with the top, a lane's scan inputs are hierarchical pins, which the
-# filter leaves out, and its own SI pins stand in the lines above.
-set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" \
-    [lmap chain {2 3 4 5 6 7} {string cat "u_lane*/scan_in\[" $chain "\]"}]]
+# A lane read from its views shows its scan inputs as endpoints, and the
+# lockup latches in front of them are clocked by clk_core. Which chains enter a
+# lane on clk_core flip-flops follows the lane's stitching (chain 0 enters on
+# clk_ring ones in the present lane, and keeps the crossing bound), so the
+# exception names the capture clock rather than the chains. Read flat with the
+# top, a lane's scan inputs are hierarchical pins, which the filter leaves out,
+# and its own SI pins stand in the lines above.
+set lane_scan_inputs [get_pins -quiet -filter "is_hierarchical == 0" u_lane*/scan_in*]
 if {[llength $lane_scan_inputs] > 0} {
-    set_false_path -setup -from [all_registers -clock clk_core -cells] -to $lane_scan_inputs
+    set_false_path -setup -from [all_registers -clock clk_core -cells] -through $lane_scan_inputs \
+        -to [get_clocks clk_core]
 }

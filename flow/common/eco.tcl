@@ -438,6 +438,37 @@ if {$round ne "setup"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
+# Paths from some input ports read up to 10 ps less hold at sign-off than here
+# (scan_in[4] to scan_lockup_25 at -4.2 ps against the repair's 5 ps), so a
+# level may repair the paths from the ports ECO_PORT_HOLD_PORTS again to
+# ECO_PORT_HOLD_MARGIN, with every cell and net off those paths held.
+if {$round ne "setup" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+    set ends [find_timing_paths -path_delay min -from [get_ports $::env(ECO_PORT_HOLD_PORTS)] -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_PORT_HOLD_MARGIN)]
+    set free_nets {}
+    set free_insts {}
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            set db_pin [sta::sta_to_db_pin $pin]
+            if {$db_pin eq "NULL" || [$db_pin getNet] eq "NULL" || [[$db_pin getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            dict set free_nets [[$db_pin getNet] getName] 1
+            if {![[[$db_pin getInst] getMaster] isBlock]} {
+                dict set free_insts [[$db_pin getInst] getName] 1
+            }
+        }
+    }
+    utl::info FLW 610 "port hold repair on [llength $ends] endpoints: [dict size $free_nets] nets"
+    if {[llength $ends] > 0} {
+        set held [hold_all_but $free_nets $free_insts]
+        repair_timing -hold -hold_margin $::env(ECO_PORT_HOLD_MARGIN) -verbose
+        foreach object $held {
+            $object setDoNotTouch 0
+        }
+    }
+}
+
 # Every signal port keeps a buffer of its own through the repairs
 source $::env(FLOW_DIR)/common/port_buffers.tcl
 mend_port_buffers $::env(PORT_BUFFER_CELL) $::env(PORT_BUFFER_CONSTANTS)

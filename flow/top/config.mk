@@ -140,6 +140,10 @@ export SHIFT_SDC_FILE   = $(PROJECT_ROOT)/constraints/gcr_top.shift.sdc
 # did not close again under the middle page buffers (runs top-route-05/06).
 export ECO_SETUP_REPAIR = 0
 export ECO_HOLD_MARGIN  = 5
+# The scan inputs' paths to their lockup latches get 15 ps, since sign-off read
+# up to 10 ps less there
+export ECO_PORT_HOLD_PORTS  = scan_in*
+export ECO_PORT_HOLD_MARGIN = 15
 # Setup is mended on the paths that miss it by ECO_SETUP_MARGIN alone
 export ECO_PATH_SETUP_REPAIR = 1
 export ECO_SETUP_MARGIN = 15

@@ -33,3 +33,23 @@ foreach clock [all_clocks] {
     set data_pins [get_pins -of_objects [all_registers -clock $clock -cells -edge_triggered] -filter "lib_pin_name == D"]
     set_false_path -hold -from $others -to $data_pins
 }
+
+# Lockup latches into another clock
+# A lockup latch of one clock feeds only the next clock's SI pins, the lanes'
+# scan inputs and the scan outputs. In shift the three clocks run together and
+# the latch passes its data half a tester period before the next clock
+# captures, so these paths hold by about 5 ns at sign-off. Read with the
+# functional periods they showed tight hold, and the padding it drew, 20
+# buffers on one chain link, broke the functional crossing bound of 740 ps.
+foreach clock [all_clocks] {
+    set others {}
+    foreach other [all_clocks] {
+        if {[get_name $other] ne [get_name $clock]} {
+            lappend others $other
+        }
+    }
+    set latches [all_registers -clock $clock -cells -level_sensitive]
+    if {[llength $latches] > 0} {
+        set_false_path -hold -from $latches -to $others
+    }
+}
