@@ -198,10 +198,11 @@ Mutants and coverage
 ====================
 
 The sign-off command's mutant and coverage checks run on both benches
-(``--only mutants,coverage``). The lane catches 27 of 30 drawn mutants and 19
-of 20 control mutants, with 99.3% of lines and 97.4% of branches; the top
-catches 27 of 30 and 19 of 20, with 97.8% of lines and 95.9% of branches. No
-coverage exclusion or kept module is used.
+(``--only mutants,coverage``). In the runs ``signoff-lane-10`` and
+``signoff-top-7`` the lane catches 27 of 30 drawn mutants and 19 of 20
+control mutants, with 99.3% of lines and 97.6% of branches; the top catches
+27 of 30 and 19 of 20, with 98.2% of lines and 96.9% of branches. No coverage
+exclusion or kept module is used.
 
 Every mutant that survived a run is listed below. A mutant is equivalent when
 no input sequence at the level's ports can make an output differ, and the
@@ -210,7 +211,7 @@ argument is given. The others are killed by the check named.
 =========================== ========== ==========================================================
 Mutant                      Verdict    Argument or check
 =========================== ========== ==========================================================
-Lane: result head           equivalent ``gcr_lane_ctrl.sv:318`` turns the ``OUT_END`` match in the
+Lane: result head           equivalent ``gcr_lane_ctrl.sv:320`` turns the ``OUT_END`` match in the
                                        logic of ``head`` into ``OUT_IDLE``, so ``head`` may toggle
                                        on a result handshake in ``OUT_END``. ``res_valid`` rises
                                        only on the way from ``OUT_DRAIN`` to ``OUT_RESULT`` and
@@ -225,6 +226,10 @@ Lane: histogram write       equivalent The histogram's ``we_in`` is stuck at 1. 
                                        row. The read returns the row as it was, so each extra
                                        write is overwritten before the row is read again. A core
                                        reset ends with the sweep, which clears every row.
+Lane: reset bypass pin      killed     The core synchronizer's scan bypass ignores its pin
+                                       (``reset_in_n`` stuck at 1), which no run with
+                                       ``scan_mode`` at 0 can see. Killed by the lane's reset run
+                                       with ``+scan_mode=1``.
 Lane: FIFO entry 60         equivalent ``push`` is stuck at 1 in the entry's enable, so the entry
                                        is also written while the write pointer rests on it. That
                                        loses a word only with 64 words queued, but the encoder
@@ -245,8 +250,12 @@ Top: lane 1 copy buffer     equivalent Bit 104 of the stored copy's buffer reset
 Top: lane 2 ring view reset killed     The ring stop's core view of the ring reset
                                        (``u_ring_view.stage2_n``) loses its reset, so the core
                                        side of the bridge enters reset one ``clk_core`` cycle
-                                       late and lets a cut crossing write through. Killed in the
-                                       top's ``case=top_errors,test=ring_reset`` run.
+                                       late and lets a cut crossing write through. With the
+                                       registered copy of the view it survived the runs that cut
+                                       a write before the first and between the second and third
+                                       ``clk_core`` edges; the cut between the first and second
+                                       edges kills it in the top's
+                                       ``case=top_errors,test=ring_reset`` run.
 Top: lane 2 ring view stuck killed     ``u_ring_view.stage2_n`` is stuck at 1, so the core side
                                        never sees the ring reset and a cut crossing write lands.
                                        Killed in the same run.

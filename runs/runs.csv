@@ -74,3 +74,6 @@ signoff-lane-9,lane,signoff,21.9,0,13.6,0,0,5768.7,66.0,34020,23df08c,release 1.
 signoff-top-eco1-5,top,signoff,0,0,10.8,0,0,11364.8,,80678,23df08c,release 1.2.1 build after signoff-lane-9: SIGNOFF PASS (30 passed; nets_rerouted 232 of 300); ECO DEF and netlist equal to the eco1-top-05 trial's; +20.4 ps on the worst path touching no lockup latch; record: wire length 1190069 um and power 651.928 mW
 release-lane-4,lane,release,21.9,0,13.6,0,0,5768.7,66.0,34020,fdc618c,signoff run --release on the build of signoff-lane-9: SIGNOFF PASS, record compared (17 minutes)
 release-top-eco1-2,top,release,0,0,10.8,0,0,11364.8,,80678,fdc618c,signoff run --release on the build of signoff-top-eco1-5: SIGNOFF PASS (31 passed; nets_rerouted 232 of 300), record compared (50 minutes); release 1.2.1
+lane-route-11,lane,signoff,28.0,0,13.8,0,0,5724.4,,34463,d2f592d,new RTL (registered reset copies; header tag in the RTL) laid out afresh from a clean checkout; whole sign-off without record: crossings entries out of date (fixed in 3fdf6ac: 9 of 9 on this build) and record of the old lane; every other check and all 25 own checks pass
+top-route-12,top,final,-17.8,-34.7,-4.2,,,,,,d2f592d,first top of the new RTL; timing groups only: chain 1 into the lanes timed against clk_core (lane stitching moved clk_ring flops to chain 0 alone); 20 hold buffers on a clk_fab lockup latch to clk_core SI link broke the 740 ps bound by 7.6 ps; scan_in hold -4.2 ps; slew 495 ps on a 250 um net
+top-route-13,top,final,0,0,13.3,,,,,,d1df20a,false path into lane scan inputs by capture clock; no layout hold padding from lockup latches across clocks (hold buffers 8925 to 7876); timing groups pass (electrical 13 of 13; slack 45 of 45; clocks 22 of 22)
