@@ -413,8 +413,15 @@ passes at both levels and every one of the project's own targets is met.
 ``make handoff-check`` matches 21 of the 24 figures on the present views: the
 lane's shift hold read from its views is up to 0.9 ps larger than at
 sign-off (32.021 against 31.468 ps at SS, 23.852 against 22.988 ps at TT,
-13.969 against 13.826 ps at FF), and the cause is not found yet, so the
-lane's shift hold from the views should be taken as 1 ps optimistic.
+13.969 against 13.826 ps at FF). The lane's constraints for shift in the
+hand-off refer the port budgets to another register than sign-off does
+(``u_match_finder.u_compare.position_chunk[60]`` against
+``u_output_fifo.g_entry[21].entry[50]``), most likely because the session
+that writes them leaves the registers behind the clock gates that
+``scan_en`` holds open out of the mean clock arrival. Until that is mended
+the lane's shift hold from the views should be taken as 1 ps optimistic, and
+``make offset-table`` refuses these layouts for the same difference, so
+``runs/offsets.rst`` still gives the offsets of release 1.2.1.
 
 These matter for integration as well:
 

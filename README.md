@@ -11,144 +11,139 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
-**Release 1.2.1** (tag `release-1.2.1`, 2026-12-26) is functional ECO 1
-signed off at both levels. Unit header bytes 12 and 13 carry the command's
-16-bit tag, little endian, for every placed unit, and bytes 14 and 15 stay
-0. The change is an ECO on the routed, signed-off top of release 1.1
-(`eco/eco1.patch`, `flow/common/eco_cones.py`,
-`flow/common/functional_eco.tcl`, configuration
-`signoff/gcr_top_eco1.toml`): 95 cells added, none moved, resized or
-removed, 232 nets rerouted, the lanes untouched. One `make signoff
-SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of commit `23df08c`
-built it (whole runs `signoff-lane-9` and `signoff-top-eco1-5`, both
-`SIGNOFF PASS`), and the release runs followed on that build
-(`runs/release-1.2.1.rst`):
+**At the head** the header tag of functional ECO 1 is part of the RTL, every
+port takes a reset at a clock edge of its own clock, and page bursts stream
+without gaps. Both levels were laid out afresh from that RTL and signed off:
+one `make signoff SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of
+commit `d1df20a` gave `SIGNOFF PASS` at the lane (run `signoff-lane-10`) and
+at the top (run `signoff-top-7`), and every one of the project's own checks
+passed (`runs/signoff-top-7.rst`). No release has been cut from it yet: the
+release runs (`signoff run --release`) are still to do. The hand-off views
+and the integration notes describe the new layouts; the offset table still
+gives release 1.2.1's.
 
-- lane, run `release-lane-4`: `SIGNOFF PASS`, record compared;
-- ECO top, run `release-top-eco1-2`: `SIGNOFF PASS`, record compared.
+What changed since release 1.2.1:
 
-Changed since release 1.2 (`runs/eco1-top-04.rst`, `runs/eco1-top-05.rst`):
-the same ECO cells and connections are placed and routed again. Each new
-cell moves to a nearby free place with no clock wire and as few other
-wires as can be over its pins, and the changed nets are routed in a session
-of their own with every other net's wires held, the clock tree's widened by
-its non-default spacing. Nets rerouted fall from 1,527 to 232, which meets
-the ECO's own goal of 300 that release 1.2 missed, and the clock figures
-stay as released (clk_core insertion 514.6 ps, skew across the hierarchy
-70.4 ps). The worst path through the new cells has +28.6 ps of setup at SS
-where release 1.2 had +50.0 ps. Function, netlist connections, the lane,
-its views and the frozen top of release 1.1 are unchanged.
+- Resets at the ports. The reset synchronizers assert their outputs as soon
+  as a pin falls. Where such an output gated a port (`cmd_ready`,
+  `cpl_valid`, `m_axi_rready`, `m_axi_bready`, the lane's `src_ready`, the
+  ring stop's request to the core registers), the port changed in mid-cycle
+  while the registers behind it saw the reset only at the edge, so the
+  fabric router could retire a command that the bridge never took, take a
+  completion record twice, or finish an R or B transfer that the manager
+  never counted. Each such use now takes a registered copy of the
+  synchronizer output in the port's clock, shared by the port and every
+  register behind it. `doc/interface.rst` (Resets seen at the ports) gives
+  the edge from which each handshake is held off, and a release comes one
+  edge later in those domains.
+- Page bursts. The page writer issues a row every core cycle into a read
+  stage and a two-beat queue, so with `m_axi_wready` at 1 a burst's 128
+  beats come on 128 consecutive fabric cycles (189 to 283 before).
+- Crossings. The waiver of the reset pins seen through the synchronizers'
+  scan bypass lists what it covers, the registered copies, and every other
+  crossing from the reset pins has an entry of its own.
+- Tests that failed on release 1.2.1's RTL: a router model that samples our
+  outputs 400 ps before each fabric edge, with the resets falling 200 ps
+  before an edge during each kind of transfer; a lane core reset just after
+  an edge with a word on `src`, with a probe of the lane's own reset; a gap
+  check on every page burst; a ring reset in each of three core cycles of a
+  register write's crossing; and a reset run of each level with `scan_mode`
+  at 1 (`doc/verification.rst`).
+- Functional ECO 1 is no longer part of the build or CI. Its scripts,
+  patch and configuration stay in the tree (`eco/eco1.patch`,
+  `flow/common/functional_eco*.tcl`, `eco_cones.py`, `eco_sites.py`,
+  `hold_wires.py`, `scripts/eco_paths.*`, `scripts/eco_ndr_spacing.py`,
+  `signoff/gcr_top_eco1.toml`, `designs/gcr_top_eco1.json`,
+  `tests/cases/eco_route`) and run at commit `f247eae`, tag
+  `release-1.2.1`. The ECO configuration keeps the crossing entries of that
+  release, the reset pins' waiver without a `to` list among them.
 
-Release 1.2 (tag `release-1.2`, 2026-12-26, commit `257b596`) was the first
-release of the ECO: its lane passed (`release-lane-3`), and its ECO top
-passed every check but the rerouting goal, missed at 1,527 nets, so its
-release run gave `SIGNOFF FAIL` (`runs/release-1.2.rst`). Release 1.1 (tag
-`release-1.1`, 2026-12-25) is the last release without the header field,
-with both levels signed off (`runs/release-1.1.rst`). Changed since release
-1.1: the header field, in the specification, `doc/interface.rst` and
-`doc/integration.rst`; the patched RTL, model, cases and top bench (with two
-new runs) in `eco/eco1.patch`; the ECO top's layout, configuration, hand-off
-views, offset table and integration tables.
+Release 1.2.1 (tag `release-1.2.1`, 2026-12-26) was functional ECO 1 on the
+routed top of release 1.1, signed off at both levels in its whole runs
+(`signoff-lane-9`, `signoff-top-eco1-5`) and its release runs
+(`release-lane-4`, `release-top-eco1-2`, `runs/release-1.2.1.rst`). Release
+1.2 (tag `release-1.2`) was its first cut, whose ECO top missed the
+rerouting goal (`runs/release-1.2.rst`), and release 1.1 (tag
+`release-1.1`) is the last release without the header field
+(`runs/release-1.1.rst`).
 
 ## Targets and results
 
-Figures are from the release runs `release-lane-4` and
-`release-top-eco1-2` of release 1.2.1 (the clean-checkout build of commit
-`23df08c`, whose whole runs `signoff-lane-9` and `signoff-top-eco1-5` gave
-the same figures), and from the project's own checks on that build (`make
-lane-own-checks eco1-checks check-floorplan`, `make top-eco1-paths`). Where
-the top of release 1.1 (run `signoff-top-6`) differs, its figure follows in
-brackets. The lane is the
-lane of release 1.1, figure for figure. Runs and their commits are listed in
-`runs/runs.csv`.
+Figures are from the whole runs `signoff-lane-10` and `signoff-top-7` of the
+clean-checkout `make signoff` of commit `d1df20a`, and from the project's
+own checks on that build (`runs/signoff-top-7.rst`). Where release 1.2.1
+differs, its figure follows in brackets. Runs and their commits are listed
+in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput, no-match workload, four lanes | at least 1.0 byte a cycle | 1.0128 (top bench) | met |
 | Throughput per lane | at least 0.25 bytes a cycle | 0.2536 (lane bench), 0.252 (top bench), 0.2854 stored units | met |
-| Unit header bytes 12 and 13 | the command's tag, from release 1.2 | every header in DRAM checked in all seven top bench runs, on RTL and netlists | met |
+| Unit header bytes 12 and 13 | the command's tag, from release 1.2 | every header in DRAM checked in every top bench run, on RTL and netlists | met |
+| Page bursts without gaps | 128 beats on 128 fabric cycles with `m_axi_wready` at 1 | every burst of the five top runs without stalls (189 to 283 cycles) | met |
+| No transfer while the logic behind a port is in reset | held off from the edge the interface gives | router model with resets 200 ps before an edge, lane core reset after an edge, probe of the lane's reset | met |
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
-| Lane utilization | 66% | 66.0% (5,530 of 8,380 um2 of rows, placed) | met |
-| Setup, both modes, SS | slack at least 0 | lane +21.9 ps; top 0 ps where eight lockup latches behind `scan_in` borrow, +20.4 ps on the worst path that touches no lockup latch; worst path through the ECO's cells +28.6 ps (flat) | met |
-| Hold, both modes, FF | slack at least 0 | lane +13.6 ps; top +10.8 ps; through the ECO's cells +47.6 ps (flat) | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +20.0 ps at SS), hold +20.1 ps at SS and +13.2 ps at FF; shift: setup met, hold +20.1 ps at SS and +13.2 ps at FF with all 46,746 SI pins checked; `scan_en` at its value on all 46,746 SE pins | met |
+| Lane utilization | 66% | 65.8% (5,518 of 8,380 um2 of rows, placed; 66.0%) | met |
+| Setup, both modes, SS | slack at least 0 | lane +28.0 ps (+21.9); top 0 ps where lockup latches behind `scan_in` borrow | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.8 ps (+13.6); top +13.3 ps (+10.8) | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +14.9 ps at SS), hold +32.7 ps at SS and +13.8 ps at FF; shift: setup met, hold +32.7 ps at SS and +13.8 ps at FF; `scan_en` at its value on all 47,027 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
-| SLVT share | at most 32% of cells | lane 16.9%, top 13.7% (13.6%) | met |
-| clk_core insertion from the pin | at most 650 ps | lane 301.7 ps, top 514.6 ps | met |
-| clk_ring insertion | at most 650 ps | lane 103.0 ps, top 407.4 ps | met |
-| clk_fab insertion | at most 380 ps | 177.7 ps (177.6 ps) | met |
-| Skew within a lane | at most 60 ps | 33.1 ps (clk_core), 2.1 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 70.4 ps (70.3 ps) for clk_core, 88.7 ps for clk_ring | met |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -43.1 and -34.6 ps (declared, aimed at -40); every other SRAM within 6.6 ps (lane) and 9.8 ps (top; 9.9 ps) of its registers | met |
-| Hold buffers | under 7% of cell area | lane 2.43%, top 3.07% | met |
-| Scan chains | 8 per level, lengths within 10% | lane 8 x 1045, top 8 x 1663-1664 own flops | met |
-| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
+| SLVT share | at most 32% of cells | lane 11.3% (16.9%), top 13.5% (13.7%) | met |
+| clk_core insertion from the pin | at most 650 ps | lane 300.1 ps, top 521.3 ps (514.6) | met |
+| clk_ring insertion | at most 650 ps | lane 101.6 ps, top 384.2 ps (407.4) | met |
+| clk_fab insertion | at most 380 ps | 164.3 ps (177.7) | met |
+| Skew within a lane | at most 60 ps | 29.8 ps (clk_core), 7.5 ps (clk_ring) | met |
+| Skew across the hierarchy | at most 120 ps | 83.8 ps (70.4) for clk_core, 97.0 ps (88.7) for clk_ring | met |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -30.1 and -40.3 ps (declared); every other SRAM within 6.4 ps (lane) and 7.1 ps (top) of its registers | met |
+| Hold buffers | under 7% of cell area | lane 2.82% (2.43%), top 5.05% (3.07%) | met |
+| Scan chains | 8 per level, lengths within 10% | lane 8 x 1045-1046, top 8 x 1696-1697 own flops | met |
+| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.88%; together 2.43%/2.22% | met |
 | Slew, capacitance, fanout | the kit's limits | met at both levels | met |
 | Port buffers | every port buffered | met at both levels | met |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
-| Power at the sustained workload | (reported) | lane 133.3 mW, top with its lanes 651.9 mW | reported |
-| ECO 1: cells added, moved, resized, removed | at most 250, 0, 0, 250 (the ECO's own goals) | 95, 0, 0, 0 | met |
-| ECO 1: nets rerouted | at most 300 (the ECO's own goal) | 232 (release 1.2: 1,527) | met |
-| ECO 1: rerouted nets against the clock tree's non-default spacing | none closer than the rule (the project's own check, `make top-eco1-ndr-spacing`) | 0 of 232 nets | met |
+| Power at the sustained workload | (reported) | lane 132.9 mW, top with its lanes 651.0 mW | reported |
 
 ## Status
 
-Closed in release 1.1: specification, model and vectors; the lane and top
-RTL at full size with both benches, mutants and coverage; both layouts signed
-off in the whole runs and in the release runs; equivalence, scan shift, the
-four-state reset check, flat timing, every clock target, the SRAM offsets,
-the hold-buffer and SLVT shares, the drop split, the hand-off views, the
-offset table and the integration notes.
+Closed at the head (commit `d1df20a`, runs `signoff-lane-10` and
+`signoff-top-7`): specification, model and vectors; the lane and top RTL at
+full size, with the header tag, the registered reset copies and the page
+writer's queue; both benches with their new runs, mutants and coverage; both
+layouts signed off by the sign-off command from a clean checkout; the
+project's own checks on that build (equivalence, scan shift, the four-state
+reset check, the probe of words taken in a core reset, flat timing, every
+clock target, the SRAM offsets, the hold-buffer and SLVT shares, the drop
+split and the floorplan check).
 
-Functional ECO 1 (release 1.2.1):
-
-- The change was reviewed before it was laid out (`doc/design_review.rst`,
-  rows E1 to E10), and the specification and `doc/interface.rst` give the
-  new field and the release from which it holds.
-- The RTL, model, cases and bench changes stand as one patch,
-  `eco/eco1.patch`, which `make eco1-tree` applies to a copy of the
-  checkout; the frozen design of release 1.1 is unchanged, and `make
-  signoff` on tag `release-1.1` still rebuilds it. The top bench checks
-  bytes 12 to 15 of every header that reaches DRAM in all seven of its runs,
-  two of them new; on release 1.1's RTL every run fails on byte 12 or 13
-  (`doc/verification.rst`).
-- The ECO resynthesizes the patched RTL, finds the 32 register inputs that
-  differ by simulating both netlists on the same vectors, and joins a tag
-  term to the old logic with one AO21 a register, in 95 new SLVT cells;
-  every cell of release 1.1 keeps its place and size (`runs/eco1-top-01.rst`
-  to `eco1-top-03.rst`). The lanes are not touched.
-- The new cells take nearby free places with no clock wire and as few
-  other wires as can be over their pins, and the changed nets, with the 70
-  nets whose wires lay over a new cell, are routed among every other net's
-  held wires, the clock tree's kept at its non-default spacing; 232 nets are
-  rerouted against the goal of 300 (`runs/eco1-top-04.rst`,
-  `eco1-top-05.rst`).
-- The ECO top passes every check of the sign-off command, in its whole run
-  and in its release run: `frozen` (ports, pins, pin order, outline, clock
-  tree, placement), equivalence to the patched RTL and the ECO's goals
-  included. It passes every one of the project's own checks: flat timing,
-  scan shift, the four-state reset check, the hold-buffer share, skew, SRAM
-  offsets, the floorplan check, equivalence (23 s) and the drop split.
-- The hand-off views are written from the ECO top (`make handoff`), and the
-  offset table and the integration tables are generated from the release
-  runs of 1.2.1.
+The hand-off views of the new layouts are written (`make handoff`), and the
+generated tables of `doc/integration.rst` come from the runs
+`signoff-lane-10` and `signoff-top-7`. The offset table does not (below).
 
 Open:
 
-- The worst path through the ECO's new cells keeps +28.6 ps of setup at SS
-  (release 1.2: +50.0 ps). An OA332x2 of the patch drives a 72 um net in
-  every layout of the ECO, since the cone copy puts each gate near its
-  inputs; a buffer on that net is the repair if the margin is wanted back.
-  That path's three new nets carry 1.2 to 2.4 fF more wire than in release
-  1.2: routed among held wires and kept away from the clock's, they detour
-  on M2 to M4 where release 1.2's router took M6 (about 12 ps of the loss
-  is the clock's spacing kept, `runs/eco1-top-05.rst`).
-- The sign-off command notes that it holds nets with a non-default rule to
-  the layer's spacing, not to the rule's. The project's own check
-  (`make top-eco1-ndr-spacing`) holds only the ECO's rerouted nets to the
-  clock tree's rule, and counts wires and patches, not vias; the rest of
-  the layout is the signed-off start's.
+- No release has been cut from the head. The release runs compare with the
+  record that the clean-checkout run wrote (`runs/signoff.csv`).
+- `make handoff-check` matches 21 of 24 figures on the new views: the lane's
+  shift hold read from its views is up to 0.9 ps larger than at sign-off
+  (32.021 against 31.468 ps at SS, 13.969 against 13.826 ps at FF). The
+  lane's hand-off constraints for shift refer the port budgets to another
+  register than sign-off does (`u_match_finder.u_compare.position_chunk[60]`
+  against `u_output_fifo.g_entry[21].entry[50]`), most likely because the
+  session that writes them leaves the registers behind the clock gates that
+  `scan_en` holds open out of the mean clock arrival. For the same reason
+  `make offset-table` refuses the new layouts (`lane shift FF: worst slack
+  13.969 ps, but the sign-off run reads 13.826 ps`), so `runs/offsets.rst`
+  still gives the offsets of release 1.2.1.
+- The interface's reset table rests on simulation at the RTL, with the
+  resets falling at chosen points of a cycle. When a pin falls inside the
+  setup window of a copy register, the copy may take the reset one edge
+  later; the interface says so, and no bench drives that window.
+- The ECO's slew sizing declines a larger driver where it costs setup, so a
+  long net can stay over the slew limit until sign-off reads it (the first
+  top of this RTL had one, at 495 ps, `runs/top-route-12.rst`). The hold
+  repair that the ECO repeats on the scan inputs' paths found nothing to do
+  in the signed-off layout; it met hold there without it.
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
@@ -163,10 +158,10 @@ Open:
 | `tb/` | self-checking lane and top benches, simulation models of the macros |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and hand-off scripts in OpenROAD Tcl |
-| `scripts/` | the project's own checks: floorplan, scan shift, targets outside the sign-off command, flat timing, the ECO's paths and its rerouted nets against the clock's spacing, offset table, integration tables |
+| `scripts/` | the project's own checks: floorplan, scan shift, targets outside the sign-off command, flat timing, offset table, integration tables; the ECO's path and spacing checks of release 1.2.1 |
 | `tools/` | the bindings to the synthesis, layout, simulation and equivalence tools, with versions and the step each one runs (`tools/README.rst`) |
-| `signoff/` | sign-off configuration for each level and for the ECO top, the specification's locked limits, `pending` |
-| `eco/` | functional ECO 1 as a patch of release 1.1's RTL, model, cases and bench |
+| `signoff/` | sign-off configuration for each level (and for the ECO top of release 1.2.1), the specification's locked limits, `pending` |
+| `eco/` | functional ECO 1 as a patch of release 1.1's RTL, model, cases and bench, now part of the tree |
 | `runs/` | table of runs, a record of each run that decided something, sign-off excerpts, pictures |
 
 ## Tools
@@ -181,32 +176,27 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
     make ci
 
 runs what CI runs: the model's self-test, the sign-off command's lock,
-design, bench and mutant checks at both levels, the flow at full size through
-detailed routing, ECO and GDS at both levels, functional ECO 1 on the routed
-top with its bench, its `frozen` comparison with the release top, its
-rerouted nets against the clock tree's non-default spacing and the
-equivalence of its netlist to the patched RTL, the early constraint check on
-each placed layout, the routed lane's layout and slack checks, the floorplan
-check, and the equivalence, scan shift and reset checks. Parts that share no
-files run side by side at fixed thread counts, each with its own log in
-`build/ci/logs`. A dry run of commit `43a55e0` in a fresh clone with an
-empty HOME and no other environment than `PATH` passed in 33.8 minutes while
-the ECO top's release run shared the machine. The ECO's whole sign-off run, its mutants and its remaining own
-checks run in `make signoff`. A miss fails CI unless `signoff/pending` lists
-it.
+design, bench and mutant checks at both levels, the lane bench with the
+probe of words taken in a core reset (`make lane-reset-edge`), the flow at
+full size through detailed routing, ECO and GDS at both levels, the early
+constraint check on each placed layout, the routed lane's layout and slack
+checks, the floorplan check, and the equivalence, scan shift and reset
+checks. Parts that share no files run side by side at fixed thread counts,
+each with its own log in `build/ci/logs`. A dry run of commit `d1df20a` in a
+fresh clone with an empty HOME and no other environment than `PATH` passed
+in 27.4 minutes. A miss fails CI unless `signoff/pending` lists it.
 
-`make signoff` rebuilds every level from a clean checkout, applies
-functional ECO 1 to the routed top (`make eco1`), runs the sign-off command
-at the lane and then at the ECO top (`signoff/gcr_top_eco1.toml`), and runs
-the project's own checks on the lane and on the ECO top (`make
-lane-own-checks eco1-checks check-floorplan`; `SIGNOFF_FLAGS="--record -j
-10"` writes the figures into `runs/signoff.csv`). A release then runs
-`signoff run signoff/gcr_lane.toml --release --out build/release/gcr_lane`
-and the same for `signoff/gcr_top_eco1.toml`, which compare with those
-figures. After that, `make handoff handoff-check` writes and checks the
-hand-off views of the lane and the ECO top in `build/handoff/`, `make
-offset-table` and `make integration-doc` regenerate `runs/offsets.rst` and
-the generated tables of `doc/integration.rst` from the runs (each with
-`SIGNOFF_DIR=build/release`, `HANDOFF_TOP_SIGNOFF` and the runs' names, see
-`doc/integration.rst`), and `make pictures` draws the layouts in `runs/`.
-`make signoff` on tag `release-1.1` rebuilds release 1.1.
+`make signoff` rebuilds every level from a clean checkout, runs the sign-off
+command at the lane and then at the top, and runs the project's own checks
+(`make check-floorplan lane-own-checks top-own-checks`;
+`SIGNOFF_FLAGS="--record -j 10"` writes the figures into
+`runs/signoff.csv`). A release then runs `signoff run signoff/gcr_lane.toml
+--release --out build/release/gcr_lane` and the same for
+`signoff/gcr_top.toml`, which compare with those figures. After that, `make
+handoff handoff-check` writes and checks the hand-off views of both levels
+in `build/handoff/`, `make offset-table` and `make integration-doc`
+regenerate `runs/offsets.rst` and the generated tables of
+`doc/integration.rst` from the runs (with `SIGNOFF_DIR` and the runs' names,
+see `doc/integration.rst`), and `make pictures` draws the layouts in
+`runs/`. `make signoff` on tag `release-1.2.1` rebuilds release 1.2.1 with
+its ECO, and on tag `release-1.1` release 1.1.
