@@ -34,21 +34,22 @@ What changed since release 1.2.1:
   never counted. Each such use now takes a registered copy of the
   synchronizer output in the port's clock, shared by the port and every
   register behind it. `doc/interface.rst` (Resets seen at the ports) gives
-  the edge from which each handshake is held off, and a release comes one
-  edge later in those domains.
+  the edge from which each handshake is held off. A reset's release takes
+  effect one edge later in those domains.
 - Page bursts. The page writer issues a row every core cycle into a read
   stage and a two-beat queue, so with `m_axi_wready` at 1 a burst's 128
   beats come on 128 consecutive fabric cycles (189 to 283 before).
 - Crossings. The waiver of the reset pins seen through the synchronizers'
   scan bypass lists what it covers, the registered copies, and every other
   crossing from the reset pins has an entry of its own.
-- Tests that failed on release 1.2.1's RTL: a router model that samples our
-  outputs 400 ps before each fabric edge, with the resets falling 200 ps
-  before an edge during each kind of transfer; a lane core reset just after
-  an edge with a word on `src`, with a probe of the lane's own reset; a gap
-  check on every page burst; a ring reset in each of three core cycles of a
-  register write's crossing; and a reset run of each level with `scan_mode`
-  at 1 (`doc/verification.rst`).
+- New tests (`doc/verification.rst`). These failed on release 1.2.1's RTL:
+  a router model that samples our outputs 400 ps before each fabric edge,
+  with the resets falling 200 ps before an edge during each kind of
+  transfer; a lane core reset just after an edge with a word on `src`, with
+  a probe of the lane's own reset; and a gap check on every page burst.
+  These kill mutants that survived the others: a ring reset in the second
+  of three core cycles of a register write's crossing, and a reset run of
+  each level with `scan_mode` at 1.
 - Functional ECO 1 is no longer part of the build or CI. Its scripts,
   patch and configuration stay in the tree (`eco/eco1.patch`,
   `flow/common/functional_eco*.tcl`, `eco_cones.py`, `eco_sites.py`,
