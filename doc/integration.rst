@@ -416,9 +416,8 @@ sign-off (32.021 against 31.468 ps at SS, 23.852 against 22.988 ps at TT,
 13.969 against 13.826 ps at FF). The lane's constraints for shift in the
 hand-off refer the port budgets to another register than sign-off does
 (``u_match_finder.u_compare.position_chunk[60]`` against
-``u_output_fifo.g_entry[21].entry[50]``), most likely because the session
-that writes them leaves the registers behind the clock gates that
-``scan_en`` holds open out of the mean clock arrival. Until that is mended
+``u_output_fifo.g_entry[21].entry[50]``). The cause is not found yet, since
+both sessions run the same timer on the same extraction. Until it is mended
 the lane's shift hold from the views should be taken as 1 ps optimistic, and
 ``make offset-table`` refuses these layouts for the same difference, so
 ``runs/offsets.rst`` still gives the offsets of release 1.2.1.

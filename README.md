@@ -130,12 +130,11 @@ Open:
   (32.021 against 31.468 ps at SS, 13.969 against 13.826 ps at FF). The
   lane's hand-off constraints for shift refer the port budgets to another
   register than sign-off does (`u_match_finder.u_compare.position_chunk[60]`
-  against `u_output_fifo.g_entry[21].entry[50]`), most likely because the
-  session that writes them leaves the registers behind the clock gates that
-  `scan_en` holds open out of the mean clock arrival. For the same reason
-  `make offset-table` refuses the new layouts (`lane shift FF: worst slack
-  13.969 ps, but the sign-off run reads 13.826 ps`), so `runs/offsets.rst`
-  still gives the offsets of release 1.2.1.
+  against `u_output_fifo.g_entry[21].entry[50]`). The cause is not found
+  yet, since both sessions run the same timer on the same extraction. For
+  the same difference `make offset-table` refuses the new layouts (`lane
+  shift FF: worst slack 13.969 ps, but the sign-off run reads 13.826 ps`),
+  so `runs/offsets.rst` still gives the offsets of release 1.2.1.
 - The interface's reset table rests on simulation at the RTL, with the
   resets falling at chosen points of a cycle. When a pin falls inside the
   setup window of a copy register, the copy may take the reset one edge
