@@ -138,8 +138,8 @@ length *n* (1 to 15; 0 means that the symbol has no code), and the entry is
 sent as the *n* low bits of the code field, bit 0 first. Bits 15 and 31:20 are
 ignored. Row *x* of the encode table holds ``E[k][x]`` in bits ``32k+31 ..
 32k``, and firmware stores a canonical code bit-reversed so that it goes out
-most significant bit first. There is no end marker: a reader stops after 4096 bytes. The last byte
-is padded with zero bits.
+most significant bit first. There is no end marker: a reader stops after 4096 bytes. The last byte,
+and on ``dst`` the rest of the last word, are padded with zero bits.
 
 *Stored body.* The 4096 bytes of the unit as they are.
 
@@ -191,11 +191,13 @@ updates of the page being written and of the page being filled within the
 256-entry mapping FIFO: an all-zero unit codes to 45 bytes (at least 16 matches
 of 20 bits or more) and takes 4 slots, so an uncapped page would hold 256
 units. A page is opened by its first placed unit, so no empty page is written,
-and the page index counts the command's written pages.
+and the page index counts every page that the command has closed, whatever the
+outcome of its write.
 
 Units fail and take no page space in these cases (when several hold, the
 first listed among ``too_long``, ``misaligned``, ``lost``, ``axi_error``,
-``crc`` and ``malformed`` is reported): ``crc`` (the expanded bytes
+``crc`` and ``malformed`` is reported, and ``crc`` is judged only for a stream
+that is not malformed): ``crc`` (the expanded bytes
 do not match the host header's CRC-32), ``malformed``, ``too_long``,
 ``misaligned``, ``axi_error`` (an error response on the unit's fetch, or on a
 write of the page that holds it) and ``lost`` (its transfers were cut by a
@@ -238,7 +240,8 @@ Command completion, bits 63:62 = 10:
 ======== ======================================================================
 Bits     Field
 ======== ======================================================================
-61       aborted: a reset cut the command, and the counts below are 0
+61       aborted: a reset cut the command, and the list error bit and the
+         counts below are 0
 60       list error: an error response on the unit list ended the command
 59:58    0
 57:46    pages written
@@ -255,8 +258,11 @@ bit. Any unit of it without a mapping update must be taken as not moved.
 A fabric reset loses a unit if one of its read bursts was outstanding; its
 missing rows are filled with zeros so that the lane still finishes it, and it
 is reported as ``lost``. It loses a page whose write had started and whose
-four responses had not all returned. Units whose fetch had not started are
-fetched after the drain, and a unit-list beat that was cut is read again.
+four responses had not all returned. Outstanding is judged at the core's side
+of the bridges, so a unit whose last read beat, or a page whose fourth
+response, crossed the port shortly before the reset can be lost as well.
+Units whose fetch had not started are fetched after the drain, and a unit-list
+beat that was cut is read again.
 
 Unit order and lanes
 --------------------
@@ -376,11 +382,12 @@ The encoder turns the finder's tokens into the coded body with the chosen code
 and packs it into 64-bit words, bit 0 first. The words pass through a 64-word
 FIFO to ``dst``. When the running length passes 32,760 bits the encoder stops
 the unit: it flushes its partial word with ``dst_last`` (the aborted prefix,
-which the top discards; it holds the token that crossed the limit, so it is
-``ceil(bits / 64)`` words, 512 or 513, and the top keeps at most 512 of them), the finder drops the rest of the unit, and the stored
-copy sends the unit's 512 history words with ``dst_last`` on the last. The
-FIFO lets the next unit's words queue while a stored copy is sent. A history
-half is freed only after its unit's stored copy.
+which the top discards; it holds the token that crossed the limit and its
+bits after that token are 0, so it is ``ceil(bits / 64)`` words, 512 or 513,
+and the top keeps at most 512 of them), the finder drops the rest of the unit,
+and the stored copy sends the unit's 512 history words with ``dst_last`` on the
+last. The FIFO lets the next unit's words queue while a stored copy is sent. A
+history half is freed only after its unit's stored copy.
 
 Every unit ends with one ``res`` record, in unit order. A failed unit (``crc``
 or ``malformed``) sends no ``dst`` words.
@@ -510,13 +517,15 @@ registers and the command and completion bridges. They count as a power-on
 when all three are low together for at least 40 ns: each domain detects it
 through its own synchronizers and eight samples in a row, so single resets that
 overlap by less than 4 ns stay separate resets. Overlaps between 4 and 40 ns
-are not allowed.
+are not allowed. Two resets low together without the third act as the two
+single resets.
 
-The drain: after either the core or the fabric reset ends, the manager sends
-the W beats still owed on accepted write addresses with WSTRB 0 and WLAST on
-each burst's last beat (beats loaded up to the first ``clk_fab`` edge after
-the reset pin falls are sent as they were), drops the R beats and B responses of every transaction
-issued before the reset, and keeps ``cmd_ready`` low until all of them have
+The drain: from the assertion of a core reset, or from the end of a fabric
+reset, the manager sends the W beats still owed on every write address it has
+presented with WSTRB 0 and WLAST on each burst's last beat (beats loaded up to
+the first ``clk_fab`` edge after the reset pin falls are sent as they were),
+drops the R beats and B responses of every transaction issued before the
+reset, and keeps ``cmd_ready`` low until all of them have
 been consumed. It then reopens the bridges, and ``cmd_ready`` rises once the core reset and
 the drain have both ended; a command accepted while the lanes still sweep
 waits in the command bridge. The core holds at most four commands taken and
