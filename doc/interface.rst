@@ -85,7 +85,9 @@ the data, and at most 8 reads and 4 writes are outstanding. Responses must come
 back in order, as AXI4 requires for one ID. An error response (SLVERR or
 DECERR) on a unit's fetch fails the unit (``axi_error``); on the unit list it
 ends the command with the list error bit; on any burst of a page it fails every
-unit of that page (``axi_error``).
+unit of that page (``axi_error``). The unit list is read one beat (two entries)
+at a time. After a list error, the entries of the beats before the errored beat
+have been processed, and none from that beat on.
 
 Lane ports
 ==========
@@ -148,11 +150,12 @@ read is held at the stop until its data returns and then goes on with the
 data, in the first cycle in which no frame arrives at the stop.
 A stop busy with a read or a posted write answers another frame addressed to it
 at once with the response and error bits set; frames for other stops pass it
-as usual. A stop is free again 6 ``clk_ring`` cycles after it forwarded a write
-and as soon as it forwards a read. An access to an unused address, a write to a
-read-only register, an access to a core register while the core is in reset,
-and a refused table access all return with the error bit; a refused read
-returns data 0 and a refused write keeps its data. A refused broadcast write
+as usual. A stop is free again from the sixth ``clk_ring`` edge after the one
+at which it forwarded a write, and as soon as it forwards a read. An access to
+an unused address, a write to a read-only register, a read of ``ENC_READ``, an
+access to a core register while the core is in reset, and a refused table
+access all return with the error bit; a refused read returns data 0 and a
+refused write keeps its data. A refused broadcast write
 keeps its response bit at 0, so later lanes still serve it. A frame that
 reaches a stop at the first three ``clk_ring`` edges after ``rst_ring_n``
 rises is lost; from the fourth edge on, frames are served. Core registers
@@ -171,9 +174,10 @@ Address      Access  Register
 0x002        RO      ``UNITS``: units finished, good or failed
 0x003        RO      ``STORED``: units sent as stored bodies
 0x004        RO      ``FAILED``: units failed
-0x008-0x00B  RW      ``ESC0`` to ``ESC3``: escape entry of codes 0 to 3
+0x008-0x00B  RW      ``ESC0`` to ``ESC3``: escape entry of codes 0 to 3, all 32
+                     bits read back as written
 0x010-0x013  RW      ``ENC_DATA0`` to ``ENC_DATA3``: entry of codes 0 to 3
-0x014        RW      ``ENC_ROW``: encode table row, bits 7:0
+0x014        RW      ``ENC_ROW``: encode table row, bits 7:0 (bits 31:8 read 0)
 0x015        WO      ``ENC_READ``: loads row ``ENC_ROW`` into ``ENC_DATA0-3``
 ============ ======= ==========================================================
 
@@ -185,8 +189,9 @@ loads as one write of ``ENC_ROW`` and 1024 data writes. ``ENC_READ`` leaves
 because a unit must be coded with one table. That bit rises when a unit waits
 on ``src`` and falls when the lane is empty and ``src_valid`` is 0; the lane
 admits a unit only once the ring stop has acknowledged every write it accepted
-before, which costs about 25 cycles when the lane starts from idle. The escape
-entries reset to 0 with the core.
+before, which costs about 25 core cycles, and at most five ``clk_ring`` cycles,
+when the lane starts from idle with no ring write pending. The counters and
+every writable register reset to 0 with the core.
 
 Top registers
 -------------
@@ -196,12 +201,15 @@ Address      Access  Register
 ============ ======= ==========================================================
 0x000        RO      ``ID``, 0x47435254
 0x001        RO      ``STATUS``: bit 0 a command taken and not completed, bit 1
-                     requests held for a reset or drain
+                     set while ``rst_fab_n`` is low and until the drain after a
+                     core or fabric reset has ended
 0x002        RO      ``COMMANDS``: commands completed
 0x003        RO      ``PLACED``: units placed in pages
 0x004        RO      ``FAILED``: units failed
 0x005        RO      ``PAGES``: pages written
 ============ ======= ==========================================================
+
+The counters reset to 0 with the core.
 
 Resets seen at the ports
 ========================
