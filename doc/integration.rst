@@ -310,9 +310,15 @@ which also clears the kept counts, the AXI4 output registers and the bridges.
 Overlaps of single resets between 4 and 40 ns are not allowed. The chip's
 AXI4 subordinate must not be reset with ``rst_fab_n`` alone, because the
 manager finishes owed write beats (with WSTRB 0) and takes the responses of
-earlier transactions after such a reset. Firmware must load each lane's
-encode table and escape entries over the ring after power-on and after every
-core reset, since until then every unit is stored.
+earlier transactions after such a reset. It must be held in reset through
+every power-on of the engine (all three resets low). The engine detects a
+power-on within 13 ``clk_fab`` cycles of the last pin's fall, and until then
+its AXI4 VALID outputs keep whatever value they had (at power-up, any value).
+The power-on then clears the kept counts and drops any VALID without a
+handshake, which only a subordinate in reset can tolerate, since AXI4 has a
+manager drive its VALID outputs low during reset. Firmware must load each
+lane's encode table and escape entries over the ring after power-on and after
+every core reset, since until then every unit is stored.
 
 Scan
 ====
