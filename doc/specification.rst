@@ -579,8 +579,12 @@ Crossings
 
 Core and fabric data cross through asynchronous FIFOs of flip-flops with
 Gray-coded pointers, and ring requests reach core registers through a request
-and acknowledge handshake whose data stays stable while it is sampled. The
-constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` of
+and acknowledge handshake whose data stays stable while it is sampled. No
+side of a crossing clears what the other side can still read before that side
+has closed on its own registered reset copy: a reset clears a FIFO's pointers
+but never its words, and only a ring reset clears the handshake's toggles.
+While the core is in reset, the core side of a ring stop answers each request
+itself with the error bit and data 0. The constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` of
 740 ps, the faster clock's period, with ``set_false_path -hold``, and never use
 clock groups. Reset pins are bounded from the port: the core and fabric resets
 by 740 ps, of which the lane takes 300 ps for the core reset, and the ring

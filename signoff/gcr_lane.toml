@@ -84,7 +84,7 @@ reason = "ring reset pin: asserted asynchronously, released through the lane's r
 scheme = "reset"
 from = ["core_reset_n", "u_ring_reset_sync.stage2_n"]
 modes = ["func"]
-reason = "each domain's synchronized reset (the core's as its registered copy) clears the other side of the ring-to-core bridge through a synchronizer in that side's clock"
+reason = "each domain's synchronized reset (the core's as its registered copy) reaches the other side of the ring-to-core bridge only through a reset synchronizer in that side's clock, whose registered copy closes that side"
 
 [[crossing]]
 scheme = "synchroniser"

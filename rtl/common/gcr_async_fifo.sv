@@ -57,11 +57,12 @@ module gcr_async_fifo #(
         end
     end
 
+    // The storage has no reset. The read side may still load a word at its
+    // first edge after a reset pin falls, after the write side has already
+    // taken that reset, and a word is read only once its pointer has crossed.
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
         always_ff @(posedge write_clk) begin
-            if (!write_reset_n) begin
-                storage[entry] <= '0;
-            end else if (push && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)) begin
+            if (push && write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry)) begin
                 storage[entry] <= write_data;
             end
         end

@@ -2,7 +2,10 @@
 // request for another stop has its hop count lowered, a request for this stop
 // is served. Writes are posted at once and reads are held until the core
 // answers. Requests cross to the core registers through a toggle handshake
-// whose payload registers stay unchanged until the answer has come back.
+// whose payload registers stay unchanged until the answer has come back. Only
+// a ring reset clears the toggles: while the core is in reset, the core side
+// answers each request itself with the error bit, so neither side ever reads
+// a toggle or an answer that the other has cleared under it.
 module gcr_ring_stop #(
     parameter bit          BROADCAST = 1'b1,
     parameter logic [31:0] WRITABLE  = 32'h0,
@@ -37,7 +40,6 @@ module gcr_ring_stop #(
     logic core_view_n;
     logic ring_view_n;
     logic ring_stage_reset_n;
-    logic bridge_ring_reset_n;
     logic bridge_core_reset_n;
 
     gcr_reset_sync u_core_view (
@@ -66,7 +68,6 @@ module gcr_ring_stop #(
         ring_view_n <= ring_view_sync_n;
     end
 
-    assign bridge_ring_reset_n = ring_stage_reset_n & core_view_n;
     assign bridge_core_reset_n = reset_n & ring_view_n;
 
     // Frame fields
@@ -100,8 +101,10 @@ module gcr_ring_stop #(
     logic        ack_toggle;
     logic [31:0] answer_data;
     logic        answer_error;
+    logic        refuse;
+    logic        answer;
 
-    assign pending = core_view_n & (request_toggle != ack_toggle_ring);
+    assign pending = request_toggle != ack_toggle_ring;
     assign busy = holding | (write_hold != 3'd0) | pending;
 
     // Serve decision
@@ -204,13 +207,10 @@ module gcr_ring_stop #(
         end
     end
 
-    // Request payload, held until the next request
+    // Request payload, held until the next request. It has no reset, because
+    // the core side may still read it after the ring stage has taken a reset.
     always_ff @(posedge clk_ring) begin
-        if (!ring_stage_reset_n) begin
-            reg_write <= 1'b0;
-            reg_address <= '0;
-            reg_write_data <= '0;
-        end else if (accept_write || accept_read) begin
+        if (accept_write || accept_read) begin
             reg_write <= in_write;
             reg_address <= in_address;
             reg_write_data <= in_data;
@@ -218,7 +218,7 @@ module gcr_ring_stop #(
     end
 
     always_ff @(posedge clk_ring) begin
-        if (!bridge_ring_reset_n) begin
+        if (!ring_stage_reset_n) begin
             request_toggle <= 1'b0;
         end else if (accept_write || accept_read) begin
             request_toggle <= !request_toggle;
@@ -265,29 +265,37 @@ module gcr_ring_stop #(
     // request is passed on while either side is in reset.
     assign reg_request = bridge_core_reset_n & (request_toggle_core != request_taken) & !waiting;
 
+    // Core in reset: a request taken or arriving is answered here with the error bit
+    assign refuse = !reset_n & (waiting | (request_toggle_core != request_taken));
+    assign answer = refuse | (reset_n & reg_ack);
+
     always_ff @(posedge clk) begin
-        if (!bridge_core_reset_n) begin
+        if (!ring_view_n) begin
             request_taken <= 1'b0;
             waiting <= 1'b0;
             ack_toggle <= 1'b0;
-            answer_data <= '0;
-            answer_error <= 1'b0;
         end else begin
-            if (reg_request) begin
+            if (reg_request || refuse) begin
                 request_taken <= request_toggle_core;
             end
 
-            if (reg_ack) begin
+            if (answer) begin
                 waiting <= 1'b0;
             end else if (reg_request) begin
                 waiting <= 1'b1;
             end
 
-            if (reg_ack) begin
+            if (answer) begin
                 ack_toggle <= !ack_toggle;
-                answer_data <= reg_read_data;
-                answer_error <= reg_error;
             end
+        end
+    end
+
+    // Answer payload, held until the next answer; no reset, as for the request
+    always_ff @(posedge clk) begin
+        if (ring_view_n && answer) begin
+            answer_data <= refuse ? 32'd0 : reg_read_data;
+            answer_error <= refuse | reg_error;
         end
     end
 
