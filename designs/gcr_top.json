@@ -101,7 +101,9 @@
       "+case=top_switch +test=case +seed=4",
       "+case=top_list_error +test=axi_errors +list_beat=2 +seed=6",
       "+case=top_basic +test=reset_edges +seed=11",
-      "+case=top_workload +test=resets +seed=13 +scan_mode=1"
+      "+case=top_workload +test=resets +seed=13 +scan_mode=1",
+      "+case=top_basic +test=bridge_resets +seed=22",
+      "+case=top_basic +test=ring_core_reset +seed=21"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,10 @@ module gcr_tb_axi_memory
     int answer_queue [$];
     longint answer_time [$];
 
+    // Read bursts in the order taken
+    logic [39:0] read_burst_address [0:MAX_BURSTS - 1];
+    int          read_burst_beats [0:MAX_BURSTS - 1];
+
     // Reads in flight
     logic [39:0] read_address [$];
     int          read_length [$];
@@ -216,10 +220,18 @@ module gcr_tb_axi_memory
 
     assign power_on = !rst_core_n && !rst_fab_n && !rst_ring_n;
 
+    // The manager may still load an address from its bridges at clk_fab edge 1 after the pin falls.
+    // That request was issued before the reset, so it counts as old too.
     always @(negedge rst_core_n or negedge rst_fab_n) begin
         #0.001;
         if (!power_on) begin
             mark_old();
+            @(posedge clk_fab);
+            #(DRIVE_DELAY);
+            if (!power_on) begin
+                aw_held_old = m_axi_awvalid === 1'b1;
+                ar_held_old = m_axi_arvalid === 1'b1;
+            end
         end
     end
 
@@ -414,6 +426,10 @@ module gcr_tb_axi_memory
                     read_error.push_back(1'b0);
                 end
                 ar_held_old = 1'b0;
+                if (read_bursts < MAX_BURSTS) begin
+                    read_burst_address[read_bursts] = m_axi_araddr;
+                    read_burst_beats[read_bursts] = int'(m_axi_arlen) + 1;
+                end
                 read_bursts++;
                 reads_outstanding++;
                 if (reads_outstanding > MAX_READS) begin

@@ -1602,10 +1602,12 @@ module gcr_top_tb;
         $display("%0d beats drained with WSTRB 0 after the core reset", u_memory.drained_beats - drained);
     endtask
 
-    // Time of the last clk_core rising edge
+    // Times of the last two clk_core rising edges
     realtime core_rise_time;
+    realtime core_previous_rise;
 
     always @(posedge clk_core) begin
+        core_previous_rise = core_rise_time;
         core_rise_time = $realtime;
     end
 
@@ -1995,6 +1997,412 @@ module gcr_top_tb;
         check_write_regions();
     endtask
 
+    // Resets against the bridges between clk_core and clk_fab. The pin falls CORE_LEAD_NS before a
+    // clk_core edge that lies in the first CORE_WINDOW_NS of a clk_fab cycle, so clk_core edge 2 after
+    // the fall comes before clk_fab edge 1. Whatever the fabric side takes from a bridge at clk_fab
+    // edge 1 must still be what the core side wrote there.
+    localparam realtime CORE_LEAD_NS = 0.02;
+    localparam realtime CORE_WINDOW_NS = 0.24;
+    localparam int BRIDGE_SOURCE = 1;
+    localparam int BRIDGE_UNITS = 3;
+    localparam int READ_READY_PERCENT = 30;
+
+    // Header address in the vectors of every unit number
+    logic [39:0] reference_header [logic [31:0]];
+    int          reference_source [logic [31:0]];
+
+    task automatic find_reference_headers();
+        foreach (expected_header[key]) begin
+            logic [39:0] header;
+            logic [31:0] number;
+            header = {key, 4'h0};
+            for (int index = 0; index < 4; index++) begin
+                number[8 * index +: 8] = expected_byte(header + 40'(index));
+            end
+            if (reference_header.exists(number)) begin
+                fail($sformatf("bench: unit %h has two headers in pages.hex", number));
+            end
+            reference_header[number] = header;
+            reference_source[number] = source_of_page(header);
+        end
+    endtask
+
+    // Called just after a clk_fab edge. Drops the reset pin before the next clk_core edge when that
+    // edge lies in the window of this clk_fab cycle, and returns after the release; returns at once
+    // with placed 0 otherwise.
+    task automatic reset_before_core_edge(input bit core, input string what, output bit placed);
+        realtime fab_edge;
+        realtime core_period_seen;
+        realtime core_edge;
+        fab_edge = fab_rise_time;
+        core_period_seen = core_rise_time - core_previous_rise;
+        core_edge = core_rise_time + core_period_seen;
+        while (core_edge - CORE_LEAD_NS <= $realtime) begin
+            core_edge += core_period_seen;
+        end
+        placed = core_edge - fab_edge <= CORE_WINDOW_NS;
+        if (!placed) begin
+            return;
+        end
+        #(core_edge - CORE_LEAD_NS - $realtime);
+        $display("%s: pin falls at %0.3f ns, clk_fab edge %0.3f ns before it, clk_core edge %0.3f ns after it", what,
+                 $realtime, $realtime - fab_edge, core_edge - $realtime);
+        fork
+            pulse_resets(core, !core, 1'b0, RESET_NS);
+            begin
+                @(posedge clk_core);
+                if ($realtime - core_edge > 0.002 || core_edge - $realtime > 0.002) begin
+                    fail($sformatf("bench: %s: clk_core edge 1 came at %0.3f ns, predicted %0.3f ns", what, $realtime,
+                                   core_edge));
+                end
+                @(posedge clk_core);
+                if ($realtime >= fab_edge + FABRIC_PERIOD_NS) begin
+                    fail($sformatf("bench: %s: clk_core edge 2 at %0.3f ns comes after clk_fab edge 1", what, $realtime));
+                end
+            end
+        join
+    endtask
+
+    // Every burst address belongs to an accepted command: a write to its pages, a read to its unit
+    // list or to one of the units that the list gives
+    int bursts_checked;
+    int reads_checked;
+
+    function automatic bit read_inside(input logic [39:0] address, input int beats, input logic [39:0] start,
+                                       input int bytes);
+        logic [39:0] first;
+        logic [39:0] last;
+        first = {start[39:5], 5'h0};
+        last = (start + 40'(bytes) + 40'd31) & ~40'd31;
+        return bytes > 0 && address >= first && address + 40'(32 * beats) <= last;
+    endfunction
+
+    function automatic bit read_of_command(input logic [39:0] address, input int beats);
+        for (int command = 0; command < accepted; command++) begin
+            logic [39:0] list_address;
+            int count;
+            list_address = issued_desc[command][39:0];
+            count = int'(issued_desc[command][51:40]);
+            if (read_inside(address, beats, list_address, 16 * count)) begin
+                return 1'b1;
+            end
+            for (int index = 0; index < count; index++) begin
+                logic [39:0] entry;
+                int unit_bytes;
+                entry = list_address + 40'(16 * index);
+                unit_bytes = int'({u_memory.read_byte(entry + 40'd6), u_memory.read_byte(entry + 40'd5)} & 16'h1FFF);
+                if (read_inside(address, beats, read_address(entry), unit_bytes)) begin
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic check_burst_addresses(input string what);
+        for (; bursts_checked < u_memory.bursts; bursts_checked++) begin
+            logic [39:0] address;
+            bit owned;
+            address = u_memory.burst_address[bursts_checked];
+            owned = 1'b0;
+            for (int command = 0; command < accepted; command++) begin
+                logic [39:0] base;
+                base = command_base(issued_desc[command]);
+                owned = owned || address >= base && address < base + 40'(PAGE_BYTES * int'(issued_desc[command][51:40]));
+            end
+            checks++;
+            if (!owned) begin
+                fail($sformatf("%s: write burst %0d at %h lies in no command's pages", what, bursts_checked, address));
+            end
+        end
+        for (; reads_checked < u_memory.read_bursts; reads_checked++) begin
+            logic [39:0] address;
+            int beats;
+            address = u_memory.read_burst_address[reads_checked];
+            beats = u_memory.read_burst_beats[reads_checked];
+            checks++;
+            if (!read_of_command(address, beats)) begin
+                fail($sformatf("%s: read burst %0d at %h of %0d beats reads no unit list or unit of a command", what,
+                               reads_checked, address, beats));
+            end
+        end
+    endtask
+
+    // Every beat written with strobes holds what the page writer puts there: from slot 0 each unit's
+    // header and padded body as the vectors give them, with the command's tag, and zeros after the
+    // last unit. A page cut by a reset is written up to some beat and never after it.
+    bit page_checked [logic [25:0]];
+
+    task automatic check_page(input logic [39:0] page, input int owner, input string what);
+        int written;
+        int slot;
+        logic [15:0] tag;
+        written = 0;
+        while (written < PAGE_BYTES / 32 && u_memory.beat_written(page + 40'(32 * written))) begin
+            written++;
+        end
+        for (int beat = written + 1; beat < PAGE_BYTES / 32; beat++) begin
+            if (u_memory.beat_written(page + 40'(32 * beat))) begin
+                fail($sformatf("%s: page %h has beat %0d written but not beat %0d", what, page, beat, written));
+                return;
+            end
+        end
+        tag = command_tag(issued_desc[owner]);
+        slot = 0;
+        while (16 * slot < 32 * written) begin
+            logic [39:0] header;
+            logic [39:0] reference;
+            logic [31:0] number;
+            bit empty;
+            int run;
+            header = page + 40'(16 * slot);
+            empty = 1'b1;
+            for (int index = 0; index < 16; index++) begin
+                empty = empty && u_memory.read_byte(header + 40'(index)) == 8'h00;
+            end
+            for (int index = 0; index < 4; index++) begin
+                number[8 * index +: 8] = u_memory.read_byte(header + 40'(index));
+            end
+            if (empty) begin
+                for (int offset = 16 * slot; offset < 32 * written; offset++) begin
+                    if (u_memory.read_byte(page + 40'(offset)) != 8'h00) begin
+                        fail($sformatf("%s: page %h reads %h at byte %0d, after its last unit", what, page,
+                                       u_memory.read_byte(page + 40'(offset)), offset));
+                        return;
+                    end
+                end
+                break;
+            end
+            if (!reference_header.exists(number) || reference_source[number] != issued_source[owner]) begin
+                fail($sformatf("%s: page %h holds at slot %0d a header of unit %h, which command %0d does not give", what,
+                               page, slot, number, owner));
+                return;
+            end
+            reference = reference_header[number];
+            run = 16 * (1 + (int'({expected_byte(reference + 5), expected_byte(reference + 4)}) + 15) / 16);
+            for (int offset = 0; offset < run && 16 * slot + offset < 32 * written; offset++) begin
+                logic [7:0] expected;
+                logic [7:0] found;
+                expected = offset == 12 ? tag[7:0] : offset == 13 ? tag[15:8] : expected_byte(reference + 40'(offset));
+                found = u_memory.read_byte(header + 40'(offset));
+                if (found !== expected) begin
+                    fail($sformatf("%s: page %h, beat %0d reads %h at byte %0d of unit %h (slot %0d), expected %h", what,
+                                   page, (16 * slot + offset) / 32, found, offset, number, slot, expected));
+                    return;
+                end
+            end
+            checks++;
+            slot += run / 16;
+        end
+    endtask
+
+    task automatic check_bridge_traffic(input string what);
+        logic [25:0] pages [$];
+        check_burst_addresses(what);
+        u_memory.written_pages(pages);
+        foreach (pages[index]) begin
+            logic [39:0] page;
+            int owner;
+            if (page_checked.exists(pages[index])) begin
+                continue;
+            end
+            page_checked[pages[index]] = 1'b1;
+            page = {pages[index], 14'h0};
+            owner = -1;
+            for (int command = 0; command < accepted; command++) begin
+                logic [39:0] base;
+                base = command_base(issued_desc[command]);
+                if (page >= base && page < base + 40'(PAGE_BYTES * int'(issued_desc[command][51:40]))) begin
+                    owner = command;
+                end
+            end
+            if (owner < 0 || issued_source[owner] < 0) begin
+                fail($sformatf("%s: page %h written for no command", what, page));
+                continue;
+            end
+            check_page(page, owner, what);
+        end
+    endtask
+
+    // One reset against the bridges, on a new command of BRIDGE_UNITS units. In a page burst the page
+    // writer streams unit rows with WREADY at 1, and points differ in the beat of a burst from which an
+    // edge is sought. With reads waiting, ARREADY is low most of the time, the reset falls just after an
+    // AR was taken, and points differ in the number of read bursts taken before it.
+    task automatic bridge_point(input bit core, input bit reads, input int point);
+        string what;
+        int ready_before;
+        int first_beat;
+        int reads_before;
+        int reads_seen;
+        longint start;
+        bit placed;
+        what = $sformatf("fabric reset in a page burst, point %0d", point);
+        if (core && reads) begin
+            what = $sformatf("core reset with reads waiting, point %0d", point);
+        end else if (core) begin
+            what = $sformatf("core reset in a page burst, point %0d", point);
+        end else if (reads) begin
+            what = $sformatf("fabric reset with reads waiting, point %0d", point);
+        end
+        ready_before = u_memory.ready_percent;
+        if (reads) begin
+            u_memory.ready_percent = READ_READY_PERCENT;
+        end
+        unit_limit = BRIDGE_UNITS;
+        queue_command(BRIDGE_SOURCE, edge_copy, RULES);
+        unit_limit = 0;
+        edge_copy++;
+        first_beat = 12 + 37 * (point % 3);
+        reads_before = u_memory.read_bursts + 2 + 3 * (point % 3);
+        reads_seen = u_memory.read_bursts;
+        start = fab_cycle;
+        placed = 1'b0;
+        while (!placed && fab_cycle - start < 100000) begin
+            bit candidate;
+            @(posedge clk_fab);
+            #(DRIVE_DELAY + 0.01);
+            if (reads) begin
+                candidate = u_memory.read_bursts != reads_seen && u_memory.read_bursts >= reads_before;
+                reads_seen = u_memory.read_bursts;
+            end else begin
+                candidate = u_memory.write_burst < u_memory.bursts && !u_memory.burst_old[u_memory.write_burst]
+                            && u_memory.write_beat >= first_beat && m_axi_wvalid === 1'b1;
+            end
+            if (candidate) begin
+                reset_before_core_edge(core, what, placed);
+            end
+        end
+        checks++;
+        if (!placed) begin
+            fail({"bench: ", what, ": no clk_core edge came early enough in a clk_fab cycle"});
+            finish_run();
+        end
+        u_memory.ready_percent = ready_before;
+        expect_reopen(what);
+        expect_completions(what, core, 60000);
+        check_bridge_traffic(what);
+    endtask
+
+    task automatic test_bridge_resets();
+        int points;
+        string cases;
+        if (!$value$plusargs("bridge_points=%d", points)) begin
+            points = 2;
+        end
+        if (!$value$plusargs("bridge_cases=%s", cases)) begin
+            cases = "all";
+        end
+        find_reference_headers();
+        bursts_checked = 0;
+        reads_checked = 0;
+        edge_copy = 1;
+        for (int point = 0; point < points; point++) begin
+            for (int core = 0; core < 2; core++) begin
+                if (cases == "all" || cases == "burst") begin
+                    bridge_point(core != 0, 1'b0, point);
+                end
+                if (cases == "all" || cases == "reads") begin
+                    bridge_point(core != 0, 1'b1, point);
+                end
+            end
+        end
+
+        // A command after the last reset, checked exactly
+        unit_limit = BRIDGE_UNITS;
+        queue_command(BRIDGE_SOURCE, edge_copy, SHORT);
+        unit_limit = 0;
+        expect_completions("command after the resets", 1'b0, 60000);
+        check_bridge_traffic("command after the resets");
+        check_write_regions();
+    endtask
+
+    // Ring reads of ID at every stop, each met by a core reset that falls 0 to 12 clk_ring cycles
+    // after the read entered the ring, at points spread over a cycle. The read returns with the
+    // register's value, or refused with the error bit and data 0.
+    localparam realtime RING_PERIOD_NS = 5.0;
+    localparam int RING_DELAYS = 13;
+
+    task automatic test_ring_core_reset();
+        int points;
+        int answered;
+        int refused;
+        int wrong;
+        if (!$value$plusargs("ring_points=%d", points)) begin
+            points = 4;
+        end
+        answered = 0;
+        refused = 0;
+        wrong = 0;
+        for (int stop = 0; stop <= LANES; stop++) begin
+            logic [31:0] value;
+            value = stop == 0 ? TOP_ID_VALUE : LANE_ID_VALUE;
+            for (int delay = 0; delay < RING_DELAYS; delay++) begin
+                for (int point = 0; point < points; point++) begin
+                    realtime lead;
+                    realtime entered;
+                    logic [47:0] response;
+                    bit arrived;
+                    string where;
+                    lead = RING_PERIOD_NS * (real'(delay) + (real'(point * (LANES + 1) + stop) + 0.5)
+                                             / real'(points * (LANES + 1)));
+                    @(posedge clk_ring);
+                    u_ring.flush();
+                    u_ring.send(ring_frame(1'b0, stop, TOP_ID, 32'h0));
+                    entered = $realtime;
+                    fork
+                        begin
+                            #(lead);
+                            pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+                        end
+                        u_ring.wait_return(response, arrived);
+                    join
+                    checks++;
+                    where = $sformatf("read of ID at hops %0d, entered the ring at %0.3f ns, core reset %0.3f ns later", stop,
+                                      entered, lead);
+                    if (!arrived) begin
+                        wrong++;
+                        fail({where, ": never returned"});
+                    end else if (!response[FRAME_RESPONSE] || response[FRAME_WRITE] || response[44:32] != {3'd0, TOP_ID}) begin
+                        wrong++;
+                        fail($sformatf("%s: returned as %h", where, response));
+                    end else if (response[FRAME_ERROR]) begin
+                        refused++;
+                        if (response[31:0] != 32'h0) begin
+                            wrong++;
+                            fail($sformatf("%s: refused with data %h", where, response[31:0]));
+                        end
+                    end else begin
+                        answered++;
+                        if (response[31:0] != value) begin
+                            wrong++;
+                            fail($sformatf("%s: returned without the error bit and with data %h, expected %h", where,
+                                           response[31:0], value));
+                        end
+                    end
+                    u_ring.idle(6);
+                end
+            end
+        end
+        $display("ring reads across a core reset: %0d answered, %0d refused, %0d wrong", answered, refused, wrong);
+        checks++;
+        if (answered == 0 || refused == 0) begin
+            fail("bench: the core resets fell all before or all after the reads were answered");
+        end
+
+        // The core answers on every stop again, and a command goes through
+        u_ring.idle(12);
+        load_escapes();
+        expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
+        for (int lane = 0; lane < LANES; lane++) begin
+            expect_read(lane + 1, LANE_ID, LANE_ID_VALUE, 32'hFFFFFFFF);
+        end
+        unit_limit = 1;
+        queue_command(0, 1, SHORT);
+        unit_limit = 0;
+        wait_commands(50000);
+        check_write_regions();
+    endtask
+
     // Run control
     initial begin
         errors = 0;
@@ -2065,6 +2473,8 @@ module gcr_top_tb;
             "resets": test_resets();
             "ring_reset": test_ring_reset();
             "reset_edges": test_reset_edges();
+            "bridge_resets": test_bridge_resets();
+            "ring_core_reset": test_ring_core_reset();
             "reset_sweep": begin
                 int copy;
                 copy = 1;
