@@ -403,33 +403,38 @@ module gcr_lane_tb;
     logic        last_res_valid;
     logic        last_res_ready;
     logic [63:0] last_res;
-    logic [1:0]  core_reset_edges;
+    logic [2:0]  core_reset_edges;
     int          core_pin_edges;
     int          cycles_since_release;
     int          release_cycles;
 
     always @(posedge clk_core) begin
         if (rst_core_n !== 1'b1) begin
-            // Judged from the third edge, when a reset without an edge of its own has reached every flop
-            if (&core_reset_edges) begin
+            // Judged from the third edge after the pin falls. A pin low from time 0 has no edge
+            // of its own, so the synchronizer takes it only at the first clock edge and the
+            // registers reset at the third. Such a reset is judged from the fourth.
+            if (core_pin_edges >= 0 ? &core_reset_edges[1:0] : &core_reset_edges) begin
                 if (src_ready !== 1'b0 || dst_valid !== 1'b0 || res_valid !== 1'b0) begin
                     fail("lane offers or takes a transfer in core reset");
                 end
             end
 
-            // The lane may take a word at the first edge after the pin falls, never from the second
-            core_pin_edges++;
+            // The lane may take a word at the first edge after the pin falls, never from the second.
+            // A pin low from time 0 never fell, so the power-on is judged by the check above.
+            if (core_pin_edges >= 0) begin
+                core_pin_edges++;
+            end
             if (core_pin_edges >= 2 && src_ready !== 1'b0) begin
                 fail($sformatf("src_ready 1 at clk_core edge %0d after rst_core_n fell", core_pin_edges));
             end
-            core_reset_edges <= {core_reset_edges[0], 1'b1};
+            core_reset_edges <= {core_reset_edges[1:0], 1'b1};
             received.delete();
             units_in_flight.delete();
             cycles_since_release <= 0;
             last_dst_valid <= 1'b0;
             last_res_valid <= 1'b0;
         end else begin
-            core_reset_edges <= 2'b00;
+            core_reset_edges <= 3'b000;
             core_pin_edges = 0;
             cycles_since_release <= cycles_since_release + 1;
             if (src_ready === 1'b1 && cycles_since_release < release_cycles) begin
@@ -1097,8 +1102,8 @@ module gcr_lane_tb;
         errors = 0;
         checks = 0;
         release_cycles = 256;
-        core_reset_edges = 2'b00;
-        core_pin_edges = 0;
+        core_reset_edges = 3'b000;
+        core_pin_edges = -1;
         ring_reset_edges = 2'b00;
         last_dst_valid = 1'b0;
         last_res_valid = 1'b0;
