@@ -10,6 +10,15 @@ VIEW_CORNERS = SS TT FF
 view_groups  = AO_$(1)_$(2)_nldm_211120.lib.gz INVBUF_$(1)_$(2)_nldm_220122.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
                SEQ_$(1)_$(2)_nldm_220123.lib SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
 view_cells   = $(foreach vt,LVT RVT SLVT,$(foreach group,$(call view_groups,$(vt),$(1)),$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+# The same with run-time copies of the sequential views, whose clock gates pass
+# the clock as at sign-off. The kit gives the gate's falling CLK to GCLK arc the
+# condition "ENA or SE". Where scan_en holds it true in shift, OpenROAD drops the
+# unconditioned rising arc, and the registers behind the gate then fall out of
+# the mean arrival that picks the reference pin. The sign-off's own copies leave
+# that condition out, and so do these (scripts/free_gate_views.py).
+GATE_VIEWS   = $(HANDOFF)/liberty
+gate_cells   = $(foreach library,$(call view_cells,$(1)),$(if $(findstring _SEQ_,$(library)),$(GATE_VIEWS)/$(notdir $(library)),$(library)))
+GATE_COPIES  = $(filter $(GATE_VIEWS)/%,$(foreach corner,$(VIEW_CORNERS),$(call gate_cells,$(corner))))
 # The lane's views as the top reads them, named by the flow's corners
 flow_corner  = $(if $(filter SS,$(1)),WC,$(if $(filter FF,$(1)),BC,TC))
 lane_view    = $(LANE_RESULTS)/gcr_lane_$(call flow_corner,$(1)).lib
@@ -46,7 +55,7 @@ endef
 # timer picks it, because the router's timer chose other registers in the lane
 # and moved the worst setup by up to 2.3 ps.
 define view_constraints
-	$(call view_session,$(SDC_RUN),gcr_$(1)_$(6).$(5),VIEW_LIBS='$(call view_cells,$(6)) $(3)' \
+	$(call view_session,$(SDC_RUN),gcr_$(1)_$(6).$(5),VIEW_LIBS='$(call gate_cells,$(6)) $(3)' \
 	    VIEW_LEFS='$(VIEW_LEFS) $(4)' VIEW_DEF=$(2)/6_final.def VIEW_SPEF=$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(6).spef \
 	    VIEW_SDC=$(PROJECT_ROOT)/constraints/gcr_$(1).$(5).sdc VIEW_SDC_OUT=$(HANDOFF)/gcr_$(1)/gcr_$(1)_$(6).$(5).sdc)
 endef
@@ -66,8 +75,11 @@ endef
 
 .PHONY: handoff handoff-lane handoff-top
 
+$(GATE_VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	$(PYTHON) $(PROJECT_ROOT)/scripts/free_gate_views.py $< $@
+
 # The lane's LEF and Liberty are the ones that the top was built and signed off with.
-handoff-lane:
+handoff-lane: $(GATE_COPIES)
 	rm -rf $(HANDOFF)/gcr_lane $(HANDOFF_LOGS)/gcr_lane_*
 	mkdir -p $(HANDOFF)/gcr_lane $(HANDOFF_LOGS)
 	$(call view_extract,lane,$(LANE_RESULTS),$(LANE_VIEW_LEFS))
@@ -86,7 +98,7 @@ handoff-lane:
 # loaded the fast model takes the slow clock-to-output. They start from the
 # flow's final constraints without the set_driving_cell lines, because a
 # driving cell on the clock ports would be counted into every arc.
-handoff-top:
+handoff-top: $(GATE_COPIES)
 	rm -rf $(HANDOFF)/gcr_top $(HANDOFF_LOGS)/gcr_top_*
 	mkdir -p $(HANDOFF)/gcr_top $(HANDOFF_LOGS)
 	$(call view_extract,top,$(HANDOFF_TOP_RESULTS),$(TOP_VIEW_LEFS))
