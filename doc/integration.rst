@@ -69,24 +69,35 @@ constraints count from the mean clock arrival at the port registers, are
 written as delays against the register clock pin nearest that mean
 (``-reference_pin``). That register can differ between corners, so each
 corner has its own file, written by the sign-off's timer (OpenROAD) from the
-final layout. ``make handoff-check`` times each level from its own netlist,
-SPEF and SDC in both modes at every corner, and compares the worst setup and
-hold with the level's sign-off run. The check runs the standalone OpenSTA
-(3.1.0), which passes no rising clock edge through a clock gate whose test
-enable is held at 1 by a case analysis: the library gives the gate's rising
-CLK to GCLK arc no condition and its falling arc a condition that the held pin
-makes true, and the timer then drops the unconditioned arc. With ``scan_en``
-held at 1 by the shift constraints, it would leave the registers behind the
-lane's 65 clock gates untimed in shift, where the sign-off's worst shift hold
-path at SS ends (behind ``u_output_fifo.g_entry[43].u_entry_gate``). The
-project's timing sessions (``scripts/held_gates.tcl``) therefore mark each
-gate pin so held as unknown (``set_logic_dc``), so that the clock passes, and
-drop the gate's clock-gating check on it, which a held pin does not have at
-sign-off. A chip timed in that timer needs the same step, or it does not see
-shift hold behind those gates; the layout flow's timer and the sign-off
-command time them unaided. With it, every one of the 24 figures is equal to
-the sign-off's on the views of releases 1.0, 1.1 and 1.2. The times are in ps
-and the loads in fF.
+final layout.
+
+OpenSTA, standalone (3.1.0) and inside OpenROAD alike, passes no rising clock
+edge through a clock gate whose test enable is held at 1 by a case analysis.
+The kit's view gives the gate's rising CLK to GCLK arc no condition and its
+falling arc the condition "ENA or SE", which the held pin makes true, and the
+timer then drops the unconditioned arc. With ``scan_en`` held at 1 by the
+shift constraints, the registers behind the lane's 65 clock gates would get
+no clock in shift. The sign-off command reads its own copies of the
+sequential views, in which that falling arc has no condition, and so times
+them. The session that writes the SDC files reads the same copies
+(``scripts/free_gate_views.py``, written to ``build/handoff/liberty``), so
+that its mean arrival counts the same registers as the sign-off's. Without
+them, the lane's shift files referred the port budgets to a register nearer
+the mean of the ungated registers alone.
+
+``make handoff-check`` times each level from its own netlist, SPEF and SDC in
+both modes at every corner, and compares the worst setup and hold with the
+level's sign-off run. The check runs the standalone OpenSTA on the kit's own
+views. The lane's worst shift hold path can end behind one of those gates
+(at FF in run ``signoff-lane-10``, ``scan_in[1]`` into
+``u_output_fifo.g_entry[54].entry[41]``), so the project's timing
+sessions (``scripts/held_gates.tcl``) mark each gate pin held at 1 as unknown
+(``set_logic_dc``), so that the clock passes, and drop the gate's
+clock-gating check on it, which a held pin does not have at sign-off. A chip
+timed in that timer needs the same step, or copies of the views like ours,
+or it does not see shift hold behind those gates. With it, every one of the
+24 figures is equal to the sign-off's on the views of releases 1.0, 1.1 and
+1.2 and of the present layouts. The times are in ps and the loads in fF.
 
 The kit's extraction rules hold one process corner, so the three SPEF files
 of a level carry the same parasitics. They equal the extraction of the
@@ -416,17 +427,9 @@ Open items
 In releases 1.1 and 1.2.1, and in the runs ``signoff-lane-10`` and
 ``signoff-top-7`` of the present layouts, every check of the sign-off command
 passes at both levels and every one of the project's own targets is met.
-``make handoff-check`` matches 21 of the 24 figures on the present views: the
-lane's shift hold read from its views is up to 0.9 ps larger than at
-sign-off (32.021 against 31.468 ps at SS, 23.852 against 22.988 ps at TT,
-13.969 against 13.826 ps at FF). The lane's constraints for shift in the
-hand-off refer the port budgets to another register than sign-off does
-(``u_match_finder.u_compare.position_chunk[60]`` against
-``u_output_fifo.g_entry[21].entry[50]``). The cause is not found yet, since
-both sessions run the same timer on the same extraction. Until it is mended
-the lane's shift hold from the views should be taken as 1 ps optimistic, and
-``make offset-table`` refuses these layouts for the same difference, so
-``runs/offsets.rst`` still gives the offsets of release 1.2.1.
+``runs/offsets.rst`` still gives the offsets of release 1.2.1. ``make
+offset-table`` accepts the present layouts, but the table has not been
+written from them yet.
 
 These matter for integration as well:
 

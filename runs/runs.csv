@@ -79,3 +79,4 @@ top-route-12,top,final,-17.8,-34.7,-4.2,,,,,,d2f592d,first top of the new RTL; t
 top-route-13,top,final,0,0,13.3,,,,,,d1df20a,false path into lane scan inputs by capture clock; no layout hold padding from lockup latches across clocks (hold buffers 8925 to 7876); timing groups pass (electrical 13 of 13; slack 45 of 45; clocks 22 of 22)
 signoff-lane-10,lane,signoff,28.0,0,13.8,0,0,5724.4,65.8,34463,d1df20a,clean checkout with make signoff --record (139 min in all): SIGNOFF PASS (28 passed); lane DEF equal to lane-route-11's; every own check passes (25 targets; equivalence; scan shift; reset check; probe of words taken in a core reset)
 signoff-top-7,top,signoff,0,0,13.3,0,0,11906.8,,85010,d1df20a,same make signoff after signoff-lane-10: SIGNOFF PASS (29 passed); top DEF equal to top-route-13's; every own check passes (clk_core skew across the hierarchy 83.8 ps; clk_ring 97.0 ps; flat timing 14 of 14; drop 2.43%/2.22% together); hand-off check 21 of 24 and offset table refused (lane shift reference register)
+handoff-01,lane,handoff,,,13.8,,,,,,e7be50e,hand-off views of the layouts of signoff-lane-10 and signoff-top-7 with the clock gates' views as at sign-off: lane shift reference registers equal the sign-off's at SS TT and FF; make handoff-check 24 of 24 (21 before); make offset-table accepts the layouts

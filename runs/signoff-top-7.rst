@@ -83,8 +83,8 @@ views is up to 0.9 ps larger than at sign-off (32.021 against 31.468 ps at
 SS, 23.852 against 22.988 at TT, 13.969 against 13.826 at FF). The lane's
 hand-off constraints for shift refer the port budgets to
 ``u_match_finder.u_compare.position_chunk[60]``, where sign-off took
-``u_output_fifo.g_entry[21].entry[50]``. The cause is not found yet, since
-both sessions run the same timer on the same extraction. ``make
-offset-table`` refuses the layouts for the same difference::
+``u_output_fifo.g_entry[21].entry[50]``. The cause was the hand-off
+session's views of the clock gates, and ``handoff-01`` records it and the
+fix. ``make offset-table`` refused the layouts for the same difference::
 
    ERROR: lane shift FF: worst slack 13.969 ps, but the sign-off run reads 13.826 ps; the layout or extraction is not that run's

@@ -125,16 +125,12 @@ Open:
 
 - No release has been cut from the head. The release runs compare with the
   record that the clean-checkout run wrote (`runs/signoff.csv`).
-- `make handoff-check` matches 21 of 24 figures on the new views: the lane's
-  shift hold read from its views is up to 0.9 ps larger than at sign-off
-  (32.021 against 31.468 ps at SS, 13.969 against 13.826 ps at FF). The
-  lane's hand-off constraints for shift refer the port budgets to another
-  register than sign-off does (`u_match_finder.u_compare.position_chunk[60]`
-  against `u_output_fifo.g_entry[21].entry[50]`). The cause is not found
-  yet, since both sessions run the same timer on the same extraction. For
-  the same difference `make offset-table` refuses the new layouts (`lane
-  shift FF: worst slack 13.969 ps, but the sign-off run reads 13.826 ps`),
-  so `runs/offsets.rst` still gives the offsets of release 1.2.1.
+- `runs/offsets.rst` still gives the offsets of release 1.2.1. The hand-off
+  constraints of the lane in shift now refer the port budgets to the same
+  registers as sign-off, because the session that writes them reads the
+  clock gates' views as sign-off does (`runs/handoff-01.rst`), so `make
+  handoff-check` matches 24 of 24 figures and `make offset-table` accepts the
+  new layouts. The table has not been written from them yet.
 - The interface's reset table rests on simulation at the RTL, with the
   resets falling at chosen points of a cycle. When a pin falls inside the
   setup window of a copy register, the copy may take the reset one edge
