@@ -194,6 +194,50 @@ Before the change every burst failed, taking 187 to 282 cycles, for example::
 
    AXI page burst at e000000000 took 281 cycles for 128 beats with WREADY at 1 (153 cycles without WVALID)
 
+Resets against the clock crossings
+==================================
+
+Two top runs check that no side of a crossing clears what the other side can
+still read. Both failed on the RTL before the bridges' words lost their reset
+and the ring stop's core side began to answer requests in a core reset.
+
+``+case=top_basic +test=bridge_resets +seed=22`` drops ``rst_core_n`` or
+``rst_fab_n`` 20 ps before a ``clk_core`` edge that lies 80 to 240 ps into a
+``clk_fab`` cycle, so that the second ``clk_core`` edge after the fall comes
+before the first ``clk_fab`` edge. The bench predicts that edge from the edges
+it has seen and checks after the fall that it came where predicted. Each reset
+falls twice during a page burst of unit rows with ``m_axi_wready`` at 1, and
+twice with reads waiting behind ``m_axi_arready`` at 30% just after an AR was
+taken. Every page beat written with strobes must hold the unit headers and
+bodies that the vectors give, every write burst must lie in its command's
+pages, every read burst in a command's unit list or units, and after each
+reset the command port must reopen and every command complete. Before the
+change every one of the eight resets failed, for example::
+
+   fabric reset in a page burst, point 0: page e010100000, beat 14 reads 00 at byte 448 of unit 000007d0 (slot 0), expected 23
+   fabric reset with reads waiting, point 0: read burst 28 at 0000000000 of 1 beats reads no unit list or unit of a command
+
+The AXI memory model counts an address that the manager loads at the first
+``clk_fab`` edge after a reset pin falls as issued before the reset, since
+the ports are held off only from the second.
+
+``+case=top_basic +test=ring_core_reset +seed=21`` reads ``ID`` at each of
+the five stops with ``rst_core_n`` falling 0 to 12 ``clk_ring`` cycles after
+the read entered the ring, at four points of each cycle (260 reads). Each read
+must return the register's value, or the error bit with data 0. Before the
+change 17 reads failed, at every stop::
+
+   read of ID at hops 0, entered the ring at 42259.163 ns, core reset 10.125 ns later: returned without the error bit and with data 00000000, expected 47435254
+
+The lane bench has no run of its own for this, since its list is full; the
+top's reads at hops 1 to 4 reach the lanes' stops in the RTL, and no
+simulation of the lane's netlist reads across a core reset.
+
+In every lane run a reset pin low from time 0 is judged from the fourth
+``clk_core`` edge, since in simulation it has no falling edge and the
+synchronizer takes it only at the first clock edge, and a pin that falls
+from the third.
+
 Mutants and coverage
 ====================
 
