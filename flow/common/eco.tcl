@@ -305,8 +305,28 @@ proc slew_candidate {net threshold} {
     }
     return [expr {[worst_slew $net] > $threshold}]
 }
+# A net that a port under case analysis drives gets no slew in this timer,
+# while sign-off reads it: scan_mode's branch on an INVxp33 read 584 ps there
+# and 0 here (run signoff-top-8). The ports named in ECO_SLEW_FREE_PORTS are
+# released while slews are read and repaired, and held again after.
+proc release_constants {ports} {
+    set released {}
+    foreach port [get_ports -quiet $ports] {
+        with_output_to_variable text { report_constant $port }
+        if {[regexp {case=([01])} $text -> value]} {
+            unset_case_analysis $port
+            lappend released $port $value
+        }
+    }
+    return $released
+}
 if {$round in $slew_rounds && !$setup_repair && [info exists ::env(ECO_BLOCK_SLEW_REPAIR)] \
         && $::env(ECO_BLOCK_SLEW_REPAIR)} {
+    set released {}
+    if {[info exists ::env(ECO_SLEW_FREE_PORTS)]} {
+        set released [release_constants $::env(ECO_SLEW_FREE_PORTS)]
+        utl::info FLW 611 "slews read with [expr {[llength $released] / 2}] constant ports released"
+    }
     set threshold [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
     # Loads are read only where the driver's own slew is past half the limit,
     # or where the routed wire is longer than ECO_LONG_NET um: a BUFx12f read
@@ -432,6 +452,9 @@ if {$round in $slew_rounds && !$setup_repair && [info exists ::env(ECO_BLOCK_SLE
     if {[llength $undo] > 0} {
         utl::info FLW 607 "[llength $undo] slew buffers taken out again for setup"
         remove_buffers {*}$undo
+    }
+    foreach {port value} $released {
+        set_case_analysis $value $port
     }
 }
 if {$round ne "setup"} {

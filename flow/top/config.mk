@@ -159,6 +159,8 @@ export ECO_SLEW_MARGIN  = 20
 export ECO_LONG_NET     = 100
 # The third round repairs slew again from the wires that the first two routed
 export ECO_SLEW_ROUNDS  = func setup
+# scan_mode is held by case analysis in both modes, so its nets are read free
+export ECO_SLEW_FREE_PORTS = scan_mode
 # SRAM clock pins more than ECO_SRAM_CLOCK_WINDOW ps off their aim in the
 # extracted tree are trimmed by resizing their own chain's buffers
 export ECO_SRAM_CLOCK_WINDOW  = 5
