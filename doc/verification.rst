@@ -309,6 +309,15 @@ Top: lane 2 unit status     equivalent The front end also writes ``unit_status``
                                        the expansion until the next unit starts, so it writes
                                        the same value, which is read only when the unit's
                                        record is taken.
+Lane: selection count       killed     ``gcr_code_select.sv:108`` makes the ``WRITE`` match true
+                                       in the logic of ``count``, so code selection loads
+                                       ``count`` from the histogram's read data in every state.
+                                       The data still holds the row in the cycle after
+                                       ``WRITE``, but not after a cycle in ``WAIT``, where code
+                                       selection waits while the encoder reads the encode table
+                                       in consecutive cycles. The row's count is then lost.
+                                       Killed by ``+case=lane_basic +test=ring +stall=30
+                                       +seed=1``.
 =========================== ========== ==========================================================
 
 The cut crossing write is sent to a lane's ``ENC_ROW``, and the ring reset
@@ -327,6 +336,44 @@ ring reset one ``clk_core`` cycle late (an extra register after the view)
 fails the second case::
 
    ERROR at 67689.417 ns: register 014 reads 0000009d, expected 00000062
+
+The selection count mutant needs code selection to wait twice on one row,
+once in ``READ`` and once in ``WRITE``. The finder spends two cycles or more
+on each position, so the encoder reads the table in consecutive cycles mainly
+when it takes tokens that queued up while it was held, and in no run did that
+happen while code selection was scanning. Ring accesses cannot cause it,
+because the table port serves the registers last and table writes and
+``ENC_READ`` are refused while a unit is in flight.
+
+The ring run therefore ends by sending the last four units of ``lane_basic``
+again with ``dst_ready`` at 1 in one cycle of every 48, which is slower than
+the encoder codes a unit with no match. Each no-match unit then fills the
+output FIFO, and every word taken lets the encoder read the table for the
+queued literals at once. A monitor bound into code selection (not part of the
+bench) counted 13 waits in each of the two scans that follow a no-match unit,
+about one row in 20. Meanwhile the ring writes ``ENC_READ`` and
+``ENC_DATA3``, which must be refused, and reads ``STATUS``, ``ENC_ROW`` and
+``ENC_DATA0`` to ``ENC_DATA3``, which must show a unit in flight and the row
+loaded before. The units after the no-match units make a lost count visible:
+
+* A zero heavy unit coded with code 2, which in ``lane_basic`` holds only the
+  34 byte values that it codes in 11 bits or fewer. A count that reads as
+  non-zero on any of the other 222 rows makes code 2 ineligible, and an
+  unknown count makes every cost unknown in a four-state simulation, so code
+  0 is taken.
+* A unit on which codes 0 and 1 cost exactly the same, so code 0 is chosen.
+  It holds each of the 223 byte values that code 0 codes shorter, with spaces
+  making up the difference, so that code 1 is cheaper if the count of any of
+  those values reads as 0.
+
+In Verilator the unknown read data becomes a fixed value (the lost count
+reads 29 with the kit's model of the histogram macro and 3256 with the
+bench's), and the first unit kills the mutant. With a copy of the model that
+returns 0 instead, the second unit kills it. With the mutant written into a
+copy of the RTL the run fails at the zero heavy unit, and the sign-off
+command's mutant check (``--only mutants``) reports the same line::
+
+   ERROR at 203567.823 ns: unit 6: result 000021935cf58f7a, expected 000041015cf58f7a
 
 The mutant check first failed on its baseline: the lane bench did not pass
 on the RTL as Yosys writes it for mutation. Yosys writes the expander's

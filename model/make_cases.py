@@ -2,6 +2,7 @@
 """Write the lane and top test vectors into tests/cases/<case>/."""
 
 import os
+import random
 import sys
 
 import host_encoder as host
@@ -9,7 +10,7 @@ import unit_data
 import workload
 from deflate import UNIT_BYTES
 from hexfile import write_hex
-from lane import run_unit, STATUS_GOOD, STATUS_CRC, STATUS_MALFORMED, CODED_LIMIT_BITS
+from lane import histogram, run_unit, select_code, STATUS_GOOD, STATUS_CRC, STATUS_MALFORMED, CODED_LIMIT_BITS
 from literal_codes import CodeSet, LiteralCode, ESCAPE, standard_codes
 from top import Memory, Command, TopModel, list_entry, PAGE_BYTES, BEAT_BYTES
 
@@ -77,8 +78,12 @@ def check_expectation(case, unit, result):
 # Lane cases
 
 def lane_basic(standard):
-    # code 2 has no 0x7F and code 3 no escape, so eligibility decides two units
-    variant = CodeSet([standard.codes[0], standard.codes[1], standard.codes[2].without([0x7F]),
+    # Code 2 keeps only the 34 byte values that it codes in 11 bits or fewer (so no 0x7F), and code 3 has
+    # no escape. Eligibility decides two units, and a zero heavy unit loses code 2 as soon as the count of
+    # any other byte value reads as non-zero.
+    zero = standard.codes[2]
+    variant = CodeSet([standard.codes[0], standard.codes[1],
+                       zero.without([byte for byte in range(256) if not 0 < zero.length(byte) <= 11]),
                        standard.codes[3].without([ESCAPE])])
     return LaneCase("lane_basic", variant, [
         LaneUnit("text", zlib_unit(unit_data.text(1)), status=STATUS_GOOD, code=1, stored=False),
@@ -86,7 +91,40 @@ def lane_basic(standard):
         LaneUnit("zero heavy with 0x7F", zlib_unit(unit_data.zero_heavy(3, b"\x7f")), code=0),
         LaneUnit("tie of codes 0 and 1", zlib_unit(tie_unit(variant)), code=0, stored=False),
         LaneUnit("records", zlib_unit(unit_data.records(4)), status=STATUS_GOOD, stored=False),
+        LaneUnit("no match, depth 16, stopped", zlib_unit(workload_unit(1)), code=0, aborted=True, stored=True),
+        LaneUnit("zero heavy", zlib_unit(unit_data.zero_heavy(5)), code=2, stored=False),
+        LaneUnit("no match, depth 16, stopped", zlib_unit(workload_unit(2)), code=0, aborted=True, stored=True),
+        LaneUnit("codes 0 and 1 tied over 223 byte values", zlib_unit(wide_tie_unit(variant, 7)), code=0,
+                 stored=False),
     ])
+
+
+def wide_tie_unit(code_set, seed):
+    """Codes 0 and 1 at the same cost. The unit holds every byte value that code 0
+    codes shorter, and the value that code 1 codes shortest makes up the difference,
+    so that code 1 is cheaper without the count of any one of the former."""
+    flat, text = code_set.codes[0], code_set.codes[1]
+    favoured = [byte for byte in range(256) if 0 < flat.length(byte) < text.length(byte)]
+    weight = min((byte for byte in range(256) if 0 < text.length(byte) < flat.length(byte)), key=text.length)
+    neutral = [byte for byte in range(256) if flat.length(byte) == text.length(byte) > 0]
+    gain = flat.length(weight) - text.length(weight)
+    generator = random.Random(seed)
+    counts = dict.fromkeys(favoured, 8)
+    while sum(count * (text.length(byte) - flat.length(byte)) for byte, count in counts.items()) % gain:
+        counts[generator.choice(favoured)] += 1
+    counts[weight] = sum(count * (text.length(byte) - flat.length(byte)) for byte, count in counts.items()) // gain
+    for index in range(UNIT_BYTES - sum(counts.values())):
+        byte = neutral[index % len(neutral)]
+        counts[byte] = counts.get(byte, 0) + 1
+    data = [byte for byte, count in counts.items() for _ in range(count)]
+    generator.shuffle(data)
+    data = bytes(data)
+
+    counts = histogram(data)
+    assert len(data) == UNIT_BYTES and select_code(counts, code_set) == 0
+    for byte in favoured:
+        assert select_code(counts[:byte] + [0] + counts[byte + 1:], code_set) == 1
+    return data
 
 
 def tie_unit(code_set):

@@ -303,11 +303,19 @@ module gcr_lane_tb;
     // With +sink_hold=N, dst_ready also stays low for N cycles in every 4 N, long enough to fill the output FIFO
     int sink_hold;
 
+    // With sink_period at N, dst_ready is 1 in one cycle of every N instead
+    int sink_period;
+
     always @(posedge clk_core) begin
         bit holding;
+        bit ready;
         cycle <= cycle + 1;
         holding = sink_hold != 0 && cycle % longint'(4 * sink_hold) >= longint'(3 * sink_hold);
-        dst_ready <= #(DRIVE_DELAY) $urandom_range(99) >= sink_stall && !holding;
+        ready = $urandom_range(99) >= sink_stall && !holding;
+        if (sink_period != 0) begin
+            ready = cycle % longint'(sink_period) == 0;
+        end
+        dst_ready <= #(DRIVE_DELAY) ready;
         res_ready <= #(DRIVE_DELAY) $urandom_range(99) >= sink_stall;
     end
 
@@ -792,6 +800,52 @@ module gcr_lane_tb;
         check_counters(results_seen, stored_results, failed_results);
         check_table_row(33);
         expect_read(LANE_ESC0, escape_entries[1], 32'hFFFFFFFF);
+
+        // The last four units again, with the sink slower than the encoder. The output FIFO fills during
+        // each no-match unit, and every word taken lets the encoder read the encode table for several
+        // queued literals in a row, while code selection of the next unit waits for the same port.
+        begin
+            int units_before;
+            int stored_before;
+            int failed_before;
+            int first_unit;
+            int table_accesses;
+
+            units_before = results_seen;
+            stored_before = stored_results;
+            failed_before = failed_results;
+            first_unit = unit_count > 4 ? unit_count - 4 : 0;
+            clear_tallies();
+            sink_stall = 0;
+            sink_period = 48;
+            start_units(first_unit, unit_count, 0);
+
+            // Table accesses from the ring meanwhile, refused with a unit in flight
+            table_accesses = 0;
+            fork
+                wait_results(unit_count - first_unit, 150000);
+                begin
+                    while (results_seen < unit_count - first_unit - 1) begin
+                        u_ring.idle(20);
+                        expect_read(LANE_STATUS, 32'h2, 32'h2);
+                        ring_write(0, LANE_ENC_READ, 32'h0, 1'b1);
+                        ring_write(0, LANE_ENC_DATA3, table_rows[1 + 34][127:96], 1'b1);
+                        expect_read(LANE_ENC_ROW, 32'h21, 32'hFF);
+                        expect_read(LANE_ENC_DATA0 + 10'(table_accesses % 4), table_rows[1 + 33][32 * (table_accesses % 4) +: 32],
+                                    32'hFFFFFFFF);
+                        table_accesses++;
+                    end
+                end
+            join
+            sink_period = 0;
+            checks++;
+            if (table_accesses == 0) begin
+                fail("no table access from the ring while the units ran");
+            end
+            $display("%0d rounds of table accesses while the last %0d units ran", table_accesses, unit_count - first_unit);
+            check_counters(units_before + results_seen, stored_before + stored_results, failed_before + failed_results);
+            check_table_row(33);
+        end
     endtask
 
     // Core reset in mid-unit, a unit in the first cycle after the sweep
@@ -1132,6 +1186,7 @@ module gcr_lane_tb;
         if (!$value$plusargs("sink_hold=%d", sink_hold)) begin
             sink_hold = 0;
         end
+        sink_period = 0;
         void'($urandom(seed));
         $display("lane bench: case %s, test %s, seed %0d, stall %0d%%, clk_core %0.4f ns",
                  case_name, test_name, seed, stall_percent, core_period_ns);
