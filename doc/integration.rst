@@ -80,7 +80,7 @@ shift constraints, the registers behind the lane's 65 clock gates would get
 no clock in shift. The sign-off command reads its own copies of the
 sequential views, in which that falling arc has no condition, and so times
 them. The session that writes the SDC files reads the same copies
-(``scripts/free_gate_views.py``, written to ``build/handoff/liberty``), so
+(``scripts/free_gate_views.py``, written to ``build/liberty``), so
 that its mean arrival counts the same registers as the sign-off's. Without
 them, the lane's shift files referred the port budgets to a register nearer
 the mean of the ungated registers alone.
@@ -90,9 +90,9 @@ both modes at every corner, and compares the worst setup and hold with the
 level's sign-off run. The check runs the standalone OpenSTA on the kit's own
 views. The lane's worst shift hold path can end behind one of those gates
 (at FF in run ``signoff-lane-10``, ``scan_in[1]`` into
-``u_output_fifo.g_entry[54].entry[41]``), so the project's timing
-sessions (``scripts/held_gates.tcl``) mark each gate pin held at 1 as unknown
-(``set_logic_dc``), so that the clock passes, and drop the gate's
+``u_output_fifo.g_entry[54].entry[41]``), so the check
+(``scripts/held_gates.tcl``) marks each gate pin held at 1 as unknown
+(``set_logic_dc``), so that the clock passes, and drops the gate's
 clock-gating check on it, which a held pin does not have at sign-off. A chip
 timed in that timer needs the same step, or copies of the views like ours,
 or it does not see shift hold behind those gates. With it, every one of the

@@ -573,23 +573,41 @@ The scan exceptions of both modes rest on the case analysis of ``scan_en``, so
 each session also reads the value that the timer gives the SE pin of every
 scan flip-flop, and a session misses unless all of them carry the mode's value
 (0 in ``func``, 1 in ``shift``). It counts the SI pins that keep a setup and a
-hold check, which shows any change of the exceptions. The standalone timer
-passes no rising edge through a clock gate whose test enable is held at 1, so
-in ``shift`` it left the registers behind the lanes' 260 clock gates untimed
-(28,886 of 46,746 SI pins kept a hold check on the top of run
-``signoff-top-2``, 28,990 on release 1.0's). The sign-off command times them.
-Every session of the project's checks now marks such held enables as unknown
-(``scripts/held_gates.tcl``, sourced by ``scripts/sta_read.tcl`` and the
-hand-off check), so that the clock passes, and drops the gates' clock-gating
-checks on those pins, which a held pin does not have; all 46,746 SI pins then
-keep both checks (release 1.1). The hand-off check showed the fault and its
-cure: on release 1.0's views it read the lane's shift hold at SS as 38.0 ps
-against the sign-off's 34.2 ps, and 34.2 ps once the gates were freed. In
-``shift`` each session also proves the false
-paths from the reset synchronizers' second stages: it finds the asynchronous
-reset pins that the stages reach through logic, sets the reset ports and the
-stages to each pair of values by case analysis, and misses unless every pin
-follows the ports alone.
+hold check, which shows any change of the exceptions. In ``shift`` each
+session also proves the false paths from the reset synchronizers' second
+stages: it finds the asynchronous reset pins that the stages reach through
+logic, sets the reset ports and the stages to each pair of values by case
+analysis, and misses unless every pin follows the ports alone.
+
+With the kit's views the standalone timer passes no rising edge through a
+clock gate whose test enable is held at 1, so in ``shift`` it left the
+registers behind the lanes' 260 clock gates untimed (28,886 of 46,746 SI pins
+kept a hold check on the top of run ``signoff-top-2``, 28,990 on release
+1.0's). The sign-off command times them because it reads copies of the
+sequential views in which the gate's falling CLK to GCLK arc has no
+condition. Every session that ``scripts/sta_read.tcl`` opens reads the same
+copies (``scripts/free_gate_views.py``, written to ``build/liberty``) before
+the constraints, so the gated registers are timed and also counted in the
+mean clock arrival that picks the reference registers of the port budgets.
+Earlier sessions read the kit's views and marked the held enables as unknown
+after the constraints (``scripts/held_gates.tcl``). That timed the gated
+registers, but the shift mode's ``clk_core`` reference came from the ungated
+registers alone. On the layouts of run ``signoff-top-7`` the reference
+arrival of the scan ports moved from 488.3 to 485.6 ps at SS and from 299.5
+to 294.2 ps at FF with the copies, and every reference register of ``shift``
+now equals the functional mode's. No worst slack, path across a lane pin or
+scan count changed, and neither did any slack of the offset table. With the
+copies, ``set_logic_dc`` on the held enables changes nothing, so the sessions
+no longer apply it. The hand-off check still reads the kit's views and frees
+the gates that way. It showed the fault and its cure: on release 1.0's views
+it read the lane's shift hold at SS as 38.0 ps against the sign-off's 34.2
+ps, and 34.2 ps once the gates were freed.
+
+The flat sessions take the reference registers from every register of the
+flattened design and from the router's extraction, so they pick other
+registers than the top's sign-off, which reads the lanes by their Liberty
+views and its own extraction. Each session's log gives its picks, on the
+lines that start with ``reference``.
 
 ``hold_padding.py`` explains a hold-buffer share. It times a final layout with
 the level's layout constraints at FF, assigns each buffer named ``hold<N>`` to

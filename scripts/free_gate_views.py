@@ -2,8 +2,10 @@
 """Copy a Liberty file with the open clock gate's falling CLK to GCLK arc made unconditional."""
 
 import argparse
+import os
 import re
 import sys
+import threading
 from pathlib import Path
 
 # The gate passes the clock when its enable or its test enable is at 1
@@ -50,18 +52,31 @@ def free(lines):
     return out + group, freed
 
 
+def write_copy(source, copy):
+    """Write the freed copy of source; returns the number of arcs freed, and writes nothing where that is 0."""
+    lines, freed = free(Path(source).read_text().splitlines(keepends=True))
+    if freed == 0:
+        return 0
+
+    # Sessions side by side may ask for the same copy, so none may read it half written
+    copy = Path(copy)
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    staged = copy.with_name(f"{copy.name}.{os.getpid()}.{threading.get_ident()}.part")
+    staged.write_text("".join(lines))
+    staged.replace(copy)
+    return freed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", help="the kit's Liberty file")
     parser.add_argument("copy", help="the run-time copy to write")
     args = parser.parse_args()
 
-    lines, freed = free(Path(args.source).read_text().splitlines(keepends=True))
+    freed = write_copy(args.source, args.copy)
     if freed == 0:
         print(f"ERROR: {args.source} has no clock gate arc under {OPEN_CONDITION}", file=sys.stderr)
         return 1
-    Path(args.copy).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.copy).write_text("".join(lines))
     print(f"{args.copy}: {freed} clock gate arcs freed")
     return 0
 

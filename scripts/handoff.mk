@@ -15,8 +15,9 @@ view_cells   = $(foreach vt,LVT RVT SLVT,$(foreach group,$(call view_groups,$(vt
 # condition "ENA or SE". Where scan_en holds it true in shift, OpenROAD drops the
 # unconditioned rising arc, and the registers behind the gate then fall out of
 # the mean arrival that picks the reference pin. The sign-off's own copies leave
-# that condition out, and so do these (scripts/free_gate_views.py).
-GATE_VIEWS   = $(HANDOFF)/liberty
+# that condition out, and so do these (scripts/free_gate_views.py). The
+# project's own timing sessions read the same folder.
+GATE_VIEWS   = $(BUILD_DIR)/liberty
 gate_cells   = $(foreach library,$(call view_cells,$(1)),$(if $(findstring _SEQ_,$(library)),$(GATE_VIEWS)/$(notdir $(library)),$(library)))
 GATE_COPIES  = $(filter $(GATE_VIEWS)/%,$(foreach corner,$(VIEW_CORNERS),$(call gate_cells,$(corner))))
 # The lane's views as the top reads them, named by the flow's corners

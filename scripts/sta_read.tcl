@@ -24,11 +24,20 @@ if {$corner ni {SS FF}} {
     exit 1
 }
 set library_dir [need STA_LIBRARY_DIR]
+
+# The sequential views are copies whose clock gates pass the clock in shift, as
+# the sign-off's do (scripts/free_gate_views.py). With the kit's views the timer
+# gives the registers behind a gate no clock while scan_en is held at 1, and the
+# constraints then take the port budgets' reference registers from the mean
+# arrival of the ungated registers alone.
+set gate_views [need STA_GATE_VIEWS]
 foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
-                      SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-        read_liberty [need_file $library_dir/asap7sc7p5t_$name]
+    foreach path [list $library_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+                      $library_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                      $library_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+                      $gate_views/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+                      $library_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
+        read_liberty [need_file $path]
     }
 }
 
@@ -85,7 +94,9 @@ set ::clock_tree_built 1
 read_sdc [need_file [need STA_SDC]]
 set_propagated_clock [all_clocks]
 
-# Registers behind clock gates held open in shift are timed, as at sign-off
-source [file join [file dirname [info script]] held_gates.tcl]
-puts "held_gates\t[free_held_clock_gates]"
+# Reference registers of the port budgets
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    puts "reference\t$clock\t[string range $key [string length $clock]+1 end]"
+}
 

@@ -4,10 +4,12 @@ import os
 import re
 import subprocess
 import sys
+import threading
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import check_floorplan  # noqa: E402
+import free_gate_views  # noqa: E402
 
 SCRIPTS = Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
@@ -15,6 +17,9 @@ DEFAULT_PENDING = ROOT / "signoff" / "pending"
 LIBRARY_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 SRAM_VIEWS = ["fakeram7_128x64", "fakeram_256x64", "fakeram7_256x32", "fakeram_256x128", "fakeram7_256x256"]
 STA_TIMEOUT = 3600
+# Run-time copies of the kit's sequential views, shared with the hand-off's make rule
+GATE_VIEWS = ROOT / "build" / "liberty"
+GATE_VIEWS_LOCK = threading.Lock()
 
 
 class Report(check_floorplan.Report):
@@ -59,11 +64,29 @@ def missing_files(files):
     return [str(path) for path in paths if isinstance(path, Path) and not path.is_file()]
 
 
+def gate_views(corner):
+    """Folder of a corner's sequential views whose clock gates pass the clock in shift, as the sign-off's do.
+    Copies that are missing or older than the kit's views are written first."""
+    with GATE_VIEWS_LOCK:
+        for threshold in ("LVT", "RVT", "SLVT"):
+            source = LIBRARY_DIR / f"asap7sc7p5t_SEQ_{threshold}_{corner}_nldm_220123.lib"
+            copy = GATE_VIEWS / source.name
+            if copy.is_file() and copy.stat().st_mtime >= source.stat().st_mtime:
+                continue
+            if free_gate_views.write_copy(source, copy) == 0:
+                raise ValueError(f"{source} has no clock gate arc under {free_gate_views.OPEN_CONDITION}")
+    return GATE_VIEWS
+
+
 def run_sta(script, files, corner, log, extra=None):
     """One timer session; returns None when it ran, or the reason it did not."""
     missing = missing_files(files)
     if missing:
         return "missing " + ", ".join(missing)
+    try:
+        views = gate_views(corner)
+    except (OSError, ValueError) as error:
+        return f"no sequential views with open clock gates: {error}"
     env = dict(os.environ)
     for name, value in files.items():
         env[name] = " ".join(str(v) for v in value) if isinstance(value, list) else str(value)
@@ -72,7 +95,8 @@ def run_sta(script, files, corner, log, extra=None):
         if not blocks:
             return f"no gcr_lane instance in {files['STA_NETLISTS'][0]}"
         env["STA_BLOCKS"] = " ".join(blocks)
-    env.update({"STA_CORNER": corner, "STA_LIBRARY_DIR": str(LIBRARY_DIR), "STA_MACROS": " ".join(SRAM_VIEWS)})
+    env.update({"STA_CORNER": corner, "STA_LIBRARY_DIR": str(LIBRARY_DIR), "STA_GATE_VIEWS": str(views),
+                "STA_MACROS": " ".join(SRAM_VIEWS)})
     env.update({name: str(value) for name, value in (extra or {}).items()})
     Path(log).parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as stream:
