@@ -242,10 +242,10 @@ Mutants and coverage
 ====================
 
 The sign-off command's mutant and coverage checks run on both benches
-(``--only mutants,coverage``). In the runs ``signoff-lane-10`` and
-``signoff-top-7`` the lane catches 27 of 30 drawn mutants and 19 of 20
-control mutants, with 99.3% of lines and 97.6% of branches; the top catches
-27 of 30 and 19 of 20, with 98.2% of lines and 96.9% of branches. No coverage
+(``--only mutants,coverage``). In the runs ``signoff-lane-12`` and
+``signoff-top-9`` the lane catches 27 of 30 drawn mutants and 19 of 20
+control mutants, with 99.5% of lines and 98.3% of branches; the top catches
+27 of 30 and 19 of 20, with 98.5% of lines and 97.1% of branches. No coverage
 exclusion or kept module is used.
 
 Every mutant that survived a run is listed below. A mutant is equivalent when

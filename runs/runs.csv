@@ -80,3 +80,9 @@ top-route-13,top,final,0,0,13.3,,,,,,d1df20a,false path into lane scan inputs by
 signoff-lane-10,lane,signoff,28.0,0,13.8,0,0,5724.4,65.8,34463,d1df20a,clean checkout with make signoff --record (139 min in all): SIGNOFF PASS (28 passed); lane DEF equal to lane-route-11's; every own check passes (25 targets; equivalence; scan shift; reset check; probe of words taken in a core reset)
 signoff-top-7,top,signoff,0,0,13.3,0,0,11906.8,,85010,d1df20a,same make signoff after signoff-lane-10: SIGNOFF PASS (29 passed); top DEF equal to top-route-13's; every own check passes (clk_core skew across the hierarchy 83.8 ps; clk_ring 97.0 ps; flat timing 14 of 14; drop 2.43%/2.22% together); hand-off check 21 of 24 and offset table refused (lane shift reference register)
 handoff-01,lane,handoff,,,13.8,,,,,,e7be50e,hand-off views of the layouts of signoff-lane-10 and signoff-top-7 with the clock gates' views as at sign-off: lane shift reference registers equal the sign-off's at SS TT and FF; make handoff-check 24 of 24 (21 before); make offset-table accepts the layouts
+lane-route-12,lane,final,21.3,0,13.6,,,5774.4,65.9,,9a623e3,RTL with the reset crossings (bridge words without reset; ring stop toggles cleared by a ring reset only); trial flow of both levels in 20 min; final database equal to signoff-lane-11's
+signoff-lane-11,lane,signoff,21.3,0,13.6,0,0,5774.4,65.9,,c4aa35b,clean checkout with make signoff --record: SIGNOFF PASS (28 passed); own checks pass but lane_sram_offsets (history banks h0_b2 and h1_b2 at +16.2 and +16.5 ps against 15 undeclared)
+signoff-top-8,top,signoff,0,0,,,,11361.6,,,c4aa35b,same make signoff after signoff-lane-11: FAIL electrical (7 pins over slew; scan_mode branch on an INVxp33 at 584 ps at SS that the ECO's timer read as 0 under case analysis); stopped after the failure was known
+top-route-14,top,final,0,0,10.7,,,,,,9f1da2f,ECO reads and repairs slews with scan_mode released: the INVxp33 made INVx1 (598.1 to 209.5 ps in the ECO's timer); final database equal to signoff-top-9's
+signoff-top-9,top,signoff,0,0,10.0,0,0,11361.6,,,9f1da2f,top ECO and final stages again on the checkout of signoff-lane-11 with 9f1da2f: SIGNOFF PASS (29 passed); own checks pass; hierarchy skew clk_core 76.2 ps and clk_ring 63.1 ps; hand-off check 24 of 24; offset table written (2 lane rows failing as above)
+signoff-lane-12,lane,signoff,21.3,0,13.6,0,0,5774.4,65.9,,6422943,the lane of signoff-lane-11 signed off with the head's lane bench (ring run holding code selection off the encode table): SIGNOFF PASS (28 passed); mutants 27 of 30 and 19 of 20 (the selection-count mutant caught); record equal to signoff-lane-11's

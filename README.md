@@ -12,15 +12,20 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 ![The top: four lanes along the north edge, staging and page-buffer SRAMs under them, standard cells in grey (supply straps, wiring and fill left out)](runs/top_cells.png)
 
 **At the head** the header tag of functional ECO 1 is part of the RTL, every
-port takes a reset at a clock edge of its own clock, and page bursts stream
+port takes a reset at a clock edge of its own clock, no side of a clock
+crossing clears what the other side still reads, and page bursts stream
 without gaps. Both levels were laid out afresh from that RTL and signed off:
-one `make signoff SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of
-commit `d1df20a` gave `SIGNOFF PASS` at the lane (run `signoff-lane-10`) and
-at the top (run `signoff-top-7`), and every one of the project's own checks
-passed (`runs/signoff-top-7.rst`). No release has been cut from it yet: the
-release runs (`signoff run --release`) are still to do. The hand-off views
-and the integration notes describe the new layouts; the offset table still
-gives release 1.2.1's.
+`make signoff SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of
+commit `c4aa35b` gave `SIGNOFF PASS` at the lane (run `signoff-lane-11`);
+its top failed one slew check, which commit `9f1da2f` mends in the ECO, and
+the top built again with it gave `SIGNOFF PASS` (run `signoff-top-9`,
+`runs/signoff-top-9.rst`). The lane's run at the head's bench
+(`signoff-lane-12`, commit `6422943`, same layout) passes as well. Every one
+of the project's own checks passes but one: two lane SRAMs are clocked 16.2
+and 16.5 ps after their registers, over the 15 ps that an undeclared offset
+may take (below). The hand-off views match sign-off in all 24 figures, and
+the offset table and the integration notes come from these runs. No release
+has been cut from them.
 
 What changed since release 1.2.1:
 
@@ -36,13 +41,41 @@ What changed since release 1.2.1:
   register behind it. `doc/interface.rst` (Resets seen at the ports) gives
   the edge from which each handshake is held off. A reset's release takes
   effect one edge later in those domains.
+- Reset crossings. A reset cleared the core-to-fabric bridges' words at
+  the second `clk_core` edge after its pin fell, while the fabric side,
+  closing on its registered copy at the first `clk_fab` edge, could still
+  load them, so a reset just before a core edge early in a fabric cycle put
+  a W beat of zeros with full strobes, or an AR or AW at address 0, on the
+  AXI4 port. A ring stop's core side cleared its acknowledge and answer
+  under a core reset before the ring side saw it, so a held read returned
+  data 0 without the error bit. The bridges' words now have no reset (their
+  pointers still clear), only a ring reset clears a stop's toggles, and a
+  stop's core side answers every request in a core reset with the error bit
+  and data 0. The edges and latencies at the ports are unchanged.
 - Page bursts. The page writer issues a row every core cycle into a read
   stage and a two-beat queue, so with `m_axi_wready` at 1 a burst's 128
   beats come on 128 consecutive fabric cycles (189 to 283 before).
 - Crossings. The waiver of the reset pins seen through the synchronizers'
   scan bypass lists what it covers, the registered copies, and every other
   crossing from the reset pins has an entry of its own.
-- New tests (`doc/verification.rst`). These failed on release 1.2.1's RTL:
+- Clock gates in the project's timing sessions. The kit's view of the
+  clock gate drops its rising clock arc where `scan_en` holds the test
+  enable at 1, so in shift the hand-off's constraint session, and every
+  session of the own checks, counted only the ungated registers into the
+  mean clock arrival that picks the port budgets' reference register. They
+  now read copies of the sequential views without that arc's condition, as
+  sign-off does (`scripts/free_gate_views.py`, `runs/handoff-01.rst`), and
+  the hand-off check matches all 24 figures.
+- Slew at the top. `scan_mode` is held by case analysis in both modes, so
+  the ECO's timer gave its nets no slew, while sign-off read 584 ps on one
+  of them. The ECO now reads and repairs slews with `scan_mode` released.
+- New tests (`doc/verification.rst`). Two top runs failed on the RTL
+  before the reset-crossing change: resets falling 20 ps before a core edge
+  that lies early in a fabric cycle, during a page burst and with reads
+  waiting, with every beat and address checked against the commands; and
+  ring reads at every stop across a core reset. The lane's ring run now
+  also holds code selection off the encode table, which kills a surviving
+  mutant of the selection count. These failed on release 1.2.1's RTL:
   a router model that samples our outputs 400 ps before each fabric edge,
   with the resets falling 200 ps before an edge during each kind of
   transfer; a lane core reset just after an edge with a word on `src`, with
@@ -70,76 +103,88 @@ rerouting goal (`runs/release-1.2.rst`), and release 1.1 (tag
 
 ## Targets and results
 
-Figures are from the whole runs `signoff-lane-10` and `signoff-top-7` of the
-clean-checkout `make signoff` of commit `d1df20a`, and from the project's
-own checks on that build (`runs/signoff-top-7.rst`). Where release 1.2.1
-differs, its figure follows in brackets. Runs and their commits are listed
-in `runs/runs.csv`.
+Figures are from the whole runs `signoff-lane-11` (commit `c4aa35b`) and
+`signoff-top-9` (commit `9f1da2f`, the same checkout with the top's ECO and
+final stages run again), and from the project's own checks on that build
+(`runs/signoff-top-9.rst`). Where the layouts of `d1df20a` (runs
+`signoff-lane-10` and `signoff-top-7`) differ, their figure follows in
+brackets. Runs and their commits are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
 | Throughput, no-match workload, four lanes | at least 1.0 byte a cycle | 1.0128 (top bench) | met |
 | Throughput per lane | at least 0.25 bytes a cycle | 0.2536 (lane bench), 0.252 (top bench), 0.2854 stored units | met |
 | Unit header bytes 12 and 13 | the command's tag, from release 1.2 | every header in DRAM checked in every top bench run, on RTL and netlists | met |
-| Page bursts without gaps | 128 beats on 128 fabric cycles with `m_axi_wready` at 1 | every burst of the five top runs without stalls (189 to 283 cycles) | met |
-| No transfer while the logic behind a port is in reset | held off from the edge the interface gives | router model with resets 200 ps before an edge, lane core reset after an edge, probe of the lane's reset | met |
+| Page bursts without gaps | 128 beats on 128 fabric cycles with `m_axi_wready` at 1 | every burst of the five top runs without stalls (189 to 283 cycles before the page writer's queue) | met |
+| No transfer while the logic behind a port is in reset | held off from the edge the interface gives, and no side of a crossing clearing what the other reads | router model with resets 200 ps before an edge, lane core reset after an edge, probe of the lane's reset, resets before a core edge early in a fabric cycle, ring reads across a core reset | met |
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
-| Lane utilization | 66% | 65.8% (5,518 of 8,380 um2 of rows, placed; 66.0%) | met |
-| Setup, both modes, SS | slack at least 0 | lane +28.0 ps (+21.9); top 0 ps where lockup latches behind `scan_in` borrow | met |
-| Hold, both modes, FF | slack at least 0 | lane +13.8 ps (+13.6); top +13.3 ps (+10.8) | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +14.9 ps at SS), hold +32.7 ps at SS and +13.8 ps at FF; shift: setup met, hold +32.7 ps at SS and +13.8 ps at FF; `scan_en` at its value on all 47,027 SE pins | met |
+| Lane utilization | 66% | 65.9% (5,519 of 8,380 um2 of rows, placed) | met |
+| Setup, both modes, SS | slack at least 0 | lane +21.3 ps (+28.0); top 0 ps where lockup latches behind `scan_in` borrow | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.6 ps (+13.8); top +10.0 ps (+13.3) | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +21.9 ps at SS), hold +34.2 ps at SS and +13.5 ps at FF; shift: setup met, hold +34.2 ps at SS and +13.5 ps at FF; `scan_en` at its value on all 47,027 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
-| SLVT share | at most 32% of cells | lane 11.3% (16.9%), top 13.5% (13.7%) | met |
-| clk_core insertion from the pin | at most 650 ps | lane 300.1 ps, top 521.3 ps (514.6) | met |
-| clk_ring insertion | at most 650 ps | lane 101.6 ps, top 384.2 ps (407.4) | met |
-| clk_fab insertion | at most 380 ps | 164.3 ps (177.7) | met |
-| Skew within a lane | at most 60 ps | 29.8 ps (clk_core), 7.5 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 83.8 ps (70.4) for clk_core, 97.0 ps (88.7) for clk_ring | met |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared | lane head banks -30.1 and -40.3 ps (declared); every other SRAM within 6.4 ps (lane) and 7.1 ps (top) of its registers | met |
-| Hold buffers | under 7% of cell area | lane 2.82% (2.43%), top 5.05% (3.07%) | met |
+| SLVT share | at most 32% of cells | lane 14.0% (11.3%), top 13.3% (13.5%) | met |
+| clk_core insertion from the pin | at most 650 ps | lane 320.8 ps (300.1), top 523.6 ps (521.3) | met |
+| clk_ring insertion | at most 650 ps | lane 135.2 ps (101.6), top 413.5 ps (384.2) | met |
+| clk_fab insertion | at most 380 ps | 169.8 ps (164.3) | met |
+| Skew within a lane | at most 60 ps | 39.7 ps (clk_core), 6.8 ps (clk_ring) | met |
+| Skew across the hierarchy | at most 120 ps | 76.2 ps (83.8) for clk_core, 63.1 ps (97.0) for clk_ring | met |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared; 15 ps undeclared | lane head banks -32.3 and -38.4 ps (declared); history banks h0_b2 and h1_b2 +16.2 and +16.5 ps, undeclared; every other SRAM within 11.5 ps (lane) and 3.9 ps (top) of its registers | **missed** by 1.2 and 1.5 ps |
+| Hold buffers | under 7% of cell area | lane 2.93% (2.82%), top 2.36% (5.05%) | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045-1046, top 8 x 1696-1697 own flops | met |
-| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.88%; together 2.43%/2.22% | met |
+| Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
 | Slew, capacitance, fanout | the kit's limits | met at both levels | met |
 | Port buffers | every port buffered | met at both levels | met |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
-| Power at the sustained workload | (reported) | lane 132.9 mW, top with its lanes 651.0 mW | reported |
+| Power at the sustained workload | (reported) | lane 133.2 mW, top with its lanes 652.0 mW | reported |
 
 ## Status
 
-Closed at the head (commit `d1df20a`, runs `signoff-lane-10` and
-`signoff-top-7`): specification, model and vectors; the lane and top RTL at
-full size, with the header tag, the registered reset copies and the page
-writer's queue; both benches with their new runs, mutants and coverage; both
-layouts signed off by the sign-off command from a clean checkout; the
-project's own checks on that build (equivalence, scan shift, the four-state
-reset check, the probe of words taken in a core reset, flat timing, every
-clock target, the SRAM offsets, the hold-buffer and SLVT shares, the drop
-split and the floorplan check).
-
-The hand-off views of the new layouts are written (`make handoff`), and the
-generated tables of `doc/integration.rst` come from the runs
-`signoff-lane-10` and `signoff-top-7`. The offset table does not (below).
+Closed at the head: specification, model and vectors; the lane and top RTL
+at full size, with the header tag, the registered reset copies, the reset
+crossings and the page writer's queue; both benches with their new runs,
+mutants and coverage; both layouts signed off by the sign-off command
+(`signoff-lane-11` and `signoff-top-9`, and `signoff-lane-12` with the
+head's lane bench); the project's own checks on that build (equivalence,
+scan shift, the four-state reset check, the probe of words taken in a core
+reset, flat timing, every clock target but the SRAM offsets, the
+hold-buffer and SLVT shares, the drop split and the floorplan check); the
+hand-off views, which match sign-off in all 24 figures (`make
+handoff-check`); and the offset table and the generated tables of
+`doc/integration.rst`, written from these runs.
 
 Open:
 
+- Two of the lane's history banks (`u_history.u_history_h0_b2` and
+  `u_history.u_history_h1_b2`) are clocked 16.2 and 16.5 ps after the mean
+  register arrival (15.1 and 15.4 ps on sign-off's extraction, in
+  `runs/offsets.rst`), where an undeclared offset may take 15 ps, so the
+  lane's clock check misses and `make signoff` exits 1. Each bank's clock
+  chain is one `BUFx12f` hung on a tree net that arrives about 14 ps late
+  once routed, and the ECO's trim can only resize that chain. No path
+  fails (their inputs keep 46.8 ps of setup or more, and 28 ps of hold).
+  Hanging those chains on an earlier tree net changes the lane, which then
+  needs both levels signed off again.
 - No release has been cut from the head. The release runs compare with the
-  record that the clean-checkout run wrote (`runs/signoff.csv`).
-- `runs/offsets.rst` still gives the offsets of release 1.2.1. The hand-off
-  constraints of the lane in shift now refer the port budgets to the same
-  registers as sign-off, because the session that writes them reads the
-  clock gates' views as sign-off does (`runs/handoff-01.rst`), so `make
-  handoff-check` matches 24 of 24 figures and `make offset-table` accepts the
-  new layouts. The table has not been written from them yet.
+  record that the whole runs wrote (`runs/signoff.csv`).
 - The interface's reset table rests on simulation at the RTL, with the
   resets falling at chosen points of a cycle. When a pin falls inside the
   setup window of a copy register, the copy may take the reset one edge
   later; the interface says so, and no bench drives that window.
-- The ECO's slew sizing declines a larger driver where it costs setup, so a
-  long net can stay over the slew limit until sign-off reads it (the first
-  top of this RTL had one, at 495 ps, `runs/top-route-12.rst`). The hold
-  repair that the ECO repeats on the scan inputs' paths found nothing to do
-  in the signed-off layout; it met hold there without it.
+- The lane bench has no run of its own for a ring read across a core reset,
+  since its list of runs is full; the top's runs read every lane's stop in
+  the RTL, and no simulation of the lane's netlist reads across a core
+  reset.
+- The ECO's slew sizing declines a larger driver where it costs setup, so
+  a long net can stay over the slew limit until sign-off reads it
+  (`runs/top-route-12.rst`); nets that a port under case analysis drives
+  are now read with the port released, but no other check stands between
+  the ECO and sign-off.
+- The flat timing session picks other reference registers for the port
+  budgets than the top's sign-off, because it counts the lanes' registers
+  and reads the router's extraction; its port-budget slacks can differ from
+  sign-off's by a few picoseconds.
 - Capture is not timed and no test patterns have been generated. The SRAMs
   are the kit's `fakeram` stand-ins with typical-only timing views, so every
   figure through an SRAM is an estimate.
