@@ -106,10 +106,12 @@ banks clocked later than the 15 ps that an undeclared SRAM offset may take::
 
 The offset table, on sign-off's extraction, reads +15.1 and +15.4 ps for them
 and fails the same two rows. Each bank's own clock chain is one ``BUFx12f``
-hung on a tree net that, once routed, arrives about 14 ps after the mean, and
-the ECO's trim can only resize the chain (``307.3 ps against 292.9, now
-307.3``). Moving the chain to an earlier tree net would mend it, but changes
-the lane, so it needs the lane and the top signed off again.
+beside its pin, on a leaf net of the tree that reaches the buffer at about
+274 ps at SS on the router's extraction, and the buffer adds 35 ps into the
+SRAM's clock pin. A larger buffer is no faster, so the ECO's trim, which can
+only resize the chain, leaves it (``307.3 ps against 292.9, now 307.3``).
+Hanging the chain on a leaf net that arrives by about 265 ps would mend it,
+but changes the lane, so it needs the lane and the top signed off again.
 
 Other figures of the own checks::
 
@@ -124,6 +126,10 @@ Other figures of the own checks::
    ok    flat_timing: func SS setup WNS 0.0 ps, TNS 0.0 ps; worst across a lane pin 21.9 ps
    ok    flat_timing: func FF hold WNS 13.5 ps, TNS 0.0 ps; worst across a lane pin 45.3 ps
    ok    flat_timing: shift SS hold WNS 34.2 ps, TNS 0.0 ps; worst across a lane pin 77.0 ps
+
+Flat timing was run again on this build with the own timing sessions of
+``9afea82``, which read the clock gates' views as sign-off does: every figure
+above came out the same.
 
 ``make handoff handoff-check`` on this build matches 24 of 24 figures, the
 lane's shift hold included, and ``make offset-table`` writes the table from

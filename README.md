@@ -161,8 +161,11 @@ Open:
   register arrival (15.1 and 15.4 ps on sign-off's extraction, in
   `runs/offsets.rst`), where an undeclared offset may take 15 ps, so the
   lane's clock check misses and `make signoff` exits 1. Each bank's clock
-  chain is one `BUFx12f` hung on a tree net that arrives about 14 ps late
-  once routed, and the ECO's trim can only resize that chain. No path
+  chain is one `BUFx12f` beside its pin, on a leaf net of the tree that
+  reaches it at about 274 ps at SS, and the buffer adds 35 ps into the
+  SRAM's clock pin, a larger one no less, so the ECO's trim, which can only
+  resize the chain, finds nothing. A leaf net that arrives by about 265 ps
+  would bring both within the limit. No path
   fails (their inputs keep 46.8 ps of setup or more, and 28 ps of hold).
   Hanging those chains on an earlier tree net changes the lane, which then
   needs both levels signed off again.
