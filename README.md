@@ -228,7 +228,7 @@ checks, the floorplan check, and the equivalence, scan shift and reset
 checks. Parts that share no files run side by side at fixed thread counts,
 each with its own log in `build/ci/logs`. Dry runs in fresh clones with an
 empty HOME and no other environment than `PATH` passed for commit `d1df20a`
-in 27.4 minutes and for commit `53ccfd5` in 25.6 minutes. A miss fails CI unless `signoff/pending` lists it.
+in 27.4 minutes and for commit `f4429f1` in 27.1 minutes. A miss fails CI unless `signoff/pending` lists it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
 command at the lane and then at the top, and runs the project's own checks
