@@ -9,7 +9,15 @@
 # offset of SRAM_EARLY_PATTERN) is resized one buffer at a time among
 # ECO_SRAM_CLOCK_BUFFERS, the best single change first, while that brings it
 # nearer. The list reaches past the tree's leaf sizes, because a late pin on
-# one BUFx12f can only be brought nearer by a stronger last buffer. The wires stay; the ECO routes the resized buffers' nets again.
+# one BUFx12f can only be brought nearer by a stronger last buffer.
+# A pin still off its aim after that is brought nearer by resizing the tree
+# buffer that drives its chain's feed net. The tree builder sized those
+# buffers before the chains hung on them: in run signoff-lane-11 two history
+# banks' chains, each a BUFx12f, loaded a BUFx8 of ten loads, which after
+# routing put both banks 16 ps and that buffer's registers 21 ps after the
+# mean register. Since the feed buffer clocks registers too, a size is taken
+# only if no register below it ends further from the mean than the furthest
+# did before. The wires stay; the ECO routes the resized buffers' nets again.
 
 source $::env(FLOW_DIR)/common/net_helpers.tcl
 
@@ -60,6 +68,44 @@ proc trim_register_mean {clock} {
         utl::error FLW 811 "no registers of $clock to trim SRAM clocks against"
     }
     return [expr {$total / $count}]
+}
+
+# Register clock pins below a net of the tree, through buffers, inverters and clock gates
+proc trim_registers_below {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] == 1 && [get_property $pin is_register_clock]} {
+                lappend pins $pin
+                continue
+            }
+            if {[$inst isBlock]} {
+                continue
+            }
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# Furthest late arrival of some register clock pins from a mean
+proc trim_spread {pins mean} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $mean))}]
+    }
+    return $worst
 }
 
 proc trim_sram_clocks {window} {
@@ -123,6 +169,40 @@ proc trim_sram_clocks {window} {
             lassign $best buffer cell
             $buffer swapMaster [[ord::get_db] findMaster $cell]
             set error $best_error
+        }
+        # The tree buffer that drives the chain's feed net, while it helps and
+        # keeps its registers as near the mean as before
+        set feed [input_net [lindex $chain end]]
+        set driver [expr {$feed eq "NULL" ? "NULL" : [net_driver $feed]}]
+        if {$error > $window && $driver ne "NULL" && ![[$driver getInst] isBlock]
+            && [regexp {^clknet_} [$feed getName]] && ![regexp {^clknet_clk(sram|block)_} [$feed getName]]} {
+            set tree_buffer [$driver getInst]
+            set own [[$tree_buffer getMaster] getName]
+            set registers [trim_registers_below $feed]
+            set mean [trim_register_mean $clock]
+            set spread [trim_spread $registers $mean]
+            set best {}
+            set best_error $error
+            foreach cell $::env(ECO_SRAM_CLOCK_BUFFERS) {
+                if {$cell eq $own} {
+                    continue
+                }
+                $tree_buffer swapMaster [[ord::get_db] findMaster $cell]
+                set mean [trim_register_mean $clock]
+                set trial_aim [expr {$aim - [dict get $means $clock] + $mean}]
+                set trial [expr {abs([get_property $pin arrival_max_rise] - $trial_aim)}]
+                if {$trial < $best_error - 0.5 && [trim_spread $registers $mean] <= $spread} {
+                    set best $cell
+                    set best_error $trial
+                }
+            }
+            $tree_buffer swapMaster [[ord::get_db] findMaster [expr {[llength $best] ? $best : $own}]]
+            if {[llength $best]} {
+                utl::info FLW 816 [format "%s/clk: tree buffer %s on %s made %s, %d registers below it" \
+                    $name [$tree_buffer getName] [$feed getName] $best [llength $registers]]
+                set error $best_error
+                dict set means $clock [trim_register_mean $clock]
+            }
         }
         set after [get_property $pin arrival_max_rise]
         utl::info FLW 814 [format "%s/clk %.1f ps against %.1f, now %.1f: %s" $name $before $aim $after \

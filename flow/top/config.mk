@@ -162,7 +162,8 @@ export ECO_SLEW_ROUNDS  = func setup
 # scan_mode is held by case analysis in both modes, so its nets are read free
 export ECO_SLEW_FREE_PORTS = scan_mode
 # SRAM clock pins more than ECO_SRAM_CLOCK_WINDOW ps off their aim in the
-# extracted tree are trimmed by resizing their own chain's buffers
+# extracted tree are trimmed by resizing their own chain's buffers, then
+# the tree buffer that drives the chain
 export ECO_SRAM_CLOCK_WINDOW  = 5
 export ECO_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
