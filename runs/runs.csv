@@ -86,3 +86,4 @@ signoff-top-8,top,signoff,0,0,,,,11361.6,,,c4aa35b,same make signoff after signo
 top-route-14,top,final,0,0,10.7,,,,,,9f1da2f,ECO reads and repairs slews with scan_mode released: the INVxp33 made INVx1 (598.1 to 209.5 ps in the ECO's timer); final database equal to signoff-top-9's
 signoff-top-9,top,signoff,0,0,10.0,0,0,11361.6,,,9f1da2f,top ECO and final stages again on the checkout of signoff-lane-11 with 9f1da2f: SIGNOFF PASS (29 passed); own checks pass; hierarchy skew clk_core 76.2 ps and clk_ring 63.1 ps; hand-off check 24 of 24; offset table written (2 lane rows failing as above)
 signoff-lane-12,lane,signoff,21.3,0,13.6,0,0,5774.4,65.9,,6422943,the lane of signoff-lane-11 signed off with the head's lane bench (ring run holding code selection off the encode table): SIGNOFF PASS (28 passed); mutants 27 of 30 and 19 of 20 (the selection-count mutant caught); record equal to signoff-lane-11's
+lane-route-13,lane,final,25.6,0,13.9,,,,,,a64c043,ECO and final stages again from the routed database of signoff-lane-11 with the trim resizing feed tree buffers: four upsized (clkbuf_5_11/12/16/19); undeclared lane SRAMs within 7.4 ps of the mean register and head banks at -30.4/-38.0 ps (router extraction); slack from the ECO report
