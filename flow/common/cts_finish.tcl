@@ -396,6 +396,7 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
     set target [expr {-$::env(BLOCK_CLOCK_INSERTION) - $::env(BLOCK_CLOCK_EARLY)}]
     utl::info FLW 514 [format "block clock pins aimed at %.1f ps from the mean register" $target]
     set paired {}
+    set paired_pins {}
     if {[info exists ::env(BLOCK_PAIRED_CLOCKS)]} {
         set paired $::env(BLOCK_PAIRED_CLOCKS)
     }
@@ -436,6 +437,37 @@ if {[info exists ::env(SCAN_BLOCKS)] && $::env(SCAN_BLOCKS) ne ""} {
             }
             hang_by_arrival $iterm {*}$point $candidates [expr {$first + $::env(BLOCK_PAIRED_LAG)}] {} \
                 $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 $prefix
+            lappend paired_pins [list $name $clock $point $candidates $prefix]
+        }
+    }
+
+    # Chains hung later load the nets above the earlier ones, the root delay's
+    # BUFx4 most: in run signoff-top-10 lane 0's clk_ring pin was hung at
+    # 235.9 ps against 239.7 and stood at 363 ps once the other lanes' chains
+    # hung on the root delay's nets, so the lanes' ring registers ended 153 ps
+    # after the top's. Up to BLOCK_PAIRED_PASSES more passes hang again every
+    # paired pin more than BLOCK_PAIRED_SLACK ps off its aim.
+    for {set pass 1} {$pass <= $::env(BLOCK_PAIRED_PASSES)} {incr pass} {
+        estimate_parasitics -placement
+        set again 0
+        foreach entry $paired_pins {
+            lassign $entry name clock point candidates prefix
+            set aim [expr {[get_property [get_pins $name/$::env(SCAN_BLOCK_CLOCK)] arrival_max_rise] \
+                + $::env(BLOCK_PAIRED_LAG)}]
+            set arrival [get_property [get_pins $name/$clock] arrival_max_rise]
+            if {abs($arrival - $aim) <= $::env(BLOCK_PAIRED_SLACK)} {
+                continue
+            }
+            utl::info FLW 519 [format "%s/%s at %.1f ps against %.1f, hung again" $name $clock $arrival $aim]
+            set iterm [[$block findInst $name] findITerm $clock]
+            remove_chain $iterm
+            hang_by_arrival $iterm {*}$point $candidates $aim {} \
+                $::env(BLOCK_CLOCK_BUFFER) $::env(BLOCK_CLOCK_REACH) 2 "${prefix}_again$pass"
+            estimate_parasitics -placement
+            incr again
+        }
+        if {$again == 0} {
+            break
         }
     }
     global_connect

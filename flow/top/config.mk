@@ -112,14 +112,21 @@ export BLOCK_CLOCK_REACH      = 140
 # Each lane's clk_ring pin is aimed BLOCK_PAIRED_LAG ps after its clk_core pin
 export BLOCK_PAIRED_CLOCKS    = clk_ring
 export BLOCK_PAIRED_LAG       = 10
+# and hung again, in up to BLOCK_PAIRED_PASSES passes, while more than
+# BLOCK_PAIRED_SLACK ps off that aim once every lane's chains load the tree
+export BLOCK_PAIRED_PASSES    = 3
+export BLOCK_PAIRED_SLACK     = 5
 # clk_ring: three BUFx4 at the port clock the whole tree of the top's own ring
 # registers (the ring stop by the west pins) some 120 ps later (run
 # top-cts-03). Lane 3's clk_ring pin, 400 um from that port, hangs on the
 # port's own net and came no earlier than 306 ps after routing, so its
 # registers stood 142 ps after the top's ring registers against the 120 ps
 # allowed across the hierarchy (run signoff-top-4). The lanes' ring pins
-# still hang from any net up to the port.
-export CLOCK_ROOT_DELAY       = clk_ring BUFx4_ASAP7_75t_L 3
+# still hang from any net up to the port. With lane 3's pin again at 288 ps
+# after routing and the top's ring registers behind three BUFx4, the lanes'
+# ring registers ended up to 125 ps after the top's (trial top-cts-04); a
+# fourth BUFx4 brought that to 101 ps (top-cts-05).
+export CLOCK_ROOT_DELAY       = clk_ring BUFx4_ASAP7_75t_L 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
