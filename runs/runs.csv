@@ -87,3 +87,5 @@ top-route-14,top,final,0,0,10.7,,,,,,9f1da2f,ECO reads and repairs slews with sc
 signoff-top-9,top,signoff,0,0,10.0,0,0,11361.6,,,9f1da2f,top ECO and final stages again on the checkout of signoff-lane-11 with 9f1da2f: SIGNOFF PASS (29 passed); own checks pass; hierarchy skew clk_core 76.2 ps and clk_ring 63.1 ps; hand-off check 24 of 24; offset table written (2 lane rows failing as above)
 signoff-lane-12,lane,signoff,21.3,0,13.6,0,0,5774.4,65.9,,6422943,the lane of signoff-lane-11 signed off with the head's lane bench (ring run holding code selection off the encode table): SIGNOFF PASS (28 passed); mutants 27 of 30 and 19 of 20 (the selection-count mutant caught); record equal to signoff-lane-11's
 lane-route-13,lane,final,25.6,0,13.9,,,,,,a64c043,ECO and final stages again from the routed database of signoff-lane-11 with the trim resizing feed tree buffers: four upsized (clkbuf_5_11/12/16/19); undeclared lane SRAMs within 7.4 ps of the mean register and head banks at -30.4/-38.0 ps (router extraction); slack from the ECO report
+top-cts-04,top,final,0,0,,,,,,,3af6ad8,three root buffers as before; top from the placement of signoff-top-10 with the paired clk_ring pins hung again in up to three passes: lanes clk_ring pins 212.8/248.8/241.7/288.4 ps (clk_core 211-216); clk_ring across the hierarchy 124.9 ps on the router extraction (153.1 before); lane 3 no earlier from the port
+top-cts-05,top,final,0,0,13.9,,,,,,3af6ad8,as top-cts-04 with four BUFx4 in the clk_ring root delay: clk_ring across the hierarchy 101.4 ps, clk_core 43.5 ps (router extraction); ECO setup 0 where the lockup latches borrow and hold +13.9 ps
