@@ -72,6 +72,10 @@ if {$round eq "func" && [info exists ::env(ECO_SRAM_CLOCK_WINDOW)]} {
     source $::env(FLOW_DIR)/common/sram_clock_trim.tcl
     trim_sram_clocks $::env(ECO_SRAM_CLOCK_WINDOW)
 }
+if {$round eq "func" && [info exists ::env(ECO_BLOCK_CLOCK_WINDOW)]} {
+    source $::env(FLOW_DIR)/common/sram_clock_trim.tcl
+    trim_block_clocks $::env(ECO_BLOCK_CLOCK_WINDOW)
+}
 
 # Sign-off's delay calculation read 0.44 ns of slew on a 110 um reset branch
 # driven by an INVx1, where the router's own estimate read 70 ps. Buffers and

@@ -22,10 +22,10 @@
 source $::env(FLOW_DIR)/common/net_helpers.tcl
 
 # Buffers of a pin's own chain, the last first
-proc trim_chain {iterm} {
+proc trim_chain {iterm {pattern {^clknet_clksram_}}} {
     set chain {}
     set net [$iterm getNet]
-    while {$net ne "NULL" && [regexp {^clknet_clksram_} [$net getName]]} {
+    while {$net ne "NULL" && [regexp $pattern [$net getName]]} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
             break
@@ -108,6 +108,37 @@ proc trim_spread {pins mean} {
     return $worst
 }
 
+# Resizes the buffers of a pin's own chain, the best single change first and
+# again while it helps; returns the pin's distance from its aim
+proc trim_resize_chain {pin aim chain error window} {
+    for {set pass 0} {$pass < 4 && $error > $window} {incr pass} {
+        set best {}
+        set best_error $error
+        foreach buffer $chain {
+            set own [[$buffer getMaster] getName]
+            foreach cell $::env(ECO_SRAM_CLOCK_BUFFERS) {
+                if {$cell eq $own} {
+                    continue
+                }
+                $buffer swapMaster [[ord::get_db] findMaster $cell]
+                set trial [expr {abs([get_property $pin arrival_max_rise] - $aim)}]
+                if {$trial < $best_error - 0.5} {
+                    set best [list $buffer $cell]
+                    set best_error $trial
+                }
+            }
+            $buffer swapMaster [[ord::get_db] findMaster $own]
+        }
+        if {[llength $best] == 0} {
+            break
+        }
+        lassign $best buffer cell
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set error $best_error
+    }
+    return $error
+}
+
 proc trim_sram_clocks {window} {
     set block [ord::get_db_block]
     set means {}
@@ -144,32 +175,7 @@ proc trim_sram_clocks {window} {
         if {$error <= $window} {
             continue
         }
-        # Best single resize, again while it helps
-        for {set pass 0} {$pass < 4 && $error > $window} {incr pass} {
-            set best {}
-            set best_error $error
-            foreach buffer $chain {
-                set own [[$buffer getMaster] getName]
-                foreach cell $::env(ECO_SRAM_CLOCK_BUFFERS) {
-                    if {$cell eq $own} {
-                        continue
-                    }
-                    $buffer swapMaster [[ord::get_db] findMaster $cell]
-                    set trial [expr {abs([get_property $pin arrival_max_rise] - $aim)}]
-                    if {$trial < $best_error - 0.5} {
-                        set best [list $buffer $cell]
-                        set best_error $trial
-                    }
-                }
-                $buffer swapMaster [[ord::get_db] findMaster $own]
-            }
-            if {[llength $best] == 0} {
-                break
-            }
-            lassign $best buffer cell
-            $buffer swapMaster [[ord::get_db] findMaster $cell]
-            set error $best_error
-        }
+        set error [trim_resize_chain $pin $aim $chain $error $window]
         # The tree buffer that drives the chain's feed net, while it helps and
         # keeps its registers as near the mean as before
         set feed [input_net [lindex $chain end]]
@@ -210,4 +216,43 @@ proc trim_sram_clocks {window} {
         incr trimmed
     }
     utl::info FLW 815 "SRAM clock pins: $checked checked, $trimmed off by more than $window ps trimmed"
+}
+
+# Paired clock pins of hardened blocks trimmed the same way
+#
+# The tree step aims each block's BLOCK_PAIRED_CLOCKS pin BLOCK_PAIRED_LAG ps
+# after the block's SCAN_BLOCK_CLOCK pin, from placement estimates. After
+# routing, lane 0's clk_ring pin of run signoff-top-11 stood 4 ps before its
+# clk_core pin, and flat timing in shift at FF then failed by 3.2 ps inside
+# that lane, on a path from a ring register into a clock gate's enable. Each
+# paired pin more than the window off its aim is brought nearer by resizing
+# the buffers of its own chain, the best single change first.
+proc trim_block_clocks {window} {
+    set block [ord::get_db_block]
+    set checked 0
+    set trimmed 0
+    foreach name $::env(SCAN_BLOCKS) {
+        set reference [get_pins $name/$::env(SCAN_BLOCK_CLOCK)]
+        foreach clock $::env(BLOCK_PAIRED_CLOCKS) {
+            set iterm [[$block findInst $name] findITerm $clock]
+            set chain [trim_chain $iterm {^clknet_clkblock_}]
+            if {[llength $chain] == 0} {
+                utl::error FLW 817 "$name/$clock is on no chain of its own"
+            }
+            set pin [get_pins $name/$clock]
+            set aim [expr {[get_property $reference arrival_max_rise] + $::env(BLOCK_PAIRED_LAG)}]
+            set before [get_property $pin arrival_max_rise]
+            set error [expr {abs($before - $aim)}]
+            incr checked
+            if {$error <= $window} {
+                continue
+            }
+            set error [trim_resize_chain $pin $aim $chain $error $window]
+            utl::info FLW 818 [format "%s/%s %.1f ps against %.1f, now %.1f: %s" $name $clock $before $aim \
+                [get_property $pin arrival_max_rise] \
+                [join [lmap buffer $chain {format "%s %s" [$buffer getName] [[$buffer getMaster] getName]}] ", "]]
+            incr trimmed
+        }
+    }
+    utl::info FLW 819 "paired block clock pins: $checked checked, $trimmed off by more than $window ps trimmed"
 }

@@ -172,6 +172,9 @@ export ECO_SLEW_FREE_PORTS = scan_mode
 # extracted tree are trimmed by resizing their own chain's buffers, then
 # the tree buffer that drives the chain
 export ECO_SRAM_CLOCK_WINDOW  = 5
+# and the lanes' paired clock pins more than ECO_BLOCK_CLOCK_WINDOW ps off
+# theirs are trimmed by resizing their own chain's buffers
+export ECO_BLOCK_CLOCK_WINDOW = 5
 export ECO_SRAM_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
