@@ -607,14 +607,18 @@ listed in the offset record.
 At the top each lane's ``clk_core`` pin is aimed at the mean arrival of the
 top's registers less the lane's insertion (about 260 ps at SS) and less 40 ps
 for the estimate. In ``shift`` the three clocks are timed together, and the
-lane is signed off with both its clock pins switching at once. Its paths from
-``clk_ring`` to ``clk_core`` keep about 45 ps of hold at FF in ``shift`` and
-those the other way about 67 ps, so at FF a lane's ``clk_ring`` pin may come
-up to about 45 ps before its ``clk_core`` pin or 67 ps after it. The top aims
-each lane's ``clk_ring`` pin 10 ps after its ``clk_core`` pin, near the middle
-of that window. The
-``clk_ring`` port stands at the west edge, over 500 um of wire from lane 3,
-so lane 3's ``clk_ring`` pin comes later than that. Its ``clk_core`` pin is
+lane is signed off with both its clock pins switching at once. Its tightest
+path from ``clk_ring`` to ``clk_core``, from the ring stop's ``reg_write``
+register into the configuration clock gate's enable, has little hold to spare
+at FF in ``shift``: in flat timing of the top it kept +4.8 ps with lane 0's
+``clk_ring`` pin 11.3 ps after its ``clk_core`` pin (at SS) and failed by
+3.2 ps with the pin 4 ps before it (runs ``signoff-top-12`` and
+``signoff-top-11``). The paths the other way kept their hold with lane 3's
+pin 68.9 ps after. The top therefore aims each lane's ``clk_ring`` pin 10 ps
+after its ``clk_core`` pin, hangs the pins again until each is within 5 ps of
+that aim, and trims their chains on the routed database. The ``clk_ring``
+port stands at the west edge, over 500 um of wire from lane 3, so lane 3's
+``clk_ring`` pin comes later than that. Its ``clk_core`` pin is
 not moved to follow it, because the lane's outputs into the staging would
 lose the same time of setup.
 

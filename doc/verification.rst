@@ -242,8 +242,8 @@ Mutants and coverage
 ====================
 
 The sign-off command's mutant and coverage checks run on both benches
-(``--only mutants,coverage``). In the runs ``signoff-lane-12`` and
-``signoff-top-9`` the lane catches 27 of 30 drawn mutants and 19 of 20
+(``--only mutants,coverage``). In the runs ``signoff-lane-13`` and
+``signoff-top-12`` the lane catches 27 of 30 drawn mutants and 19 of 20
 control mutants, with 99.5% of lines and 98.3% of branches; the top catches
 27 of 30 and 19 of 20, with 98.5% of lines and 97.1% of branches. No coverage
 exclusion or kept module is used.
