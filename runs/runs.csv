@@ -89,3 +89,8 @@ signoff-lane-12,lane,signoff,21.3,0,13.6,0,0,5774.4,65.9,,6422943,the lane of si
 lane-route-13,lane,final,25.6,0,13.9,,,,,,a64c043,ECO and final stages again from the routed database of signoff-lane-11 with the trim resizing feed tree buffers: four upsized (clkbuf_5_11/12/16/19); undeclared lane SRAMs within 7.4 ps of the mean register and head banks at -30.4/-38.0 ps (router extraction); slack from the ECO report
 top-cts-04,top,final,0,0,,,,,,,3af6ad8,three root buffers as before; top from the placement of signoff-top-10 with the paired clk_ring pins hung again in up to three passes: lanes clk_ring pins 212.8/248.8/241.7/288.4 ps (clk_core 211-216); clk_ring across the hierarchy 124.9 ps on the router extraction (153.1 before); lane 3 no earlier from the port
 top-cts-05,top,final,0,0,13.9,,,,,,3af6ad8,as top-cts-04 with four BUFx4 in the clk_ring root delay: clk_ring across the hierarchy 101.4 ps, clk_core 43.5 ps (router extraction); ECO setup 0 where the lockup latches borrow and hold +13.9 ps
+signoff-lane-13,lane,signoff,24.3,0,13.6,0,0,5738.3,65.9,,a64c043,clean checkout with make signoff --record: SIGNOFF PASS (28 passed); final DEF equal to lane-route-13's; lane own checks pass (undeclared SRAMs within 7.3 ps; head banks -30.4/-37.9 ps declared; clk_core skew 33.9 ps)
+signoff-top-10,top,signoff,0,0,13.0,0,0,11558.7,,,a64c043,same make signoff after signoff-lane-13: SIGNOFF PASS (29 passed); own checks pass but hierarchy_skew (clk_ring 153.1 ps against 120: lanes' ring pins 61 to 121 ps after their clk_core pins once later chains loaded the root delay); flat timing 14 of 14; hand-off check 24 of 24
+signoff-top-11,top,signoff,0,0,13.7,0,0,11339.3,,,3af6ad8,top tree to final again from signoff-top-10's placement (the build of top-cts-05): SIGNOFF PASS (29 passed); clk_ring across the hierarchy 101.4 ps; flat timing misses shift FF hold by 3.2 ps inside lane 0 (clk_ring pin 4 ps before clk_core; ring reg_write into a clock gate enable)
+top-route-15,top,final,0,0,14.0,,,,,,6425b06,top ECO and final from signoff-top-11's routed database with the paired clock pins trimmed: lane 0 clk_ring 207.4 to 222.1 ps against 226.0 (lags +11.3 to +68.9 ps after routing); flat timing 14 of 14 (shift FF hold +4.8 ps); clk_ring across the hierarchy 101.4 ps; DEF equal on a second run with the shared resize loop
+signoff-top-12,top,signoff,0,0,13.7,0,0,11339.3,,,6425b06,top ECO and final again from signoff-top-11's routed database (the build of top-route-15) on the checkout of signoff-lane-13: SIGNOFF PASS (29 passed); every own check passes (clk_ring across the hierarchy 101.4 ps; flat timing 14 of 14 with shift FF hold +4.8 ps); hand-off check 24 of 24; offset table 30 rows none failing
