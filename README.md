@@ -16,16 +16,15 @@ port takes a reset at a clock edge of its own clock, no side of a clock
 crossing clears what the other side still reads, and page bursts stream
 without gaps. Both levels were laid out afresh from that RTL and signed off:
 `make signoff SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of
-commit `c4aa35b` gave `SIGNOFF PASS` at the lane (run `signoff-lane-11`);
-its top failed one slew check, which commit `9f1da2f` mends in the ECO, and
-the top built again with it gave `SIGNOFF PASS` (run `signoff-top-9`,
-`runs/signoff-top-9.rst`). The lane's run at the head's bench
-(`signoff-lane-12`, commit `6422943`, same layout) passes as well. Every one
-of the project's own checks passes but one: two lane SRAMs are clocked 16.2
-and 16.5 ps after their registers, over the 15 ps that an undeclared offset
-may take (below). The hand-off views match sign-off in all 24 figures, and
-the offset table and the integration notes come from these runs. No release
-has been cut from them.
+commit `a64c043` gave `SIGNOFF PASS` at the lane (run `signoff-lane-13`)
+and at the top (`signoff-top-10`). Two fixes to the top's clock tree
+followed (commits `3af6ad8` and `6425b06`); the top's tree, routing, ECO
+and final stages were run again with them on that checkout, and the top
+signed off again with `SIGNOFF PASS` (run `signoff-top-12`,
+`runs/signoff-top-12.rst`). The lane is unchanged. Every one of the
+project's own checks passes on that build. The hand-off views
+match sign-off in all 24 figures, and the offset table and the
+integration notes come from these runs. No release has been cut from them.
 
 What changed since release 1.2.1:
 
@@ -69,6 +68,19 @@ What changed since release 1.2.1:
 - Slew at the top. `scan_mode` is held by case analysis in both modes, so
   the ECO's timer gave its nets no slew, while sign-off read 584 ps on one
   of them. The ECO now reads and repairs slews with `scan_mode` released.
+- Clock trees. Two of the lane's history banks hung on single-buffer
+  chains from one tree buffer that was sized before the chains loaded it,
+  and after routing they stood 16.2 and 16.5 ps after the mean register,
+  over the 15 ps that an undeclared SRAM offset may take. The ECO's SRAM
+  clock trim now also resizes the tree buffer that feeds a chain, when no
+  register below it ends further from the mean; every undeclared lane SRAM
+  is now within 7.3 ps. At the top, the lanes' `clk_ring` pins, each hung
+  on the tree by its arrival, moved once later chains loaded the nets above
+  them, and the lanes' ring registers stood 153.1 ps after the top's
+  (run `signoff-top-10`). The pins are now hung again until each lies
+  within 5 ps of its aim, a fourth buffer in the `clk_ring` root delay puts
+  the top's own ring registers later, and the ECO trims the pins' chains
+  on the routed database as it does the SRAMs' (101.4 ps).
 - New tests (`doc/verification.rst`). Two top runs failed on the RTL
   before the reset-crossing change: resets falling 20 ps before a core edge
   that lies early in a fabric cycle, during a page burst and with reads
@@ -103,11 +115,11 @@ rerouting goal (`runs/release-1.2.rst`), and release 1.1 (tag
 
 ## Targets and results
 
-Figures are from the whole runs `signoff-lane-11` (commit `c4aa35b`) and
-`signoff-top-9` (commit `9f1da2f`, the same checkout with the top's ECO and
-final stages run again), and from the project's own checks on that build
-(`runs/signoff-top-9.rst`). Where the layouts of `d1df20a` (runs
-`signoff-lane-10` and `signoff-top-7`) differ, their figure follows in
+Figures are from the whole runs `signoff-lane-13` (commit `a64c043`) and
+`signoff-top-12` (commit `6425b06`, the same checkout with the top's tree,
+routing, ECO and final stages run again), and from the project's own checks
+on that build (`runs/signoff-top-12.rst`). Where the layouts of
+`signoff-lane-11` and `signoff-top-9` differ, their figure follows in
 brackets. Runs and their commits are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status |
@@ -120,24 +132,24 @@ brackets. Runs and their commits are listed in `runs/runs.csv`.
 | Lane outline | at most 23,400 um2 | 102.2 x 226 um, 23,097 um2 | met |
 | Top outline | at most 209,100 um2 | 560 x 373.3 um, 209,066 um2 | met |
 | Lane utilization | 66% | 65.9% (5,519 of 8,380 um2 of rows, placed) | met |
-| Setup, both modes, SS | slack at least 0 | lane +21.3 ps (+28.0); top 0 ps where lockup latches behind `scan_in` borrow | met |
-| Hold, both modes, FF | slack at least 0 | lane +13.6 ps (+13.8); top +10.0 ps (+13.3) | met |
-| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +21.9 ps at SS), hold +34.2 ps at SS and +13.5 ps at FF; shift: setup met, hold +34.2 ps at SS and +13.5 ps at FF; `scan_en` at its value on all 47,027 SE pins | met |
+| Setup, both modes, SS | slack at least 0 | lane +24.3 ps (+21.3); top 0 ps where lockup latches behind `scan_in` borrow | met |
+| Hold, both modes, FF | slack at least 0 | lane +13.6 ps (+13.6); top +13.7 ps (+10.0) | met |
+| Flat timing across the hierarchy | setup and hold met | func: setup met at SS and FF (worst path across a lane pin +16.2 ps at SS), hold +32.5 ps at SS and +14.0 ps at FF; shift: setup met, hold +32.5 ps at SS and +4.8 ps at FF; `scan_en` at its value on all 47,027 SE pins | met |
 | Channels between lanes | at most 10 um | 8.58 to 8.68 um | met |
-| SLVT share | at most 32% of cells | lane 14.0% (11.3%), top 13.3% (13.5%) | met |
-| clk_core insertion from the pin | at most 650 ps | lane 320.8 ps (300.1), top 523.6 ps (521.3) | met |
-| clk_ring insertion | at most 650 ps | lane 135.2 ps (101.6), top 413.5 ps (384.2) | met |
-| clk_fab insertion | at most 380 ps | 169.8 ps (164.3) | met |
-| Skew within a lane | at most 60 ps | 39.7 ps (clk_core), 6.8 ps (clk_ring) | met |
-| Skew across the hierarchy | at most 120 ps | 76.2 ps (83.8) for clk_core, 63.1 ps (97.0) for clk_ring | met |
-| Scheduled offset at an SRAM clock pin | at most 100 ps, declared; 15 ps undeclared | lane head banks -32.3 and -38.4 ps (declared); history banks h0_b2 and h1_b2 +16.2 and +16.5 ps, undeclared; every other SRAM within 11.5 ps (lane) and 3.9 ps (top) of its registers | **missed** by 1.2 and 1.5 ps |
-| Hold buffers | under 7% of cell area | lane 2.93% (2.82%), top 2.36% (5.05%) | met |
+| SLVT share | at most 32% of cells | lane 12.9% (14.0%), top 13.2% (13.3%) | met |
+| clk_core insertion from the pin | at most 650 ps | lane 313.6 ps (320.8), top 526.4 ps (523.6) | met |
+| clk_ring insertion | at most 650 ps | lane 136.1 ps (135.2), top 407.8 ps (413.5) | met |
+| clk_fab insertion | at most 380 ps | 202.3 ps (169.8) | met |
+| Skew within a lane | at most 60 ps | 33.9 ps (clk_core), 6.8 ps (clk_ring) | met |
+| Skew across the hierarchy | at most 120 ps | 37.6 ps (76.2) for clk_core, 101.4 ps (63.1) for clk_ring | met |
+| Scheduled offset at an SRAM clock pin | at most 100 ps, declared; 15 ps undeclared | lane head banks -30.4 and -37.9 ps (declared); every other SRAM within 7.3 ps (lane; 16.5 before) and 4.8 ps (top) of its registers | met |
+| Hold buffers | under 7% of cell area | lane 2.95% (2.93%), top 2.95% (2.36%) | met |
 | Scan chains | 8 per level, lengths within 10% | lane 8 x 1045-1046, top 8 x 1696-1697 own flops | met |
 | Static IR drop | 0.5% lane, 2.5% top, 3% together | lane 0.32%/0.34%; top 2.11%/1.89%; together 2.43%/2.22% | met |
 | Slew, capacitance, fanout | the kit's limits | met at both levels | met |
 | Port buffers | every port buffered | met at both levels | met |
 | DRC and LVS | no class beyond a stock block's | pass at both levels | met |
-| Power at the sustained workload | (reported) | lane 133.2 mW, top with its lanes 652.0 mW | reported |
+| Power at the sustained workload | (reported) | lane 133.1 mW, top with its lanes 651.4 mW | reported |
 
 ## Status
 
@@ -145,32 +157,29 @@ Closed at the head: specification, model and vectors; the lane and top RTL
 at full size, with the header tag, the registered reset copies, the reset
 crossings and the page writer's queue; both benches with their new runs,
 mutants and coverage; both layouts signed off by the sign-off command
-(`signoff-lane-11` and `signoff-top-9`, and `signoff-lane-12` with the
-head's lane bench); the project's own checks on that build (equivalence,
-scan shift, the four-state reset check, the probe of words taken in a core
-reset, flat timing, every clock target but the SRAM offsets, the
-hold-buffer and SLVT shares, the drop split and the floorplan check); the
-hand-off views, which match sign-off in all 24 figures (`make
+(`signoff-lane-13` and `signoff-top-12`); the project's own checks on that
+build (equivalence, scan shift, the four-state reset check, the probe of
+words taken in a core reset, flat timing, every clock target with the SRAM
+offsets, the hold-buffer and SLVT shares, the drop split and the floorplan
+check); the hand-off views, which match sign-off in all 24 figures (`make
 handoff-check`); and the offset table and the generated tables of
 `doc/integration.rst`, written from these runs.
 
 Open:
 
-- Two of the lane's history banks (`u_history.u_history_h0_b2` and
-  `u_history.u_history_h1_b2`) are clocked 16.2 and 16.5 ps after the mean
-  register arrival (15.1 and 15.4 ps on sign-off's extraction, in
-  `runs/offsets.rst`), where an undeclared offset may take 15 ps, so the
-  lane's clock check misses and `make signoff` exits 1. Each bank's clock
-  chain is one `BUFx12f` beside its pin, on a leaf net of the tree that
-  reaches it at about 274 ps at SS, and the buffer adds 35 ps into the
-  SRAM's clock pin, a larger one no less, so the ECO's trim, which can only
-  resize the chain, finds nothing. A leaf net that arrives by about 265 ps
-  would bring both within the limit. No path
-  fails (their inputs keep 46.8 ps of setup or more, and 28 ps of hold).
-  Hanging those chains on an earlier tree net changes the lane, which then
-  needs both levels signed off again.
 - No release has been cut from the head. The release runs compare with the
   record that the whole runs wrote (`runs/signoff.csv`).
+- The top's signed-off layout was built in two steps: the whole run of
+  `a64c043` (both levels), then the top's tree, routing, ECO and final
+  stages again with `3af6ad8` and `6425b06` on the same checkout. A clean
+  `make signoff` of the head rebuilds the same databases, since every stage
+  repeats exactly at its fixed thread count, but has not been run as one
+  piece, and no CI dry run has been made since `a64c043`.
+- Flat timing in shift at FF keeps 4.8 ps of hold, inside lane 0 from the
+  ring stop's `reg_write` register into a clock gate's enable, a path that
+  turns on how far the lane's `clk_ring` pin lags its `clk_core` pin at the
+  top. The ECO holds that lag near 10 ps by resizing the pin's chain;
+  lane 3's pin, 400 um from the `clk_ring` port, lags by 68.9 ps.
 - The interface's reset table rests on simulation at the RTL, with the
   resets falling at chosen points of a cycle. When a pin falls inside the
   setup window of a copy register, the copy may take the reset one edge
@@ -228,7 +237,8 @@ checks, the floorplan check, and the equivalence, scan shift and reset
 checks. Parts that share no files run side by side at fixed thread counts,
 each with its own log in `build/ci/logs`. Dry runs in fresh clones with an
 empty HOME and no other environment than `PATH` passed for commit `d1df20a`
-in 27.4 minutes and for commit `f4429f1` in 27.1 minutes. A miss fails CI unless `signoff/pending` lists it.
+in 27.4 minutes, for commit `f4429f1` in 27.1 minutes and for commit
+`a64c043` in 33.5 minutes. A miss fails CI unless `signoff/pending` lists it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
 command at the lane and then at the top, and runs the project's own checks
