@@ -238,6 +238,41 @@ In every lane run a reset pin low from time 0 is judged from the fourth
 synchronizer takes it only at the first clock edge, and a pin that falls
 from the third.
 
+Top registers across a core reset
+=================================
+
+The top's counters reset to 0 with the core (*GC recompression engine:
+interface*, Top registers). Power-on alone cannot show a counter that keeps
+its value through reset, since in Verilator a counter starts at 0 in every
+run but one, and that run reads none of them. Two checks therefore count across a core reset,
+at the ports:
+
+* Both ``test=axi_errors`` runs end with ``COMMANDS``, ``PLACED``,
+  ``FAILED`` and ``PAGES`` all above 0 (the bench fails if one is not). With
+  the ports idle, ``rst_core_n`` is pulled for 40 ns; 12 ``clk_ring`` cycles
+  after the release ``STATUS`` and the four counters must read 0. The
+  escape entries are loaded again, one more copy of the first command runs,
+  and the counters must then equal the sums of the completion records
+  received since the reset.
+* Both ``test=resets`` runs end their core reset in mid-burst, taken with a
+  command open, by reading ``STATUS``, which must be 0 once every command
+  has completed.
+
+Each of the five faults below, a copy of the RTL with one reset assignment of
+``gcr_top_regs`` removed, passed all eleven top runs before these checks. With
+them, each fails the runs named (Verilator, with the bench built as the
+sign-off command builds it; the counters' messages are from the list error run)::
+
+   failed:          register 004 at hops 0 reads 00000007, expected 00000000   (both axi_errors runs)
+   commands:        register 002 at hops 0 reads 00000004, expected 00000000   (both axi_errors runs)
+   placed:          register 003 at hops 0 reads 0000000c, expected 00000000   (both axi_errors runs)
+   pages:           register 005 at hops 0 reads 00000003, expected 00000000   (both axi_errors runs)
+   active_commands: register 001 at hops 0 reads 00000001, expected 00000000   (both resets runs)
+
+The ``active_commands`` fault does not show in the ``axi_errors`` runs,
+whose reset falls with no command open, and the ``resets`` runs read no
+counter.
+
 Mutants and coverage
 ====================
 

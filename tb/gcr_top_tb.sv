@@ -1233,24 +1233,34 @@ module gcr_top_tb;
         end
     endtask
 
-    // Register counts of a run without core reset
-    task automatic check_counters();
-        int commands;
-        int placed;
-        int failed;
-        int pages;
+    // The number of records received before the core reset of test_counters_reset, which the
+    // counters no longer count
+    int counted_from;
+
+    // Sums of the completion records received from record number first on
+    task automatic count_records(input int first, output int commands, output int placed, output int failed,
+                                 output int pages);
         commands = 0;
         placed = 0;
         failed = 0;
         pages = 0;
         foreach (received_record[index]) begin
-            if (record_kind(received_record[index]) == RECORD_COMPLETION) begin
+            if (index >= first && record_kind(received_record[index]) == RECORD_COMPLETION) begin
                 commands++;
                 placed += int'(received_record[index][33:22]);
                 failed += int'(received_record[index][45:34]);
                 pages += int'(received_record[index][57:46]);
             end
         end
+    endtask
+
+    // Register counts of a run without core reset, or since the core reset of test_counters_reset
+    task automatic check_counters();
+        int commands;
+        int placed;
+        int failed;
+        int pages;
+        count_records(counted_from, commands, placed, failed, pages);
         expect_read(0, TOP_ID, TOP_ID_VALUE, 32'hFFFFFFFF);
         expect_read(0, TOP_STATUS, 32'h0, 32'h3);
         expect_read(0, TOP_COMMANDS, 32'(commands), 32'hFFFFFFFF);
@@ -1394,6 +1404,41 @@ module gcr_top_tb;
 
         // A clean copy after the errors, which sends the text units to other lanes and halves
         queue_command(0, 2, EXACT);
+        wait_commands(50000);
+        check_write_regions();
+        check_counters();
+        test_counters_reset(3);
+    endtask
+
+    // A core reset with the design idle and every top counter above 0: each counter and the status
+    // read 0 after it, and a copy run after it is counted from 0
+    task automatic test_counters_reset(input int copy);
+        int commands;
+        int placed;
+        int failed;
+        int pages;
+        count_records(0, commands, placed, failed, pages);
+        checks++;
+        if (commands == 0 || placed == 0 || failed == 0 || pages == 0) begin
+            fail($sformatf("bench: a counter is 0 before the core reset (commands %0d, placed %0d, failed %0d, pages %0d)",
+                           commands, placed, failed, pages));
+        end
+        while (!idle_ports()) begin
+            @(posedge clk_fab);
+        end
+        $display("core reset with the counters at commands %0d, placed %0d, failed %0d, pages %0d", commands,
+                 placed, failed, pages);
+        pulse_resets(1'b1, 1'b0, 1'b0, RESET_NS);
+        counted_from = received_record.size();
+        u_ring.idle(12);
+        u_ring.flush();
+        expect_read(0, TOP_STATUS, 32'h0, 32'h3);
+        expect_read(0, TOP_COMMANDS, 32'h0, 32'hFFFFFFFF);
+        expect_read(0, TOP_PLACED, 32'h0, 32'hFFFFFFFF);
+        expect_read(0, TOP_FAILED, 32'h0, 32'hFFFFFFFF);
+        expect_read(0, TOP_PAGES, 32'h0, 32'hFFFFFFFF);
+        load_escapes();
+        queue_command(0, copy, EXACT);
         wait_commands(50000);
         check_write_regions();
         check_counters();
@@ -1600,6 +1645,9 @@ module gcr_top_tb;
             end
         end
         $display("%0d beats drained with WSTRB 0 after the core reset", u_memory.drained_beats - drained);
+
+        // Every command has completed, so none counts as active, whatever was open at the reset
+        expect_read(0, TOP_STATUS, 32'h0, 32'h3);
     endtask
 
     // Times of the last two clk_core rising edges
@@ -2419,6 +2467,7 @@ module gcr_top_tb;
         drain_pending = 1'b0;
         core_release_time = 0.0;
         sweep_commands = 0;
+        counted_from = 0;
         relocate = 1'b0;
         router_view = 1'b0;
         view_held = 1'b0;
