@@ -242,9 +242,9 @@ Top registers across a core reset
 =================================
 
 The top's counters reset to 0 with the core (*GC recompression engine:
-interface*, Top registers). Power-on alone cannot show a counter that keeps
-its value through reset, since in Verilator a counter starts at 0 in every
-run but one, and that run reads none of them. Two checks therefore count across a core reset,
+interface*, section Top registers). Power-on alone cannot show a counter that
+keeps its value through reset, since in Verilator a counter starts at 0 in
+every run but one, and that run reads none of them. Two checks therefore count across a core reset,
 at the ports:
 
 * Both ``test=axi_errors`` runs end with ``COMMANDS``, ``PLACED``,
@@ -277,10 +277,11 @@ Mutants and coverage
 ====================
 
 The sign-off command's mutant and coverage checks run on both benches
-(``--only mutants,coverage``). In the runs ``signoff-lane-13`` and
-``signoff-top-12`` the lane catches 27 of 30 drawn mutants and 19 of 20
-control mutants, with 99.5% of lines and 98.3% of branches; the top catches
-27 of 30 and 19 of 20, with 98.5% of lines and 97.1% of branches. No coverage
+(``--only mutants,coverage``). In the runs ``signoff-lane-14`` and
+``signoff-top-13``, as in ``signoff-lane-13`` and ``signoff-top-12``, the
+lane catches 27 of 30 drawn mutants and 19 of 20 control mutants, with 99.5%
+of lines and 98.3% of branches; the top catches 27 of 30 and 19 of 20, with
+98.5% of lines and 97.1% of branches. No coverage
 exclusion or kept module is used.
 
 Every mutant that survived a run is listed below. A mutant is equivalent when

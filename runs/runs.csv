@@ -94,3 +94,5 @@ signoff-top-10,top,signoff,0,0,13.0,0,0,11558.7,,,a64c043,same make signoff afte
 signoff-top-11,top,signoff,0,0,13.7,0,0,11339.3,,,3af6ad8,top tree to final again from signoff-top-10's placement (the build of top-cts-05): SIGNOFF PASS (29 passed); clk_ring across the hierarchy 101.4 ps; flat timing misses shift FF hold by 3.2 ps inside lane 0 (clk_ring pin 4 ps before clk_core; ring reg_write into a clock gate enable)
 top-route-15,top,final,0,0,14.0,,,,,,6425b06,top ECO and final from signoff-top-11's routed database with the paired clock pins trimmed: lane 0 clk_ring 207.4 to 222.1 ps against 226.0 (lags +11.3 to +68.9 ps after routing); flat timing 14 of 14 (shift FF hold +4.8 ps); clk_ring across the hierarchy 101.4 ps; DEF equal on a second run with the shared resize loop
 signoff-top-12,top,signoff,0,0,13.7,0,0,11339.3,,,6425b06,top ECO and final again from signoff-top-11's routed database (the build of top-route-15) on the checkout of signoff-lane-13: SIGNOFF PASS (29 passed); every own check passes (clk_ring across the hierarchy 101.4 ps; flat timing 14 of 14 with shift FF hold +4.8 ps); hand-off check 24 of 24; offset table 30 rows none failing
+signoff-lane-14,lane,signoff,24.3,0,13.6,0,0,5738.3,65.9,,e641a3e,clean checkout with make signoff --record in one piece with signoff-top-13: SIGNOFF PASS (28 passed); recorded figures equal to signoff-lane-13's; lane own checks pass
+signoff-top-13,top,signoff,0,0,13.7,0,0,11339.3,,,e641a3e,same make signoff after signoff-lane-14: SIGNOFF PASS (29 passed); recorded figures equal to signoff-top-12's; gatesim 22 of 22 with the bench's reads of the top's registers across a core reset; every own check passes (119 ok; flat timing 14 of 14)

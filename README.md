@@ -14,17 +14,16 @@ staging, two page buffers, the mapping-update FIFO and the register ring.
 **At the head** the header tag of functional ECO 1 is part of the RTL, every
 port takes a reset at a clock edge of its own clock, no side of a clock
 crossing clears what the other side still reads, and page bursts stream
-without gaps. Both levels were laid out afresh from that RTL and signed off:
+without gaps. Both levels are signed off in one run of the head:
 `make signoff SIGNOFF_FLAGS="--record -j 10"` from a clean checkout of
-commit `a64c043` gave `SIGNOFF PASS` at the lane (run `signoff-lane-13`)
-and at the top (`signoff-top-10`). Two fixes to the top's clock tree
-followed (commits `3af6ad8` and `6425b06`); the top's tree, routing, ECO
-and final stages were run again with them on that checkout, and the top
-signed off again with `SIGNOFF PASS` (run `signoff-top-12`,
-`runs/signoff-top-12.rst`). The lane is unchanged. Every one of the
-project's own checks passes on that build. The hand-off views
-match sign-off in all 24 figures, and the offset table and the
-integration notes come from these runs. No release has been cut from them.
+commit `e641a3e` gave `SIGNOFF PASS` at the lane (run `signoff-lane-14`)
+and at the top (run `signoff-top-13`, `runs/signoff-top-13.rst`), and every
+one of the project's own checks passed on that build. Every figure that the
+sign-off command records equals that of the runs before, `signoff-lane-13`
+(commit `a64c043`) and `signoff-top-12` (commit `6425b06`, reached in two
+steps, `runs/signoff-top-12.rst`), whose build gave the hand-off views,
+which match sign-off in all 24 figures, the offset table and the
+integration notes. No release has been cut from these runs.
 
 What changed since release 1.2.1:
 
@@ -94,7 +93,14 @@ What changed since release 1.2.1:
   a probe of the lane's own reset; and a gap check on every page burst.
   These kill mutants that survived the others: a ring reset in the second
   of three core cycles of a register write's crossing, and a reset run of
-  each level with `scan_mode` at 1.
+  each level with `scan_mode` at 1. The top's registers are now read
+  across a core reset: both `axi_errors` runs end with a core reset taken
+  with every counter above 0, after which the counters must read 0 and
+  then count again from there, and both `resets` runs read `STATUS` after
+  their core reset in mid-burst. A copy of the RTL in which any one of the
+  five counters of the top's registers keeps its value through reset
+  passed every top run before (`doc/verification.rst`, Top registers across
+  a core reset).
 - Functional ECO 1 is no longer part of the build or CI. Its scripts,
   patch and configuration stay in the tree (`eco/eco1.patch`,
   `flow/common/functional_eco*.tcl`, `eco_cones.py`, `eco_sites.py`,
@@ -115,12 +121,12 @@ rerouting goal (`runs/release-1.2.rst`), and release 1.1 (tag
 
 ## Targets and results
 
-Figures are from the whole runs `signoff-lane-13` (commit `a64c043`) and
-`signoff-top-12` (commit `6425b06`, the same checkout with the top's tree,
-routing, ECO and final stages run again), and from the project's own checks
-on that build (`runs/signoff-top-12.rst`). Where the layouts of
-`signoff-lane-11` and `signoff-top-9` differ, their figure follows in
-brackets. Runs and their commits are listed in `runs/runs.csv`.
+Figures are from the whole runs `signoff-lane-14` and `signoff-top-13`
+(commit `e641a3e`, one `make signoff` from a clean checkout), and from the
+project's own checks on that build (`runs/signoff-top-13.rst`); every
+figure equals that of `signoff-lane-13` and `signoff-top-12`. Where the
+layouts of `signoff-lane-11` and `signoff-top-9` differ, their figure
+follows in brackets. Runs and their commits are listed in `runs/runs.csv`.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -156,25 +162,24 @@ brackets. Runs and their commits are listed in `runs/runs.csv`.
 Closed at the head: specification, model and vectors; the lane and top RTL
 at full size, with the header tag, the registered reset copies, the reset
 crossings and the page writer's queue; both benches with their new runs,
-mutants and coverage; both layouts signed off by the sign-off command
-(`signoff-lane-13` and `signoff-top-12`); the project's own checks on that
-build (equivalence, scan shift, the four-state reset check, the probe of
-words taken in a core reset, flat timing, every clock target with the SRAM
-offsets, the hold-buffer and SLVT shares, the drop split and the floorplan
-check); the hand-off views, which match sign-off in all 24 figures (`make
+mutants and coverage; both layouts signed off by the sign-off command in one
+`make signoff` of the head (`signoff-lane-14` and `signoff-top-13`); the
+project's own checks on that build (equivalence, scan shift, the four-state
+reset check, the probe of words taken in a core reset, flat timing, every
+clock target with the SRAM offsets, the hold-buffer and SLVT shares, the
+drop split and the floorplan check); the hand-off views, which match sign-off in all 24 figures (`make
 handoff-check`); and the offset table and the generated tables of
-`doc/integration.rst`, written from these runs.
+`doc/integration.rst`, written from the build of `signoff-lane-13` and
+`signoff-top-12`, whose recorded figures the head's run repeats.
 
 Open:
 
 - No release has been cut from the head. The release runs compare with the
   record that the whole runs wrote (`runs/signoff.csv`).
-- The top's signed-off layout was built in two steps: the whole run of
-  `a64c043` (both levels), then the top's tree, routing, ECO and final
-  stages again with `3af6ad8` and `6425b06` on the same checkout. A clean
-  `make signoff` of the head rebuilds the same databases, since every stage
-  repeats exactly at its fixed thread count, but has not been run as one
-  piece, and no CI dry run has been made since `a64c043`.
+- The top bench's eleven runs take 90 to 105 s together, over the 40 s
+  that the sign-off command advises for its gate-level and mutant checks;
+  it notes this and passes, and the mutant check alone takes about 20
+  minutes in CI.
 - Flat timing in shift at FF keeps 4.8 ps of hold, inside lane 0 from the
   ring stop's `reg_write` register into a clock gate's enable, a path that
   turns on how far the lane's `clk_ring` pin lags its `clk_core` pin at the
@@ -237,8 +242,9 @@ checks, the floorplan check, and the equivalence, scan shift and reset
 checks. Parts that share no files run side by side at fixed thread counts,
 each with its own log in `build/ci/logs`. Dry runs in fresh clones with an
 empty HOME and no other environment than `PATH` passed for commit `d1df20a`
-in 27.4 minutes, for commit `f4429f1` in 27.1 minutes and for commit
-`a64c043` in 33.5 minutes. A miss fails CI unless `signoff/pending` lists it.
+in 27.4 minutes, for commit `f4429f1` in 27.1 minutes, for commit
+`a64c043` in 33.5 minutes and for commit `e641a3e` in 26.3 minutes. A miss
+fails CI unless `signoff/pending` lists it.
 
 `make signoff` rebuilds every level from a clean checkout, runs the sign-off
 command at the lane and then at the top, and runs the project's own checks
